@@ -1,0 +1,407 @@
+Bradano-PRACH specification
+===========================
+
+Bradano-PRACH detects random-access preambles of NTN reduced-capability
+devices for one beam-hopping group of a regenerative satellite payload. An
+occasion carries six repeated 139-point Zadoff-Chu blocks on four antenna
+ports. For each configured root we correlate every port and block against the
+root in the frequency domain, take a 256-point inverse transform to get the
+correlation over 256 timing lags, sum the lag powers, and report up to eight
+peaks per root, each with a residual Doppler estimate. The block is one flat
+ASAP7 level, ``prach``, clocked at 1.0625 GHz (941 ps).
+
+Ports, record formats, the configuration ring and its registers, resets and
+every case where two requests meet are in the interface document
+(``doc/interface.rst``). This document gives the function, bit by bit, and the
+structure that implements it. The reference model (``model/prach_model.py``)
+computes exactly the function written here, and where the two disagree the
+disagreement is a fault of one of them, to be fixed.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 4
+     - samples per cycle through rotators and butterflies
+   * - ``ROOTS_MAX``
+     - 16
+     - ``4 * LANES`` roots per occasion
+   * - subcarriers
+     - 139
+     - per block, k = 0 to 138
+   * - blocks
+     - 6
+     - per occasion, b = 0 to 5
+   * - ports
+     - 4
+     - antenna ports, p = 0 to 3
+   * - lags
+     - 256
+     - transform size, n = 0 to 255
+   * - peaks
+     - 8
+     - largest number reported per root
+
+``LANES = 4`` is the built value. ``LANES = 2`` would halve the rotators and
+butterflies and double the time per correlation; it is described in the
+throughput section but not built. ``LANES = 3`` does not divide 256.
+
+Data flow
+---------
+
+Samples flow west to east.
+
+1. **Ingest** (``prach_ingest``) accepts the 834 beats of an occasion after an
+   accepted occasion strobe, checks the block length against ``tlast``, packs
+   four consecutive subcarriers of one port into a 128-bit word and writes it
+   to that port's ingest RAM.
+2. **Reference** (``prach_reference``) generates, for each ingest word read by
+   the transform, the four conjugate reference coefficients, and for the later
+   passes the transform twiddles.
+3. **Rotators** (``prach_rotator``, one per lane) multiply each sample by its
+   coefficient.
+4. **Transform** (``prach_transform``) runs the 256-point inverse transform in
+   three passes through two working frames held in four register-file banks.
+5. **Detector** (``prach_detector``) forms lag powers, accumulates them over
+   the 24 correlations of a root in two accumulator register files, then
+   derives the noise floor and threshold and selects the peaks.
+6. **Doppler estimator** (``prach_doppler``) takes the peaks' complex values
+   from a second sweep, forms block-to-block phase differences and refines an
+   estimate per peak.
+7. **Report** (``prach_report``) formats 64-bit records into a FIFO and sends
+   them on the report stream.
+8. **Sequencer** (``prach_sequencer``) orders roots, sweeps and passes.
+9. **Configuration ring** (``prach_ring``) holds the register set in the
+   ``ring_clk`` domain and hands committed sets to the core.
+
+Arithmetic
+----------
+
+All values are two's complement integers. A complex sample has a 16-bit real
+part I and a 16-bit imaginary part Q.
+
+Rounding
+   ``rhe(v, s)`` is v / 2^s rounded to the nearest integer, ties to the even
+   integer. With ``q = v >>> s`` (floor) and ``r = v - q * 2^s``, the result is
+   ``q + 1`` when ``r > 2^(s-1)``, ``q + (q & 1)`` when ``r = 2^(s-1)``, and
+   ``q`` otherwise.
+
+Saturation
+   ``sat(v)`` limits v to [-32767, 32767]. Every rounding point saturates, so
+   -32768 never leaves a rounding point.
+
+Coefficient
+   A coefficient is a complex pair (C_I, C_Q) of 14-bit integers in
+   [-8191, 8191], scaled by 2^13. For an angle a the coefficient is
+   ``(clamp(round(8192 cos a)), clamp(round(8192 sin a)))``, where ``round`` is
+   to the nearest integer with ties away from zero and ``clamp`` limits to
+   [-8191, 8191]. The value 1 is therefore 8191, not 8192.
+
+Rotation
+   ``rot(x, c)`` of a sample x = (X_I, X_Q) by a coefficient c is
+
+   .. code-block:: text
+
+      P_I = X_I * C_I - X_Q * C_Q
+      P_Q = X_I * C_Q + X_Q * C_I
+      rot = (sat(rhe(P_I, 13)), sat(rhe(P_Q, 13)))
+
+   The rotator takes any 16-bit input, -32768 included.
+
+Half sum and half difference
+   ``hsum(a, b) = sat(rhe(a + b, 1))`` and ``hdif(a, b) = sat(rhe(a - b, 1))``,
+   component by component. Each radix-2 level of the transform uses these, so
+   the transform scales by 1/256 overall.
+
+Multiplication by j
+   ``j * (X_I, X_Q) = (-X_Q, X_I)``. It is exact and has no rounding point.
+
+Reference sequence
+------------------
+
+A root index u (an 8-bit register value, taken modulo 139) defines the phase
+index of subcarrier k:
+
+.. code-block:: text
+
+   phi(k) = (u * k * (k + 1) / 2) mod 139
+
+The conjugate reference coefficient of subcarrier k is the coefficient of the
+angle ``2 pi phi(k) / 139``. The hardware computes phi with second-order
+recursions modulo 139, one per lane and read stream, since pass A reads words
+from three places in a block (see below). For k and k + 4 in one lane,
+
+.. code-block:: text
+
+   phi(k + 4) = phi(k) + delta(k)       (mod 139)
+   delta(k + 4) = delta(k) + 16 u       (mod 139),   delta(k) = u (4k + 10)
+
+so no addition is chained across lanes. The coefficients come from a table of
+139 entries generated by the model.
+
+Transform
+---------
+
+One correlation is the inverse transform of the product of one port's block
+with the conjugate reference:
+
+.. code-block:: text
+
+   X[k] = rot(Y[k], ref(k))   for k = 0..138
+   X[k] = 0                   for k = 139..255
+   x[n] ~ (1/256) sum_k X[k] exp(+j 2 pi k n / 256)
+
+The sum is computed in three passes, radix 4, radix 8 and radix 8, each in 64
+cycles at four samples a cycle. We write the input index as
+``k = 64 a + d`` with ``d = 8 b + c``, and the output lag as
+``n = n1 + 4 n2 + 32 n3`` (a, n1 in 0..3; b, c, n2, n3 in 0..7).
+
+Radix-4 butterfly
+   For inputs v[0..3], with one radix-2 level per line:
+
+   .. code-block:: text
+
+      s0 = hsum(v0, v2)    s1 = hsum(v1, v3)
+      t0 = hdif(v0, v2)    t1 = j * hdif(v1, v3)
+      out[0] = hsum(s0, s1)   out[2] = hdif(s0, s1)
+      out[1] = hsum(t0, t1)   out[3] = hdif(t0, t1)
+
+   This is the inverse 4-point transform ``out[m] = sum v[i] j^(i m)``, scaled
+   by 1/4.
+
+Radix-8 butterfly
+   For inputs v[0..7], let w1 = coefficient of angle pi/4 = (5793, 5793) and
+   w3 = coefficient of angle 3 pi/4 = (-5793, 5793).
+
+   .. code-block:: text
+
+      level 1, i = 0..3:  e[i] = hsum(v[i], v[i+4])
+                          g[0] = hdif(v0, v4)
+                          g[1] = rot(hdif(v1, v5), w1)
+                          g[2] = j * hdif(v2, v6)
+                          g[3] = rot(hdif(v3, v7), w3)
+      levels 2 and 3:     (out[0], out[4], out[2], out[6]) = radix-4 butterfly of e,
+                          (out[1], out[5], out[3], out[7]) = radix-4 butterfly of g,
+                          each taken as (out[0], out[2], out[1], out[3]) of that butterfly
+
+   In words, the radix-4 butterfly of e gives out[0], out[2], out[4], out[6]
+   from its outputs 0, 1, 2, 3 in that order, and that of g gives out[1],
+   out[3], out[5], out[7]. The result is the inverse 8-point transform scaled
+   by 1/8.
+
+Pass A (radix 4)
+   Group d (d = 0..63, one group a cycle, in increasing d) takes
+   ``X[d], X[d+64], X[d+128], X[d+192]`` as v[0..3] and writes
+   ``A[n1][d] = out[n1]``. Inputs with k >= 139 are zero. The reference
+   rotation is applied before the butterfly, so pass A has no twiddle.
+
+Pass B (radix 8)
+   Group (n1, c) takes ``v[b] = rot(A[n1][8 b + c], tw(d * n1))`` for b = 0..7,
+   where ``tw(e)`` is the coefficient of angle ``2 pi e / 256``, and writes
+   ``B[n1][c][n2] = out[n2]``.
+
+Pass C (radix 8)
+   Group (n1, n2) takes ``v[c] = rot(B[n1][c][n2], tw(4 c n2))`` for c = 0..7
+   and gives ``x[n1 + 4 n2 + 32 n3] = out[n3]``.
+
+Each twiddle angle is at most 196 steps of 2 pi / 256, and the twiddle table
+has 256 entries generated by the model.
+
+Ingest words and the corner turn
+   Word m (m = 0..34) of a block holds subcarriers 4m to 4m+3 of one port,
+   lane j holding subcarrier 4m + j. Pass A needs, for group d = 4m + j,
+   subcarriers d, d + 64, d + 128 and d + 192, which lie in words m, m + 16,
+   m + 32 and m + 48. Word m + 48 never exists, and word m + 32 exists only for
+   m <= 2, so pass A reads words m and m + 16 for every m = 0..15, and word
+   m + 32 for m = 0, 1, 2: 35 reads in 64 cycles, never past word 34 of the
+   block. The rotators apply the reference to each word as it is read, and a
+   4 x 4 corner-turn buffer then hands the lanes one group a cycle. Lane 3 of
+   word 34 (k = 139) and every input with k >= 139 are forced to zero at the
+   corner turn, data and coefficient alike, because the words of the next
+   block follow word 34.
+
+Working frames and banks
+   After pass A the sample ``A[n1][8x + c]`` has frame index
+   ``i = 64 n1 + 8 x + c``; pass B writes ``B[n1][c][n2]`` at the index with
+   x = n2. Four banks hold the 256 samples of each of the two frames:
+
+   .. code-block:: text
+
+      bank(i)    = (n1 + x + (x >> 2) + c + (c >> 2)) mod 4
+      address(i) = 8 x + c
+
+   Each bank is a 64 x 64 register file. Bits 31:0 of a word hold the sample
+   of frame 0 and bits 63:32 that of frame 1, with I in the low half of each
+   sample. Pass A writes frame 0, pass B reads frame 0 and writes frame 1, and
+   pass C reads frame 1 and writes nothing. The write mask selects the frame.
+   The four samples of every cycle fall in four different banks when the
+   lanes carry these sets:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Pass
+        - Reads in one cycle
+        - Writes in one cycle
+      * - A
+        - ingest word
+        - n1 = 0..3 of one group
+      * - B
+        - b = 0..3, then b = 4..7 of a group
+        - n2 in {0, 2, 4, 6}, then {1, 3, 5, 7}
+      * - C
+        - c = 0..3, then c = 4..7 of a group
+        - none
+
+   The model checks all 256 index sets of each pass exhaustively.
+
+Pass schedule
+   Passes run back to back in 64-cycle slots, in the order
+   A(n), C(n-1), B(n), A(n+1), C(n), B(n+1), where n counts correlations. Each
+   pass reads what a pass two slots earlier wrote, so any read-to-write
+   latency up to 64 cycles costs nothing. All passes have the same latency, so
+   in any cycle the write port of a bank serves at most one pass.
+
+Detector
+--------
+
+Pass C hands the detector four lags a cycle, ``r, r + 64, r + 128, r + 192``
+for one r in 0..63.
+
+Lag power
+   ``t[n] = (I^2 + Q^2) >> 12``, the upper 20 bits of the 32-bit power.
+
+Accumulation
+   For the 24 correlations of a root in sweep 1,
+   ``S[n] = min(S[n] + t[n], 2^24 - 1)``, with the first correlation writing
+   ``S[n] = t[n]`` without reading. With 16-bit I and Q the largest term is
+   2^19, so 24 terms reach at most 12,582,912 and the saturation never acts.
+   The saturating adder stays, and its saturating branch is excluded from
+   coverage for this reason.
+
+Accumulator RAMs
+   Accumulator RAM h (h = 0, 1) holds at address r the sums of lag
+   ``128 h + r`` in bits 23:0 and lag ``128 h + 64 + r`` in bits 55:32. The
+   four lags of a pass C cycle thus fall into one word of each RAM, which is
+   read, added and written back in a three-cycle pipeline. A lag is written
+   once per correlation, so there is no read-after-write hazard.
+
+Noise floor and threshold
+   After the 24th correlation, ``F = (sum of S[n] over all 256 lags) >> 8``
+   and ``T = (F * THRESHOLD) >> 3``, with the 8-bit THRESHOLD register in units
+   of 1/8.
+
+Peak selection
+   A lag is a candidate when ``S[n] > T``. The peaks are the candidates with
+   the largest S, at most eight, ranked from the largest; equal sums rank the
+   lower lag first. The list is ready within 128 cycles of the last pass C
+   output of the root's 24th correlation, which is before the first output of
+   the root's next pass C.
+
+Noise level needed
+   The transform scales by 1/256 and the power is truncated by 2^12, so a weak
+   input leaves every term at zero. For white noise of sigma LSB rms per
+   component at the input, the lag value has ``sigma * sqrt(139) / 256`` rms per
+   component and the mean term is about ``2 (sigma * 0.0461)^2 / 4096``. The
+   floor is resolved (a mean term of at least 4) for sigma of at least about
+   3,000 LSB. The test vectors use 4,000 LSB rms noise.
+
+Doppler estimator
+-----------------
+
+Sweep 2 of a root repeats its 24 correlations in block-major order (blocks 0
+to 5, ports 0 to 3 within a block) and captures, from pass C, the complex value
+``v[i][p][b]`` of each peak i at its lag. After block b >= 1:
+
+.. code-block:: text
+
+   Z[i][b] = sum over p of v[i][p][b] * conj(v[i][p][b-1])      (exact, 36 bits)
+
+and the phase ``theta[i][b] = cordic(Z[i][b])`` in units of 2^-16 turn. The
+CORDIC is exactly this, with ``>>>`` an arithmetic shift (floor):
+
+.. code-block:: text
+
+   x = Re Z, y = Im Z, z = 0
+   if x < 0:  x = -x, y = -y, z = 32768
+   for i in 0..14:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+   theta = z mod 65536
+   ATAN[i] = floor(atan(2^-i) * 65536 / (2 pi) + 0.5)
+
+The five phases of a peak then issue back to back into the recursive update,
+in 16-bit wrap-around arithmetic, where ``d >>> 2`` shifts the signed 16-bit
+difference:
+
+.. code-block:: text
+
+   est = theta[i][1]
+   for b in 2..5:  est = est + ((theta[i][b] - est) >>> 2)
+
+The difference is formed before the shift. Note that
+``est + (theta >>> 2) - (est >>> 2)`` is a different function (est 0x7000 and
+theta 0x9000 give 0x3800, not 0x7800). The update is one cycle per phase: an
+eight-way context select, a three-input 16-bit add and a hold mux. The final
+``est`` is the reported Doppler, in 2^-16 turn per block.
+
+Sequencer and throughput
+------------------------
+
+An occasion is processed once all 834 beats are in the ingest RAMs. For each
+configured root slot s = 0..R-1, the sequencer runs sweep 1 (24 correlations,
+block-major), then sweep 2 (24 correlations, block-major). It issues passes A
+and B of sweep 2 before the root's peaks are known, and drops the rest of
+sweep 2 when the root has no peak, at a cost of at most two correlation slots.
+The Doppler tail and the reports of a root overlap sweep 1 of the next root.
+The ingest stream reopens once the sequencer has issued the occasion's last
+pass A read, which belongs to sweep 2 of the last root, or to its sweep 1 when
+that sweep 2 is dropped.
+
+One correlation leaves the engine every 192 cycles at ``LANES = 4``. A
+16-root occasion with a preamble on every root needs
+16 x 48 x 192 = 147,456 cycles plus the pipeline fill and drain. The
+requirement is 150 us, or 159,375 cycles, counted from the last ingest beat of
+the occasion to the ``tlast`` of its last report with ``m_axis_rpt_tready``
+held high. At ``LANES = 2`` the same holds for 8 roots.
+
+The report FIFO holds 16 records, more than one root's peaks and the end
+record, so the engine keeps running while the MAC stalls for less than one
+root's time. Beyond that the engine stalls at a slot boundary and no record is
+lost.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_ing_ram0..3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - one per port, word ``35 b + m`` holds word m of block b
+   * - ``u_bank0..3``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - the two working frames
+   * - ``u_acc0..1``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - the 256 lag sums, two per word
+
+The macros have a typical view only (0.7 V, 25 C), so timing derates them by
+10%. A read costs 218 ps, 240 ps derated, and setup and hold are 50 ps. The
+ingest RAM has no write mask, so every write is a whole word. The register file
+model shipped with the platform has the wrong ports, so ours
+(``rtl/models/fakeregfile_64x64.sv``) is written from its Liberty view. No RAM
+is reset. Every location is written before it is read.
