@@ -144,12 +144,17 @@ accepted ``occ_strobe`` and stays high until the
 834th transfer, after which it falls in the next cycle.
 
 Occasion strobe
-   ``occ_strobe`` is accepted when the block is ready for a new occasion,
-   that is, when no occasion is being collected and the sequencer has issued
-   the last pass A read of the previous occasion. The 834 transfers after an
-   accepted strobe form the occasion. A strobe that arrives while the block is
-   not ready is ignored and sets the strobe-overrun flag, which the next end
-   record and the STATUS register show.
+   ``occ_strobe`` opens an occasion. It comes in the same cycle as the first
+   beat or at any time before it, and the 834 transfers that follow its
+   acceptance form the occasion. Beats offered without an accepted strobe wait,
+   since ``s_axis_ing_tready`` stays low. The strobe is accepted when the block
+   is ready for a new occasion, that is, when no occasion is being collected
+   and the sequencer has issued the last pass A read of the previous occasion.
+   A strobe that arrives while the block is not ready is remembered, one deep,
+   and accepted as soon as the block is ready, so the frame timer needs no
+   handshake. A strobe that arrives while one is already remembered is dropped
+   and sets the strobe-overrun flag, which the next end record and the STATUS
+   register show.
 
 Format errors
    The beat count defines the structure. A beat with ``tlast`` high that is
@@ -308,19 +313,31 @@ Commit
    domain. While the set is locked, writes to ROOT_COUNT, THRESHOLD and ROOT
    and further commits are refused: they change nothing, the frame leaves with
    the refused bit, and STATUS bit 2 is set. Reads and writes to STATUS are
-   served. The core loads the set at the next occasion boundary, that is, at
-   once when no occasion is in process, or otherwise after the end record of
-   the current occasion has been queued. It then raises an acknowledge, and
-   the request and acknowledge fall in turn (a four-phase handshake). The set
-   unlocks when the acknowledge has fallen. A strobe accepted in the cycle in
-   which the set is loaded uses the new set. The set stays stable in the ring
-   while the core samples it.
+   served. The core loads the set at the next occasion boundary, which is
+   the start of an occasion's processing (its first pass A). The core loads a
+   committed set at once while no occasion is being processed, and an
+   occasion whose processing is due waits the few cycles that a load in
+   progress needs, so a set committed before an occasion starts applies to the
+   whole of that occasion, and an occasion in process never sees a change.
+   The core then raises an acknowledge, and the request and acknowledge fall
+   in turn (a four-phase handshake). The set unlocks when the acknowledge has
+   fallen.
 
 Status transfer
    The core sends the configured level and the ingest-error and
    strobe-overrun events to the ring by a second four-phase handshake. Events
    stay held in the core until the ring has acknowledged them, so none is
    lost, and events that arrive during a transfer go with the next one.
+
+Sampling across the clocks
+   In both handshakes the sender holds the data unchanged while its request
+   is high. The receiver captures the data two cycles of its own clock after
+   it sees the synchronized request rise, and uses them only if it still sees
+   the request high four cycles of its own clock after the capture. A reset of
+   the sending domain drops the request and the data on one edge, and the
+   receiver sees the request fall within three of its cycles, so data
+   captured while they were changing are never used. This holds for any reset
+   length, so the minimum lengths below need no extra time for it.
 
 A ring read and a status update that meet in one ``ring_clk`` cycle give the
 value from before the update.
@@ -356,9 +373,9 @@ are not cleared and are never read before they are written.
 
 A reset of one domain alone leaves the other running.
 
-- A ring reset during a pending commit drops the request. A request that
-  falls before the core has loaded the set is ignored, and the core keeps the
-  set it has. A request already served completes the handshake.
+- A ring reset during a pending commit drops the request. A request that the
+  core sees fall before it has loaded the set is ignored, and the core keeps
+  the set it has. A request already served completes the handshake.
 - A core reset during a pending commit leaves the request up, and the core
   serves it after the reset ends, as a new commit.
 - After a core reset the core runs on the default settings (the reset values

@@ -186,13 +186,11 @@ Radix-8 butterfly
                           g[1] = rot(hdif(v1, v5), w1)
                           g[2] = j * hdif(v2, v6)
                           g[3] = rot(hdif(v3, v7), w3)
-      levels 2 and 3:     (out[0], out[4], out[2], out[6]) = radix-4 butterfly of e,
-                          (out[1], out[5], out[3], out[7]) = radix-4 butterfly of g,
-                          each taken as (out[0], out[2], out[1], out[3]) of that butterfly
+      levels 2 and 3:     radix-4 butterflies of e and of g
 
-   In words, the radix-4 butterfly of e gives out[0], out[2], out[4], out[6]
-   from its outputs 0, 1, 2, 3 in that order, and that of g gives out[1],
-   out[3], out[5], out[7]. The result is the inverse 8-point transform scaled
+   The radix-4 butterfly of e gives out[0], out[2], out[4], out[6] from its
+   outputs 0, 1, 2, 3 in that order, and that of g gives out[1], out[3],
+   out[5], out[7]. The result is the inverse 8-point transform scaled
    by 1/8.
 
 Pass A (radix 4)
@@ -259,7 +257,19 @@ Working frames and banks
         - c = 0..3, then c = 4..7 of a group
         - none
 
-   The model checks all 256 index sets of each pass exhaustively.
+   The model checks the 64 cycles of every read and write set exhaustively.
+
+Read during write
+   Each bank word holds both frames, so a write to one frame and a read of
+   the other can meet on one word. The register file does not define the read
+   data then, and our model of it returns X. The delayed writes of pass A(n)
+   run into the slot of pass C(n-1), which reads frame 1, while pass B writes
+   only into the slot of a pass A, which reads no bank. The latency L of every
+   pass is therefore at most 32 cycles, pass A writes addresses in increasing
+   order, and pass C reads its groups with n2 = 0..3 (addresses 0 to 31) in
+   its first 32 cycles. A(n) writes addresses 64 - L to 63 during those
+   cycles, so no bank reads the word being written. The model checks this for
+   every cycle of the schedule.
 
 Pass schedule
    Passes run back to back in 64-cycle slots, in the order
@@ -310,7 +320,8 @@ Noise level needed
    component at the input, the lag value has ``sigma * sqrt(139) / 256`` rms per
    component and the mean term is about ``2 (sigma * 0.0461)^2 / 4096``. The
    floor is resolved (a mean term of at least 4) for sigma of at least about
-   3,000 LSB. The test vectors use 4,000 LSB rms noise.
+   2,000 LSB. The test vectors use 4,000 LSB rms noise, a mean term of about
+   16.
 
 Doppler estimator
 -----------------
@@ -354,7 +365,12 @@ eight-way context select, a three-input 16-bit add and a hold mux. The final
 Sequencer and throughput
 ------------------------
 
-An occasion is processed once all 834 beats are in the ingest RAMs. For each
+An occasion is processed once all 834 beats are in the ingest RAMs and the
+previous occasion's end record has been queued. Its configuration is taken
+when its first pass A is issued, and the root slot and root index travel with
+each correlation's results to the detector, the Doppler estimator and the
+report, so a configuration loaded for the next occasion never reaches the tail
+of this one. For each
 configured root slot s = 0..R-1, the sequencer runs sweep 1 (24 correlations,
 block-major), then sweep 2 (24 correlations, block-major). It issues passes A
 and B of sweep 2 before the root's peaks are known, and drops the rest of

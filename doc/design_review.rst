@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had only the
+statement of work and the plan. They worked concrete cases through it and
+reported only faults they could show. Each row gives the failing case, the
+fix now in the specification, and the test or run that covers it. Bench runs
+are the ``+test=`` runs of ``tb/prach_tb.sv``; model checks are those of
+``python3 model/prach_model.py --check``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pass A read word m+32 for every m, so for m = 3 to 15 it took words
+       0 to 12 of the next block (never-written words for block 5), and lane
+       3 of word 34 (k = 139) was not forced to zero. 53 inputs of every
+       correlation were wrong.
+     - serious
+     - Word m+32 is read only for m <= 2, and every input with k >= 139 is
+       zero at the corner turn, data and coefficient.
+     - model check of the read range; assertion in ``prach_transform`` that
+       pass A never reads past word 34; every bench run compares against
+       vectors whose blocks differ
+   * - R2
+     - Ingest reopened only when sweep 2 read the last block of the last
+       root, which a dropped sweep 2 never does, so an occasion without a
+       preamble on its last root hung the block.
+     - serious
+     - Ingest reopens once the last pass A read of the occasion is issued,
+       from sweep 2 or from sweep 1 when sweep 2 is dropped.
+     - run ``two_occasions``
+   * - R3
+     - With a commit toggle, ring writes made after a commit but before the
+       occasion boundary were loaded as committed, a write in the load cycle
+       was taken half old and half new, and a status toggle that changed
+       twice in one ring cycle was lost.
+     - serious
+     - Four-phase commit handshake with the ring set locked and writes
+       refused until the acknowledge falls; status by a second four-phase
+       handshake with sticky bits.
+     - run ``ring``
+   * - R4
+     - With a toggle, a ring reset after one commit looked like a commit of
+       the defaults, after two commits like none, and a core reset reloaded
+       or not by parity.
+     - serious
+     - The handshake of R3. A request that falls with a ring reset is
+       ignored, a request pending when a core reset ends is served, and the
+       core runs unconfigured on defaults after its reset.
+     - runs ``core_reset``, ``ring_reset`` and ``resets_min``
+   * - R5
+     - The core was sized on the cell area after repair, so 225 x 160 um gave
+       40% to 43% at the start instead of 46%.
+     - serious
+     - Core area = (synthesized scan netlist cell area + 7,022 um2 of
+       macros) / 0.46 at 1.4:1.
+     - floorplan script; the CI floorplan check prints the starting
+       utilization
+   * - R6
+     - Two ingest RAM pairs stacked need 172 um of height against a core of
+       about 150 um, so the west zone spilled over half the width and could
+       put the clock pin under a RAM.
+     - serious
+     - The pairs stand side by side and staggered, south pair at the west
+       end and north pair next to it, with the reference and rotators in the
+       pockets and the banks from about x = 120 um.
+     - placement picture and density map in ``runs/``; CI check of macro
+       positions and orientations
+   * - R7
+     - A hand-built trunk with about a hundred inferred clock gates gave
+       84 ps of skew on ASAP7, over the 80 ps limit.
+     - serious
+     - The tree builder builds the whole tree, clock wires are estimated on
+       M5, and the macro clock pins hang on the register tree.
+     - flow clock tree settings; our own insertion and skew measurement over
+       every flop and macro pin at SS and FF in the first full pass
+   * - R8
+     - Rotating 30000 + j30000 at reference phase 17 gives I = 42422, and
+       (32767 - (-32768)) / 2 rounds to 32768, both outside 16 bits.
+     - minor
+     - Saturation to [-32767, 32767] at every rounding point, in the model
+       and the RTL.
+     - run ``fullscale``
+   * - R9
+     - The accumulator can never saturate: 24 terms of at most 2^19 reach
+       12,582,912.
+     - minor
+     - The saturating adder stays and its branch is excluded from coverage
+       with this derivation; a full-scale run replaces a saturation run.
+     - coverage exclusion; run ``fullscale``
+   * - R10
+     - Each word holds both frames, which doubled the wires into the lane
+       permutation.
+     - minor
+     - The frame select stands beside each bank's read pins.
+     - transform RTL; placed timing of the bank-to-lane paths
+   * - R11
+     - ``m_axis_rpt_tready`` cannot be registered at the pin, since a
+       registered master must use it in the same cycle.
+     - minor
+     - The path is stated, 443 ps available, about 170 ps needed.
+     - port timing in sign-off
+   * - R12
+     - ``est + (phase >>> 2) - (est >>> 2)`` differs from the required update
+       in a quarter of cases.
+     - minor
+     - The difference is formed before the shift, and the model fixes the
+       function.
+     - model check of the counter-example; every bench run with a preamble
+   * - R13
+     - A fixed 16-root workload cannot hold at ``LANES = 2``.
+     - minor
+     - The workload uses ``ROOTS_MAX`` roots.
+     - run ``workload``
+   * - R14
+     - Insertion delay and skew as sign-off goals would count registers
+       only, not macro clock pins.
+     - not adopted
+     - Our own script measures every flop and macro pin at both corners.
+     - own clock measurement script
+   * - R15
+     - A cell count of 50,000 as a limit.
+     - not adopted
+     - The count is an estimate; the ceiling stays at twice it, and
+       ``LANES`` is set from the first synthesis.
+     - synthesis record in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port delays counted from our own clock arrival ignore the neighbours'
+       350 ps spine latency. With our tree at 250 ps the real
+       ``m_axis_rpt_tready`` budget is 343 ps, not 443 ps.
+     - serious
+     - Every ingest and report port is also constrained against a virtual
+       clock that carries the spine latency, so both references are timed.
+     - the functional SDC; sign-off timing
+   * - S2
+     - The delayed writes of pass A(n) overlap the reads of pass C(n-1) in
+       the same banks, and a read of the word being written has no defined
+       result.
+     - serious
+     - Latency at most 32 cycles, and pass C reads addresses 0 to 31 first
+       while pass A writes 32 to 63. The register file model returns X on a
+       collision.
+     - model check over the schedule; the register file model in every run
+   * - S3
+     - A strobe that arrives while ingest is stalled by report backpressure
+       was either dropped or kept, depending on the reading, and a dropped
+       one loses the occasion.
+     - serious
+     - The strobe comes with or before the first beat, is remembered one
+       deep while the block is not ready, and a second one sets the
+       overrun flag.
+     - runs ``backpressure`` and ``ingest_error``
+   * - S4
+     - With occasions overlapping, "next occasion boundary" could mean the
+       strobe or the start of processing, and the two readings apply a
+       commit to different occasions.
+     - serious
+     - The boundary is the start of an occasion's processing, and the root
+       slot and index travel with each root's results.
+     - run ``ring``
+   * - S5
+     - A reset of the sending domain clears a request and its data on one
+       edge while the receiver's synchronizer still shows the request high,
+       so the receiver could load cleared bits.
+     - serious
+     - The receiver captures two cycles after the rise and uses the data only
+       if the request is still high four cycles after the capture.
+     - runs ``ring_reset`` and ``resets_min``
