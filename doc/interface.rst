@@ -181,7 +181,7 @@ Peak record
       * - 63
         - 0 (peak record)
       * - 62:59
-        - root slot s, 0 to 15
+        - root slot s, 0 to 7
       * - 58:56
         - rank, 0 for the largest sum
       * - 55:48
@@ -265,7 +265,7 @@ Registers
       * - 0x01
         - ROOT_COUNT
         - 4:0
-        - 16
+        - 8
         - read, write
       * - 0x02
         - THRESHOLD
@@ -278,14 +278,14 @@ Registers
         - 0
         - read, write 1 to clear bits 4:2
       * - 0x10 + s
-        - ROOT[s], s = 0..15
+        - ROOT[s], s = 0..7
         - 7:0
         - s + 1
         - read, write
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, without
-the refused bit. ROOT_COUNT values of 0 are taken as 1 and values above 16 as
-16, while the register reads back as written. THRESHOLD is in units of 1/8 of
+the refused bit. ROOT_COUNT values of 0 are taken as 1 and values above 8 as
+8, while the register reads back as written. THRESHOLD is in units of 1/8 of
 the noise floor. A root index is taken modulo 139.
 
 STATUS

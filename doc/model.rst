@@ -21,7 +21,9 @@ Checks
 
 ``python3 model/prach_model.py --check`` runs the structural checks and prints
 one PASS or FAIL line each. It exits with a non-zero status when any check
-fails.
+fails. The cycle sets of the bank, accumulator and schedule checks are built
+from the pair table and the group orders of the specification, two samples a
+cycle in 128-cycle slots (``slot_groups`` and ``pass_c_output_lags``).
 
 .. list-table::
    :header-rows: 1
@@ -29,20 +31,26 @@ fails.
    * - Check
      - What it shows
    * - ``banks``
-     - bank and address are a bijection of the 256 frame indices, and every
-       cycle of pass A writes, pass B reads and writes and pass C reads touches
-       four different banks
+     - bank and address are a bijection of the 256 frame indices, each of
+       pass A writes, pass B reads and writes and pass C reads touches every
+       index once, and every cycle of them touches two different banks
    * - ``accumulator``
-     - the four lags of every pass C cycle fall into one word of each
-       accumulator RAM, two lags in each
+     - lags r and r + 128 of every pass C cycle go to RAM 0 and RAM 1 at the
+       same address and half, and a cycle simulation of the three-cycle
+       read-add-write over three correlations, with each write masked to its
+       half, gives the exact sums and never reads a word in the cycle in which
+       it is written
    * - ``reads``
      - pass A reads words 0 to 34 of a block once each (35 reads), word m + 32
-       only for m <= 2, and the phase recursion of every lane gives phi(k)
+       only for m <= 2, and the phase recursion of each of the four word
+       positions gives phi(k)
    * - ``schedule``
      - in the slot order A(n), C(n-1), B(n) with and without idle slots, for
-       every pass latency from 2 to 32 cycles, no bank port serves two
-       accesses in a cycle, no bank reads the word being written, and every
-       read returns what the pass two slots earlier wrote
+       every pass latency from 2 to 64 cycles, no bank port serves two
+       accesses in a cycle, no bank reads a word in the cycle in which it is
+       written (whichever frames the two address, so pass B against its own
+       writes too), and every read returns what the pass two slots earlier
+       wrote
    * - ``transform``
      - the three passes agree with a floating-point inverse DFT within 3 LSB,
        for a random input and a single impulse
@@ -60,12 +68,18 @@ fails.
 The radix-8 check keeps its inputs within 16383, because a full-scale W8
 rotation saturates by design and would not match the DFT. The CORDIC bound is
 3 LSB because the rounded step angles of 15 iterations add up to about 3 LSB in
-the worst case (3.006 LSB over all 65,536 angles).
+the worst case (3.006 LSB over all 65,536 angles). The schedule check also
+prints the smallest latency above 64 that fails, for the orders of the
+specification 117 cycles (pass C reads a word that the pass A before it writes), so
+the limit of 64 holds with margin.
 
 Each check can be seen to fail. ``--check --break NAME`` injects a fault into
 the subject of check NAME before the checks run, for example a bank function
-without its ``x >> 2`` term, pass C groups in reverse order, conjugated
-twiddles, or the three-input form of the Doppler update. Every NAME in the table above is accepted.
+without its ``x >> 2`` term, conjugated twiddles, or the three-input form of
+the Doppler update. The schedule fault runs the pass C groups from n2 = 7 down
+and writes the pass B pairs starting with (out[2], out[6]), so that both a
+pass C read against pass A writes and a pass B read against its own writes
+are reported. Every NAME in the table above is accepted.
 
 Generators
 ----------
@@ -90,14 +104,14 @@ Generators
      - ``ATAN[step]`` in 2^-16 turn, 0 for 15
 
 ``python3 model/gen_vectors.py`` writes the test vectors under
-``tests/cases/<case>/`` in about five seconds. All random data come from fixed
+``tests/cases/<case>/`` in about three seconds. All random data come from fixed
 seeds, so the output is the same on every run.
 
 Vector formats
 --------------
 
 Each case folder holds four files. The data files have no comment lines, and
-``tests/cases/README.rst`` notes that they are generated.
+the README of ``tests/cases`` notes that they are generated.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +136,8 @@ Each case folder holds four files. The data files have no comment lines, and
    * - ``case.txt``
      - text
      - the occasion count and numbers, configuration, preambles (root slot,
-       lag, amplitude, Doppler), noise level, peaks per root and the end-record
-       flags that are set
+       lag, amplitude, Doppler), noise level, the engine time at 384 cycles a
+       correlation, peaks per root and the end-record flags that are set
 
 Every case assumes a core reset before its first occasion, so the occasions
 are numbered from 0. None of the cases sets the strobe-overrun flag (end record
@@ -141,9 +155,9 @@ Cases
      - Roots
      - Contents
    * - ``workload``
-     - 16
+     - 8
      - a preamble on every root at distinct lags, Doppler from 300 to 3000 in
-       both directions, 4,000 LSB rms noise, threshold 24
+       both directions, 4,000 LSB rms noise, threshold 40
    * - ``two_occasions``
      - 2
      - occasion 0 with a preamble on slot 0 only (the last root drops its sweep
@@ -164,19 +178,26 @@ Cases
      - threshold 64, root registers 25, 200 and 159 (taken modulo 139),
        preambles on slots 0 and 2
    * - ``defaults``
-     - 16
-     - no configuration (end record bit 44 set), preambles on slots 0 and 15
+     - 8
+     - no configuration (end record bit 44 set), preambles on slots 0 and 7
    * - ``ranking``
      - 1
      - two equal noise-free preambles and threshold 4, so that 12 lags pass the
        threshold, sums tie inside the reported eight and across the cut
 
-The workload runs at threshold 24 instead of the default 80. When all sixteen
-roots carry a preamble of equal power, the other fifteen preambles add to the
-floor of each root, and a peak reaches at most 139/16 (about 8.7) times the
-floor, which is below the factor of 10 of threshold 80. At threshold 24 (three
-times the floor) the weakest root of the case has its peak at 4.1 times its
-floor, and every root runs both sweeps.
+The workload runs at threshold 40 instead of the default 80. When all eight
+roots carry a preamble of equal amplitude A, every preamble adds to the floor
+of each root, and with noise of sigma LSB rms per component a peak reaches
+about 139 A^2 / (8 A^2 + 2 sigma^2) times the floor, 10.6 for A = 2,500 and
+sigma = 4,000. That is too close to the factor of 10 of threshold 80.
+Threshold 40 (five times the floor) lies in the middle: the weakest peak of the
+case is 9.2 times its floor and no lag more than one away from a preamble lag
+exceeds 2.7 times, a margin of about 1.85 on either side.
+
+A root with a peak costs 48 correlations of 384 cycles (18,432 cycles) and a
+root without one about 26 (9,984 cycles), so the cases other than
+``workload`` (147,456 cycles) and ``defaults`` (96,768) keep to three roots or
+fewer. Each ``case.txt`` gives the total.
 
 Saturation in the transform
 ---------------------------

@@ -27,10 +27,10 @@ Sizes
      - Value
      - Meaning
    * - ``LANES``
-     - 4
+     - 2
      - samples per cycle through rotators and butterflies
    * - ``ROOTS_MAX``
-     - 16
+     - 8
      - ``4 * LANES`` roots per occasion
    * - subcarriers
      - 139
@@ -48,9 +48,11 @@ Sizes
      - 8
      - largest number reported per root
 
-``LANES = 4`` is the built value. ``LANES = 2`` would halve the rotators and
-butterflies and double the time per correlation; it is described in the
-throughput section but not built. ``LANES = 3`` does not divide 256.
+``LANES = 2`` is the built value. The first synthesis at ``LANES = 4`` gave
+76,489 cells, of which the transform alone took about 42,700, so two lanes come
+nearest the planned 50,000 placed cells (``runs/``, first synthesis). At two
+lanes each pass takes 128 cycles, a correlation 384 cycles, and the root count
+per occasion halves with the lane count. ``LANES = 3`` does not divide 256.
 
 Data flow
 ---------
@@ -134,7 +136,7 @@ index of subcarrier k:
 
 The conjugate reference coefficient of subcarrier k is the coefficient of the
 angle ``2 pi phi(k) / 139``. The hardware computes phi with second-order
-recursions modulo 139, one per lane and read stream, since pass A reads words
+recursions modulo 139, one per word position and read stream, since pass A reads words
 from three places in a block (see below). For k and k + 4 in one lane,
 
 .. code-block:: text
@@ -157,8 +159,8 @@ with the conjugate reference:
    X[k] = 0                   for k = 139..255
    x[n] ~ (1/256) sum_k X[k] exp(+j 2 pi k n / 256)
 
-The sum is computed in three passes, radix 4, radix 8 and radix 8, each in 64
-cycles at four samples a cycle. We write the input index as
+The sum is computed in three passes, radix 4, radix 8 and radix 8, each in 128
+cycles at two samples a cycle. We write the input index as
 ``k = 64 a + d`` with ``d = 8 b + c``, and the output lag as
 ``n = n1 + 4 n2 + 32 n3`` (a, n1 in 0..3; b, c, n2, n3 in 0..7).
 
@@ -194,7 +196,7 @@ Radix-8 butterfly
    by 1/8.
 
 Pass A (radix 4)
-   Group d (d = 0..63, one group a cycle, in increasing d) takes
+   Group d (d = 0..63, one group every two cycles, in increasing d) takes
    ``X[d], X[d+64], X[d+128], X[d+192]`` as v[0..3] and writes
    ``A[n1][d] = out[n1]``. Inputs with k >= 139 are zero. The reference
    rotation is applied before the butterfly, so pass A has no twiddle.
@@ -217,9 +219,10 @@ Ingest words and the corner turn
    subcarriers d, d + 64, d + 128 and d + 192, which lie in words m, m + 16,
    m + 32 and m + 48. Word m + 48 never exists, and word m + 32 exists only for
    m <= 2, so pass A reads words m and m + 16 for every m = 0..15, and word
-   m + 32 for m = 0, 1, 2: 35 reads in 64 cycles, never past word 34 of the
-   block. The rotators apply the reference to each word as it is read, and a
-   4 x 4 corner-turn buffer then hands the lanes one group a cycle. Lane 3 of
+   m + 32 for m = 0, 1, 2: 35 reads in 128 cycles, never past word 34 of the
+   block. The two rotators apply the reference to each word as it is read,
+   two subcarriers a cycle, and a corner-turn buffer then hands the lanes one
+   group every two cycles. Lane 3 of
    word 34 (k = 139) and every input with k >= 139 are forced to zero at the
    corner turn, data and coefficient alike, because the words of the next
    block follow word 34.
@@ -238,8 +241,9 @@ Working frames and banks
    of frame 0 and bits 63:32 that of frame 1, with I in the low half of each
    sample. Pass A writes frame 0, pass B reads frame 0 and writes frame 1, and
    pass C reads frame 1 and writes nothing. The write mask selects the frame.
-   The four samples of every cycle fall in four different banks when the
-   lanes carry these sets:
+   The two samples of every cycle fall in two different banks when the lanes
+   carry these pairs, in which each radix-2 butterfly of the first level (for
+   reads) or the last level (for writes) finds both its operands in one cycle:
 
    .. list-table::
       :header-rows: 1
@@ -248,16 +252,26 @@ Working frames and banks
         - Reads in one cycle
         - Writes in one cycle
       * - A
-        - ingest word
-        - n1 = 0..3 of one group
+        - two subcarriers of an ingest word
+        - n1 in {0, 2}, then {1, 3} of a group
       * - B
-        - b = 0..3, then b = 4..7 of a group
-        - n2 in {0, 2, 4, 6}, then {1, 3, 5, 7}
+        - b in {i, i + 4} of a group, i = 0..3
+        - n2 in {i, i + 4}, i = 0..3
       * - C
-        - c = 0..3, then c = 4..7 of a group
+        - c in {i, i + 4} of a group, i = 0..3
         - none
 
-   The model checks the 64 cycles of every read and write set exhaustively.
+   The groups and pairs go in this order. Pass A takes groups d = 0..63, with
+   v[0] and v[2] (k = d and d + 128) in the first cycle of a group and v[1]
+   and v[3] in the second, and writes (out[0], out[2]) and then
+   (out[1], out[3]). Pass B takes groups (n1, c) with n1 = g >> 3 and c = g & 7
+   for g = 0..31, reads b = i and i + 4 in cycle i of the group, and writes
+   the pairs (out[0], out[4]), (out[2], out[6]), (out[1], out[5]) and
+   (out[3], out[7]) in that order. Pass C takes groups (n1, n2) with n2 = g >> 2
+   and n1 = g & 3, reads c = i and i + 4 in cycle i, and hands the detector
+   its output pairs in the same order as pass B writes them. The bank function adds x >> 2 and
+   c >> 2, so that b and b + 4 always differ by one bank. The model checks the
+   128 cycles of every read and write set exhaustively.
 
 Read during write
    Each bank word holds both frames, so a write to one frame and a read of
@@ -265,24 +279,26 @@ Read during write
    data then, and our model of it returns X. The delayed writes of pass A(n)
    run into the slot of pass C(n-1), which reads frame 1, while pass B writes
    only into the slot of a pass A, which reads no bank. The latency L of every
-   pass is therefore at most 32 cycles, pass A writes addresses in increasing
-   order, and pass C reads its groups with n2 = 0..3 (addresses 0 to 31) in
-   its first 32 cycles. A(n) writes addresses 64 - L to 63 during those
+   pass is therefore at most 64 cycles, pass A writes addresses in increasing
+   order, and pass C issues its groups with n2 = 0..3 (addresses 0 to 31) in
+   its first 64 cycles. A(n) writes addresses of 32 and above during those
    cycles, so no bank reads the word being written. The model checks this for
    every cycle of the schedule.
 
 Pass schedule
-   Passes run back to back in 64-cycle slots, in the order
+   Passes run back to back in 128-cycle slots, in the order
    A(n), C(n-1), B(n), A(n+1), C(n), B(n+1), where n counts correlations. Each
    pass reads what a pass two slots earlier wrote, so any read-to-write
-   latency up to 64 cycles costs nothing. All passes have the same latency, so
-   in any cycle the write port of a bank serves at most one pass.
+   latency up to 128 cycles would cost nothing, and the read-during-write rule
+   above limits it to 64. All passes have the same latency, so in any cycle the
+   write port of a bank serves at most one pass.
 
 Detector
 --------
 
-Pass C hands the detector four lags a cycle, ``r, r + 64, r + 128, r + 192``
-for one r in 0..63.
+Pass C hands the detector two lags a cycle, ``r`` and ``r + 128`` for one r in
+0..127. A group (n1, n2) gives, in four consecutive cycles, r = q, q + 64,
+q + 32 and q + 96, with q = n1 + 4 n2.
 
 Lag power
    ``t[n] = (I^2 + Q^2) >> 12``, the upper 20 bits of the 32-bit power.
@@ -296,11 +312,15 @@ Accumulation
    coverage for this reason.
 
 Accumulator RAMs
-   Accumulator RAM h (h = 0, 1) holds at address r the sums of lag
-   ``128 h + r`` in bits 23:0 and lag ``128 h + 64 + r`` in bits 55:32. The
-   four lags of a pass C cycle thus fall into one word of each RAM, which is
-   read, added and written back in a three-cycle pipeline. A lag is written
-   once per correlation, so there is no read-after-write hazard.
+   Accumulator RAM h (h = 0, 1) holds at address a the sums of lag
+   ``128 h + a`` in bits 23:0 and lag ``128 h + 64 + a`` in bits 55:32. The two
+   lags of a pass C cycle thus fall into the same half of the same word of each
+   RAM, which is read, added and written back under the write mask of that
+   half in a three-cycle pipeline. Lags q and q + 64 share a word and come in
+   consecutive cycles, as do q + 32 and q + 96, so with the write three cycles
+   after the read the pipeline never reads a word in the cycle in which it
+   writes it, and each write touches only its own half. A lag is written once
+   per correlation, so there is no read-after-write hazard.
 
 Noise floor and threshold
    After the 24th correlation, ``F = (sum of S[n] over all 256 lags) >> 8``
@@ -310,7 +330,7 @@ Noise floor and threshold
 Peak selection
    A lag is a candidate when ``S[n] > T``. The peaks are the candidates with
    the largest S, at most eight, ranked from the largest; equal sums rank the
-   lower lag first. The list is ready within 128 cycles of the last pass C
+   lower lag first. The list is ready within 256 cycles of the last pass C
    output of the root's 24th correlation, which is before the first output of
    the root's next pass C.
 
@@ -380,12 +400,12 @@ The ingest stream reopens once the sequencer has issued the occasion's last
 pass A read, which belongs to sweep 2 of the last root, or to its sweep 1 when
 that sweep 2 is dropped.
 
-One correlation leaves the engine every 192 cycles at ``LANES = 4``. A
-16-root occasion with a preamble on every root needs
-16 x 48 x 192 = 147,456 cycles plus the pipeline fill and drain. The
-requirement is 150 us, or 159,375 cycles, counted from the last ingest beat of
-the occasion to the ``tlast`` of its last report with ``m_axis_rpt_tready``
-held high. At ``LANES = 2`` the same holds for 8 roots.
+One correlation leaves the engine every 384 cycles at ``LANES = 2``. An
+8-root occasion with a preamble on every root needs 8 x 48 x 384 = 147,456
+cycles plus the pipeline fill and drain. The requirement is 150 us, or 159,375
+cycles, counted from the last ingest beat of the occasion to the ``tlast`` of
+its last report with ``m_axis_rpt_tready`` held high. At ``LANES = 4`` the
+same held for 16 roots.
 
 The report FIFO holds 16 records, more than one root's peaks and the end
 record, so the engine keeps running while the MAC stalls for less than one

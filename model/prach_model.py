@@ -8,8 +8,9 @@ import random
 import sys
 from collections import Counter
 
-LANES = 4
+LANES = 2
 ROOTS_MAX = 4 * LANES
+SLOT_CYCLES = 256 // LANES
 SUBCARRIERS = 139
 BLOCKS = 6
 PORTS = 4
@@ -19,7 +20,7 @@ WORDS = 35
 BEATS = BLOCKS * SUBCARRIERS
 ZERO = (0, 0)
 
-DEFAULT_CONFIG = dict(root_count=16, threshold=80, roots=[slot + 1 for slot in range(16)])
+DEFAULT_CONFIG = dict(root_count=ROOTS_MAX, threshold=80, roots=[slot + 1 for slot in range(ROOTS_MAX)])
 
 # Saturation events by point, for the full-scale vectors
 saturations = Counter()
@@ -121,10 +122,10 @@ def reference_coefficient(u, k):
     return REFERENCE_TABLE[reference_phase(u, k)]
 
 
-def reference_recursion(u, lane, words):
-    # Phase of lane j over the given word sequence, as the hardware steps it
+def reference_recursion(u, position, words):
+    # Phase of word position j over the given word sequence, as the hardware steps it
     u %= SUBCARRIERS
-    k = lane
+    k = position
     phase = reference_phase(u, k)
     delta = u * (4 * k + 10) % SUBCARRIERS
     phases = {}
@@ -205,23 +206,38 @@ def frame_location(i):
     return bank_of(n1, x, c), address_of(x, c)
 
 
+# Cycle pairs and group orders
+
+# These orders hold for two lanes only, the one value of LANES that is built.
+# OUTPUT_PAIRS are the radix-2 pairs of the last butterfly level, in the order
+# pass B writes them and pass C hands them to the detector.
+OUTPUT_PAIRS = [(0, 4), (2, 6), (1, 5), (3, 7)]
+
+
+def pass_b_groups():
+    return [(g >> 3, g & 7) for g in range(32)]
+
+
+def pass_c_groups():
+    return [(g & 3, g >> 2) for g in range(32)]
+
+
 def slot_groups(kind):
     # Read and written frame indices for each cycle of a slot
     cycles = []
     if kind == "A":
         for d in range(64):
-            cycles.append(([], [64 * n1 + d for n1 in range(4)]))
+            for pair in ((0, 2), (1, 3)):
+                cycles.append(([], [64 * n1 + d for n1 in pair]))
     elif kind == "B":
-        for n1 in range(4):
-            for c in range(8):
-                for half in range(2):
-                    cycles.append(([64 * n1 + 8 * b + c for b in range(4 * half, 4 * half + 4)],
-                                   [64 * n1 + 8 * n2 + c for n2 in range(half, 8, 2)]))
+        for n1, c in pass_b_groups():
+            for i, pair in enumerate(OUTPUT_PAIRS):
+                cycles.append(([64 * n1 + 8 * b + c for b in (i, i + 4)],
+                               [64 * n1 + 8 * n2 + c for n2 in pair]))
     else:
-        for n2 in pass_c_order():
-            for n1 in range(4):
-                for half in range(2):
-                    cycles.append(([64 * n1 + 8 * n2 + c for c in range(4 * half, 4 * half + 4)], []))
+        for n1, n2 in pass_c_groups():
+            for i in range(4):
+                cycles.append(([64 * n1 + 8 * n2 + c for c in (i, i + 4)], []))
     return cycles
 
 
@@ -233,16 +249,7 @@ def cycle_sets():
 
 
 def pass_c_output_lags():
-    cycles = []
-    for n2 in pass_c_order():
-        for n1 in range(4):
-            for half in range(2):
-                cycles.append([n1 + 4 * n2 + 32 * n3 for n3 in range(half, 8, 2)])
-    return cycles
-
-
-def pass_c_order():
-    return range(8)
+    return [[n1 + 4 * n2 + 32 * n3 for n3 in pair] for n1, n2 in pass_c_groups() for pair in OUTPUT_PAIRS]
 
 
 def slot_sequence(correlations, idle):
@@ -263,26 +270,30 @@ def schedule_faults(latency, slots):
         if slot is None:
             continue
         kind, n = slot
+        start = SLOT_CYCLES * position
         for t, (read, written) in enumerate(slot_groups(kind)):
             for i in read:
-                reads.setdefault(64 * position + t, []).append((frame_location(i), read_frame[kind], (kind, n)))
+                reads.setdefault(start + t, []).append((frame_location(i), read_frame[kind], (kind, n)))
             for i in written:
-                writes.setdefault(64 * position + t + latency, []).append((frame_location(i), write_frame[kind], (kind, n)))
+                writes.setdefault(start + t + latency, []).append((frame_location(i), write_frame[kind], (kind, n)))
 
+    # A read and a write of one bank word in one cycle collide whichever frames they address
     faults = []
     writer = {}
     for cycle in sorted(set(reads) | set(writes)):
         cycle_reads, cycle_writes = reads.get(cycle, []), writes.get(cycle, [])
-        for accesses in (cycle_reads, cycle_writes):
+        for port, accesses in (("read", cycle_reads), ("write", cycle_writes)):
             if len({location[0] for location, _, _ in accesses}) != len(accesses):
-                faults.append((cycle, "two accesses on one bank port"))
-        written_words = {location for location, _, _ in cycle_writes}
+                faults.append((cycle, "bank port", "two accesses on one %s port" % port))
+        written_words = {location: source for location, _, source in cycle_writes}
         for location, frame, (kind, n) in cycle_reads:
             if location in written_words:
-                faults.append((cycle, "read during write"))
-            source = ("A", n) if kind == "B" else ("B", n)
-            if writer.get((location, frame)) != source:
-                faults.append((cycle, "%s%d reads data of %s" % (kind, n, writer.get((location, frame)))))
+                source = written_words[location]
+                faults.append((cycle, "read during write %s/%s" % (kind, source[0]),
+                               "%s%d reads a word that %s%d writes" % (kind, n, *source)))
+            expected = ("A", n) if kind == "B" else ("B", n)
+            if writer.get((location, frame)) != expected:
+                faults.append((cycle, "wrong data", "%s%d reads data of %s" % (kind, n, writer.get((location, frame)))))
         for location, frame, source in cycle_writes:
             writer[location, frame] = source
     return faults
@@ -418,22 +429,49 @@ def check_banks():
     locations = {frame_location(i) for i in range(LAGS)}
     ok = len(locations) == LAGS and all(0 <= bank < 4 and 0 <= address < 64 for bank, address in locations)
     for name, sets in cycle_sets().items():
-        ok &= len(sets) == 64
-        ok &= all(len({frame_location(i)[0] for i in indices}) == 4 for indices in sets)
-    return ok, "bank/address bijective, four banks in every cycle of passes A, B and C"
+        ok &= len(sets) == SLOT_CYCLES
+        ok &= sorted(i for indices in sets for i in indices) == list(range(LAGS))
+        ok &= all(len({frame_location(i)[0] for i in indices}) == LANES for indices in sets)
+    return ok, "bank/address bijective, every index once a pass and two banks in every cycle of passes A, B and C"
+
+
+ACCUMULATOR_LATENCY = 3
 
 
 def check_accumulator():
-    ok = True
-    seen = set()
-    for lags in pass_c_output_lags():
+    cycles = pass_c_output_lags()
+    ok = len(cycles) == SLOT_CYCLES
+    ok &= sorted(lag for lags in cycles for lag in lags) == list(range(LAGS))
+    for lags in cycles:
         slots = [accumulator_slot(lag) for lag in lags]
-        for ram in range(2):
-            in_ram = [(address, half) for h, address, half in slots if h == ram]
-            ok &= len(in_ram) == 2 and in_ram[0][0] == in_ram[1][0] and in_ram[0][1] != in_ram[1][1]
-        seen.update(slots)
-    ok &= len(seen) == LAGS
-    return ok, "four lags of every pass C cycle in one word of each accumulator RAM"
+        ok &= lags[0] < 128 and lags[1] == lags[0] + 128
+        ok &= [ram for ram, _, _ in slots] == [0, 1] and slots[0][1:] == slots[1][1:]
+
+    # Read-add-write of three correlations, each write masked to its half
+    rng = random.Random(3)
+    words = [[[0, 0] for _ in range(64)] for _ in range(2)]
+    expected = [0] * LAGS
+    collisions = 0
+    for correlation in range(3):
+        terms = [rng.randrange(1 << 20) for _ in range(LAGS)]
+        pending = {}
+        for t in range(SLOT_CYCLES + ACCUMULATOR_LATENCY):
+            cycle_writes = pending.pop(t, [])
+            written = {(ram, address) for ram, address, _, _ in cycle_writes}
+            for lag in (cycles[t] if t < SLOT_CYCLES else []):
+                ram, address, half = accumulator_slot(lag)
+                collisions += (ram, address) in written
+                old = words[ram][address][half] if correlation else 0
+                pending.setdefault(t + ACCUMULATOR_LATENCY, []).append((ram, address, half, old + terms[lag]))
+                expected[lag] += terms[lag]
+            for ram, address, half, value in cycle_writes:
+                words[ram][address][half] = value
+    for lag in range(LAGS):
+        ram, address, half = accumulator_slot(lag)
+        ok &= words[ram][address][half] == expected[lag]
+    ok &= collisions == 0
+    return ok, ("lags r and r+128 of every pass C cycle in one half of one address of RAM 0 and RAM 1; "
+                "three-cycle read-add-write: %d read-during-write collisions" % collisions)
 
 
 def check_reads():
@@ -443,10 +481,10 @@ def check_reads():
     ok &= all(m <= 2 for m, word in reads if word == m + 32)
     ok &= sorted(words) == list(range(35))
     for u in (1, 25, 129):
-        for lane in range(LANES):
-            stepped = reference_recursion(u, lane, range(WORDS))
-            ok &= stepped == [reference_phase(u, 4 * word + lane) for word in range(WORDS)]
-    return ok, "pass A reads words 0..34 once each, m+32 only for m <= 2; phase recursion"
+        for position in range(4):
+            stepped = reference_recursion(u, position, range(WORDS))
+            ok &= stepped == [reference_phase(u, 4 * word + position) for word in range(WORDS)]
+    return ok, "pass A reads words 0..34 once each, m+32 only for m <= 2; phase recursion of each word position"
 
 
 def check_schedule():
@@ -454,13 +492,24 @@ def check_schedule():
     slots_plain = slot_sequence(4, lambda index: 0)
     slots_stalled = slot_sequence(4, lambda index: rng.choice((0, 0, 1, 2)))
     faults = []
-    for latency in range(2, 33):
+    for latency in range(2, SLOT_CYCLES // 2 + 1):
         for slots in (slots_plain, slots_stalled):
             faults += [(latency,) + fault for fault in schedule_faults(latency, slots)]
-    text = "latency 2 to 32, with and without idle slots: %d conflicts" % len(faults)
+    text = "latency 2 to %d, with and without idle slots: %d conflicts" % (SLOT_CYCLES // 2, len(faults))
     if faults:
-        text += ", first at latency %d cycle %d: %s" % faults[0]
-    return not faults, text
+        kinds = Counter(kind for _, _, kind, _ in faults)
+        latency, cycle, _, detail = faults[0]
+        text += " (%s), first at latency %d cycle %d: %s" % (
+            ", ".join("%s %d" % item for item in sorted(kinds.items())), latency, cycle, detail)
+        return False, text
+
+    # Margin beyond the specification's limit, for information
+    for latency in range(SLOT_CYCLES // 2 + 1, SLOT_CYCLES + 1):
+        beyond = schedule_faults(latency, slots_plain)
+        if beyond:
+            text += "; first conflict at latency %d: %s" % (latency, beyond[0][2])
+            break
+    return True, text
 
 
 def direct_idft(X):
@@ -540,7 +589,8 @@ def break_model(name):
     elif name == "reads":
         module["word_exists"] = lambda word: word < 48
     elif name == "schedule":
-        module["pass_c_order"] = lambda: range(7, -1, -1)
+        module["pass_c_groups"] = lambda: [(g & 3, 7 - (g >> 2)) for g in range(32)]
+        module["OUTPUT_PAIRS"] = [(2, 6), (0, 4), (3, 7), (1, 5)]
     elif name == "transform":
         module["twiddle"] = lambda e: TWIDDLE_TABLE[-e % LAGS]
     elif name == "butterflies":
