@@ -221,9 +221,13 @@ Configuration ring
 
 The ring carries 16-bit words, one per ``ring_clk`` cycle with
 ``ring_in_valid`` high. A frame is two valid words, a header and then a data
-word, which may be separated by idle cycles. The node forwards every word one
-cycle after it arrives, changing only what is written below, so
-``ring_out_valid`` follows ``ring_in_valid`` by one cycle.
+word, which may be separated by idle cycles. The node forwards every word,
+changing only what is written below. Both pins are registered, so a word
+presented on ``ring_in_data`` in cycle n leaves on ``ring_out_data`` in cycle
+n + 2, and ``ring_out_valid`` follows ``ring_in_valid`` by two cycles. On idle
+cycles ``ring_out_data`` carries the idle input data. A ring reset between a
+header and its data word discards the frame, and the ring master must send it
+again.
 
 Header word
    .. list-table::
@@ -305,8 +309,10 @@ STATUS
       * - 4
         - an occasion strobe was ignored by the core (sticky)
 
-Bits 2 to 4 stay set until a write with a 1 in that bit clears them. Bit 1
-follows the core.
+Bits 2 to 4 stay set until a write with a 1 in that bit clears them. When a
+clear and a new event meet in one cycle, the bit stays set. Bit 1 follows the
+core, so after a ring reset alone STATUS reads 0x0002 once the core has sent
+its configured level again, which it does within a few ring cycles.
 
 Commit
    A commit locks the register set and raises a request into the ``clk``
