@@ -6,14 +6,14 @@
 // and acknowledges. It also sends the configured level and the sticky ingest
 // and strobe events to the ring by a second four-phase handshake.
 module prach_config #(
-  parameter int ROOTS_MAX = 16
+  parameter int ROOTS_MAX = 8
 ) (
   input  wire logic         clk,
   input  wire logic         rst_n,
   input  wire logic         commit_request,
   input  wire logic [4:0]   ring_root_count,
   input  wire logic [7:0]   ring_threshold,
-  input  wire logic [127:0] ring_roots,
+  input  wire logic [8*ROOTS_MAX-1:0] ring_roots,
   output logic              commit_acknowledge,
   input  wire logic         status_refresh,
   input  wire logic         status_acknowledge,
@@ -24,7 +24,7 @@ module prach_config #(
   input  wire logic         event_strobe_overrun,
   output logic      [4:0]   cfg_root_count,
   output logic      [7:0]   cfg_threshold,
-  output logic      [127:0] cfg_roots,
+  output logic [8*ROOTS_MAX-1:0] cfg_roots,
   output logic              cfg_configured,
   output logic              cfg_load_pending
 );
@@ -136,7 +136,7 @@ module prach_config #(
   // Captured set
   logic [4:0]   captured_root_count;
   logic [7:0]   captured_threshold;
-  logic [127:0] captured_roots;
+  logic [8*ROOTS_MAX-1:0] captured_roots;
   logic [4:0]   clamped_root_count;
 
   always_ff @(posedge clk) begin
@@ -161,7 +161,7 @@ module prach_config #(
     if (!rst_n) begin
       cfg_root_count <= 5'(ROOTS_MAX);
       cfg_threshold <= 8'd80;
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < ROOTS_MAX; s++) begin
         cfg_roots[8*s +: 8] <= 8'(s + 1);
       end
       cfg_configured <= 1'b0;

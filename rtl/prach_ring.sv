@@ -7,7 +7,7 @@
 // the set stays locked until the four-phase handshake has completed. Status
 // from the core arrives by a second four-phase handshake.
 module prach_ring #(
-  parameter int ROOTS_MAX = 16
+  parameter int ROOTS_MAX = 8
 ) (
   input  wire logic         clk,
   input  wire logic         rst_n,
@@ -22,7 +22,7 @@ module prach_ring #(
   input  wire logic         event_strobe_overrun,
   output logic      [4:0]   cfg_root_count,
   output logic      [7:0]   cfg_threshold,
-  output logic      [127:0] cfg_roots,
+  output logic [8*ROOTS_MAX-1:0] cfg_roots,
   output logic              cfg_configured,
   output logic              cfg_load_pending
 );
@@ -39,6 +39,11 @@ module prach_ring #(
   localparam logic [3:0] ADDRESS_ROOT_PAGE = 4'h1;
 
   localparam logic [15:0] ID_VALUE = 16'h5052;
+
+  // ROOT[s] exists only for the configured number of root slots
+  function automatic logic root_address(input logic [7:0] address);
+    return address[7:4] == ADDRESS_ROOT_PAGE && 32'(address[3:0]) < ROOTS_MAX;
+  endfunction
 
   typedef enum logic [1:0] {
     COMMIT_IDLE,
@@ -90,7 +95,7 @@ module prach_ring #(
 
   assign header_set_address = header_address == ADDRESS_ROOT_COUNT
                            || header_address == ADDRESS_THRESHOLD
-                           || header_address[7:4] == ADDRESS_ROOT_PAGE;
+                           || root_address(header_address);
 
   assign refuse_header = serve_header && locked
                       && (header_operation == OPERATION_COMMIT
@@ -136,13 +141,13 @@ module prach_ring #(
   // Register set
   logic [4:0]       root_count;
   logic [7:0]       threshold;
-  logic [15:0][7:0] roots;
+  logic [ROOTS_MAX-1:0][7:0] roots;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      root_count <= 5'd16;
+      root_count <= 5'(ROOTS_MAX);
       threshold <= 8'd80;
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < ROOTS_MAX; s++) begin
         roots[s] <= 8'(s + 1);
       end
     end else if (write_word) begin
@@ -152,8 +157,8 @@ module prach_ring #(
       if (frame_address == ADDRESS_THRESHOLD) begin
         threshold <= in_data[7:0];
       end
-      if (frame_address[7:4] == ADDRESS_ROOT_PAGE) begin
-        roots[frame_address[3:0]] <= in_data[7:0];
+      if (root_address(frame_address)) begin
+        roots[frame_address[$clog2(ROOTS_MAX)-1:0]] <= in_data[7:0];
       end
     end
   end
@@ -287,8 +292,8 @@ module prach_ring #(
                                          status_configured,
                                          locked};
       default: begin
-        if (frame_address[7:4] == ADDRESS_ROOT_PAGE) begin
-          read_value[7:0] = roots[frame_address[3:0]];
+        if (root_address(frame_address)) begin
+          read_value[7:0] = roots[frame_address[$clog2(ROOTS_MAX)-1:0]];
         end
       end
     endcase
