@@ -247,7 +247,8 @@ Header word
         - register address
 
 A node serves a frame whose done bit is 0 and whose hop count is 0, and
-forwards it with done set. It forwards a frame with done 0 and a hop count
+forwards it with done set, also when it refuses it, so that no later node
+serves it. It forwards a frame with done 0 and a hop count
 above 0 with the hop count lowered by one. Frames with done set, and operation
 0, pass unchanged. The data word of a write carries the value, and that of a
 read is replaced by the register's value. A commit ignores its data word.
