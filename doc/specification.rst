@@ -317,9 +317,10 @@ Accumulator RAMs
    lags of a pass C cycle thus fall into the same half of the same word of each
    RAM, which is read, added and written back under the write mask of that
    half in a three-cycle pipeline. Lags q and q + 64 share a word and come in
-   consecutive cycles, as do q + 32 and q + 96, so with the write three cycles
-   after the read the pipeline never reads a word in the cycle in which it
-   writes it, and each write touches only its own half. A lag is written once
+   consecutive cycles, as do q + 32 and q + 96. The detector reads each word
+   once, for the first of its two lags, and keeps the other half for the
+   second, so no word is read in a cycle in which it is written, even with idle
+   cycles inside a pass, and each write touches only its own half. A lag is written once
    per correlation, so there is no read-after-write hazard.
 
 Noise floor and threshold

@@ -214,8 +214,8 @@ module prach_detector (
     assign write_data[ram] = {8'h00, new_sum[ram], 8'h00, new_sum[ram]};
   end
 
-  // Read-back of u_acc1 after the last correlation, one lag a cycle. Each word is read twice,
-  // once for each half, which needs no holding register.
+  // Read-back of u_acc1 after the last correlation, one lag a cycle. We read each word twice,
+  // once for each half, rather than hold the other half.
   logic       scan_run;
   logic [6:0] scan_count;
   logic       scan1;
@@ -275,8 +275,7 @@ module prach_detector (
     .write_mask   (write_mask)
   );
 
-  // Final sums one a cycle: lags 0 to 127 from the adder, then 128 to 255 from the read-back.
-  // The scan word is taken from the read port in the cycle after the read.
+  // final sums one a cycle, lags 0 to 127 from the adder, then 128 to 255 from the read-back
   logic [23:0] scan_sum;
 
   always_ff @(posedge clk) begin

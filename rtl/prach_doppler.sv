@@ -461,6 +461,7 @@ module prach_doppler
   logic        update_valid;
   logic        update_first;
   logic [2:0]  context_peak;
+  logic [7:0]  context_hot;
   logic [15:0] phase_operand;
   logic        load;
 
@@ -519,40 +520,50 @@ module prach_doppler
     end
   end
 
-  // The context register names the peak in update, and the record in the record phase.
+  // The context register names the peak in update, and the record in the record phase. A
+  // one-hot copy drives the context select and the estimate enables.
   always_ff @(posedge clk) begin
     if (issue) begin
       phase_operand <= phase_row[issue_peak][0];
       update_first  <= issue_block == 3'd0;
       context_peak  <= issue_peak;
+      context_hot   <= 8'd1 << issue_peak;
     end else if (tail_state == TAIL_RECORD && update_valid) begin
       context_peak <= 3'd0;
+      context_hot  <= 8'd1;
     end else if (load) begin
       context_peak <= context_peak + 3'd1;
+      context_hot  <= {context_hot[6:0], context_hot[7]};
     end
   end
 
   // Recursive update, one phase a cycle: context select, three-input add and hold. We form
-  // est + ((theta - est) >>> 2) as (3 est + theta) >> 2, which needs one carry chain, and move
-  // bits 15:14 by a quarter turn where theta - est leaves the signed 16-bit range.
+  // est + ((theta - est) >>> 2) as (3 est + theta) >> 2 and move bits 15:14 by a quarter turn
+  // where theta - est leaves the signed 16-bit range. The correction enters the sum as a fourth
+  // operand at bits 17:16, so the loop has one carry chain and the subtraction runs beside it.
   logic [15:0] estimate [PEAKS];
   logic [15:0] estimate_selected;
-  logic [17:0] weighted;
   logic [16:0] spread;
   logic [1:0]  wrap;
+  logic [17:0] total;
   logic [15:0] estimate_next;
 
-  assign estimate_selected = estimate[context_peak];
-  assign weighted          = {1'b0, estimate_selected, 1'b0} + {2'b00, estimate_selected}
-                           + {2'b00, phase_operand};
-  assign spread            = {1'b0, phase_operand} - {1'b0, estimate_selected};
-  assign wrap              = spread[16] == spread[15] ? 2'b00 : spread[16] ? 2'b01 : 2'b11;
-  assign estimate_next     = update_first ? phase_operand
-                           : {weighted[17:16] + wrap, weighted[15:2]};
+  always_comb begin
+    estimate_selected = 16'd0;
+    for (int i = 0; i < PEAKS; i++) begin
+      estimate_selected = estimate_selected | (estimate[i] & {16{context_hot[i]}});
+    end
+  end
+
+  assign spread        = {1'b0, phase_operand} - {1'b0, estimate_selected};
+  assign wrap          = spread[16] == spread[15] ? 2'b00 : spread[16] ? 2'b01 : 2'b11;
+  assign total         = {1'b0, estimate_selected, 1'b0} + {2'b00, estimate_selected}
+                       + {2'b00, phase_operand} + {wrap, 16'd0};
+  assign estimate_next = update_first ? phase_operand : total[17:2];
 
   for (genvar i = 0; i < PEAKS; i++) begin : g_estimate
     always_ff @(posedge clk) begin
-      if (update_valid && context_peak == 3'(i)) begin
+      if (update_valid && context_hot[i]) begin
         estimate[i] <= estimate_next;
       end
     end

@@ -1,0 +1,60 @@
+# prach: implementation flow on OpenROAD-flow-scripts (asap7)
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       ?= build/flow-run
+NUM_CORES   ?= 8
+DESIGN_JSON ?= design.json
+SDC         ?= constraints/func.sdc
+
+export TMPDIR = /tmp
+
+WORK    := $(abspath $(BUILD))
+RESULTS := $(WORK)/results/asap7/prach/base
+REPORTS := $(WORK)/reports/asap7/prach/base
+OUTLINE := $(WORK)/outline.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	SDC_FILE=$(abspath $(SDC)) \
+	OUTLINE_MK=$(OUTLINE)
+
+.PHONY: synth floorplan gpl place cts check-floorplan clean-flow
+
+# Synthesis, then the outline from its area.  outline.tcl rewrites outline.mk only when
+# the outline changes, so an unchanged outline does not restart the floorplan.
+synth:
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline
+
+floorplan: synth
+	$(ORFS) floorplan
+
+gpl: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+clean-flow:
+	rm -rf $(WORK)
+
+include flow/signoff.mk
+include ci.mk
+
+# Layout picture for runs/, cells of each unit colored by their registers' names
+PICTURE_STAGE ?= 3_place
+PICTURE_PNG   ?= runs/img/trial_place.png
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_DUMP=$(WORK)/$(PICTURE_STAGE).layout.txt \
+	  openroad -no_splash -exit flow/scripts/layout_dump.tcl
+	python3 flow/scripts/layout_picture.py $(WORK)/$(PICTURE_STAGE).layout.txt $(PICTURE_PNG) 3

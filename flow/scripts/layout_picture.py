@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# Layout picture of the placed block, colored by unit (PNG, standard library only)
+import struct
+import sys
+import zlib
+
+COLORS = {
+    "u_ingest": (70, 130, 180),
+    "u_transform": (220, 120, 30),
+    "u_detector": (60, 160, 60),
+    "u_doppler": (150, 80, 170),
+    "u_report": (200, 60, 90),
+    "u_sequencer": (120, 120, 120),
+    "u_ring": (30, 160, 160),
+    "tap": (215, 215, 215),
+    "other": (90, 90, 90),
+}
+
+
+def main(dump, png, pixels_per_um=4.0):
+    lines = [line.split() for line in open(dump)]
+    die = [int(v) for v in lines[0][1:5]]
+    dbu = 1000.0
+    width = int((die[2] - die[0]) / dbu * pixels_per_um) + 1
+    height = int((die[3] - die[1]) / dbu * pixels_per_um) + 1
+    image = [[(255, 255, 255)] * width for _ in range(height)]
+
+    def paint(box, color, outline=False):
+        x0 = int((box[0] - die[0]) / dbu * pixels_per_um)
+        y0 = int((box[1] - die[1]) / dbu * pixels_per_um)
+        x1 = max(x0 + 1, int((box[2] - die[0]) / dbu * pixels_per_um))
+        y1 = max(y0 + 1, int((box[3] - die[1]) / dbu * pixels_per_um))
+        for y in range(max(0, y0), min(height, y1)):
+            row = image[height - 1 - y]
+            for x in range(max(0, x0), min(width, x1)):
+                if not outline or y in (y0, y1 - 1) or x in (x0, x1 - 1):
+                    row[x] = color
+
+    macros = []
+    for kind, *values in lines[1:]:
+        box = [int(v) for v in values[:4]]
+        if kind == "macro":
+            macros.append(box)
+        elif kind == "pin":
+            paint([box[0] - 600, box[1] - 600, box[2] + 600, box[3] + 600], (0, 0, 255))
+        else:
+            paint(box, COLORS.get(kind, COLORS["other"]))
+    for box in macros:
+        paint(box, (255, 225, 225))
+        paint(box, (180, 0, 0), outline=True)
+
+    raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in image)
+
+    def chunk(tag, data):
+        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(png, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2], float(sys.argv[3]) if len(sys.argv) > 3 else 4.0)
