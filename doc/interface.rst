@@ -3,7 +3,7 @@ Bradano-PRACH interface
 
 This document gives everything that is seen at the ports of ``prach`` and in
 its registers, fully enough to verify the block from it. The function behind
-the ports is in the specification (``doc/specification.rst``).
+the ports is in the Bradano-PRACH specification.
 
 Ports
 -----

@@ -12,8 +12,8 @@ ASAP7 level, ``prach``, clocked at 1.0625 GHz (941 ps).
 
 Ports, record formats, the configuration ring and its registers, resets and
 every case where two requests meet are in the interface document
-(``doc/interface.rst``). This document gives the function, bit by bit, and the
-structure that implements it. The reference model (``model/prach_model.py``)
+(Bradano-PRACH interface). This document gives the function, bit by bit, and the
+structure that implements it. The reference model (in ``model/``)
 computes exactly the function written here, and where the two disagree the
 disagreement is a fault of one of them, to be fixed.
 
@@ -442,3 +442,116 @@ ingest RAM has no write mask, so every write is a whole word. The register file
 model shipped with the platform has the wrong ports, so ours
 (``rtl/models/fakeregfile_64x64.sv``) is written from its Liberty view. No RAM
 is reset. Every location is written before it is read.
+
+Clocks, resets and scan
+-----------------------
+
+The block has two clocks. ``clk`` runs the core at 941 ps and ``ring_clk``
+runs the configuration ring at 20 ns, asynchronous to it. In scan shift
+(mode ``shift``) both run at 10 ns. The only signals that cross between them
+are the two four-phase handshakes of the ring and their qualified data, each
+request and acknowledge through a two-flop synchronizer (``prach_sync``).
+The constraints bound these paths to one core period rather than cutting
+them.
+
+Each clock has its reset. ``rst_n`` and ``ring_rst_n`` are asynchronous at
+the pin, pass through a two-flop synchronizer in their own domain, and every
+register then resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. ``scan_mode`` holds both synchronized resets inactive.
+What each reset clears and their minimum lengths are in the interface
+document.
+
+Clock gating is inferred at synthesis: every register group with a common
+enable of at least four flops gets an ICG cell (109 at two lanes), whose test
+enable is ``scan_en``. One further gate, ``u_engine_clock_gate``
+(``prach_clock_gate``), stops the transform, detector and Doppler estimator
+between occasions. After placement every flop except the first stage of each
+synchronizer becomes a scan flop (``SDFHx1``, inverting output), stitched by
+location into 17 chains: chains 0 to 15 hold ``clk`` registers, balanced
+within one flop, and chain 16 holds the ``ring_clk`` registers, so no chain
+crosses a clock.
+
+The tree builder builds the whole ``clk`` tree from the pin at mid-south,
+with clock wires estimated on M5 and large LVT buffers. The macro clock pins
+are taken off its separate macro tree and hung on the register tree, so
+that all ten macros and every flop are balanced together. The requirement is
+at most 350 ps of insertion delay and 80 ps of skew at SS and FF, counted over
+every flop and macro clock pin.
+
+Timing budget
+-------------
+
+The period is 941 ps at SS, 0.63 V, 100 C, with 5% OCV on cells and nets,
+10% on the typical-only macros and 28 ps of setup uncertainty. Hold is
+closed at FF with 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - bank read to lane register
+     - 240 ps derated read, frame select, one 4:1 mux, wire; no exception
+   * - lane register to bank write
+     - mux and wire into 50 ps of setup
+   * - rotator
+     - input register and three stages
+   * - butterfly
+     - one radix-2 level with its rounding per stage
+   * - accumulator
+     - read registered, 24-bit saturating add in the next cycle, write
+   * - Doppler update
+     - one cycle: context select, three-input add, hold mux
+   * - ingest and report ports
+     - register at the pin, except ``m_axis_rpt_tready``
+
+Port budgets count from our mean clock arrival, and again from a virtual
+clock at the neighbours' 350 ps spine latency. For ``m_axis_rpt_tready``,
+which reaches the enables of the report output registers through logic, that
+leaves 941 - 470 - 28 = 443 ps when our tree is at 350 ps and
+443 - (350 - L) ps for a tree of insertion delay L. The path needs about
+170 ps, so the tree must be at least 77 ps at SS. At FF the neighbours hold
+our outputs until 358 ps, so a faster tree needs hold delay on the report
+outputs.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1, long side east-west, sized for 46%
+starting utilization: the cell area of the synthesized scan netlist plus
+7,022 um2 of macros, over the core. At two lanes that gives a core of
+209.1 x 151.2 um (1.38:1) with 45.97% at the start. Data flow west to east
+sets the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (core coordinates, um)
+     - Orientation
+   * - ``u_ing_ram0``, ``u_ing_ram1``
+     - south pair, x 18.6 to 70.3, flush with the south edge
+     - MY and R0, pins facing an 18.3 um channel
+   * - ``u_ing_ram2``, ``u_ing_ram3``
+     - north pair, x 74.3 to 126.0, flush with the north edge
+     - MY and R0, pins facing an 18.3 um channel
+   * - ``u_bank0..3``
+     - x 130.0 to 165.2, two on each side of an 18.4 um lane channel
+     - MY on the west, R0 on the east
+   * - ``u_acc0..1``
+     - x 183.6 to 192.0, pins facing the detector
+     - R0
+
+The core is too short to stack two ingest RAMs (84 + 84 um plus halos), so the
+pairs stand side by side and staggered, and the reference and rotators take
+the pockets at the mouths of their pin channels. The clock pin at mid-south
+falls between the south pair and the banks, under no RAM. Ingest and the
+occasion strobe have their pins on the west edge, reports and the ring on the
+east edge, scan on the north edge. Every macro has a halo of 2 um, stands on
+the manufacturing grid, and no row narrower than 14 um is left beside one.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
+5.4 um over the cells and denser M5 straps over the macros' M4 supply rails,
+M7 straps at 6.4 um, and M8 and M9 straps at 24 um with the supply pins on
+M9. Static IR drop must stay at most 3% per rail with 2.5 mW per ingest RAM
+and 1.2 mW per register file.
