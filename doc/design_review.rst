@@ -189,3 +189,52 @@ Second review
      - The receiver captures two cycles after the rise and uses the data only
        if the request is still high four cycles after the capture.
      - runs ``ring_reset`` and ``resets_min``
+
+Review of the two-lane change
+-----------------------------
+
+The first synthesis moved the lane count from 4 to 2, which changed the pass
+length, the pair sets, the group orders and the accumulator writes. A reader
+who had no part in the change checked the updated specification against the
+statement of work. The bank map, the group orders, read during write between
+passes, the accumulator half-word writes, the peak-list deadline (257 cycles
+of gap for 256 needed), the throughput count and the phase recursions were
+worked through exhaustively and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The text released the ingest RAMs after the last pass A of sweep 1
+       when sweep 2 is dropped. With one root and no peak, A(24) and A(25)
+       of sweep 2 still read block 0 at cycles 9,216 and 9,600, so a new
+       occasion admitted then would overwrite what they read.
+     - serious (text)
+     - The specification and interface now release after the last sweep-2
+       pass A, or once the drop is decided. The RTL already did this.
+     - runs ``two_occasions`` and ``nodetect``; the ingest assertion
+       against reads outside a held occasion
+   * - T2
+     - Four passes of sweep 2, not two, are issued before the peaks are
+       known.
+     - minor
+     - The specification lists A(n+1), B(n+1), A(n+2) and C(n+1).
+     - run ``two_occasions``
+   * - T3
+     - Lane numbering of four lanes was left in the corner-turn and
+       recursion text.
+     - minor
+     - The text says word position.
+     - model check ``reads``
+   * - T4
+     - The read-during-write rule did not mention pass B reading and writing
+       the same banks in its own slot.
+     - minor
+     - Stated: the two meet only within one group, at a latency below 2.
+     - model check ``schedule``

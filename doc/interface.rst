@@ -149,7 +149,9 @@ Occasion strobe
    acceptance form the occasion. Beats offered without an accepted strobe wait,
    since ``s_axis_ing_tready`` stays low. The strobe is accepted when the block
    is ready for a new occasion, that is, when no occasion is being collected
-   and the sequencer has issued the last pass A read of the previous occasion.
+   and the previous occasion has released the ingest RAMs (after the last
+   pass A read of sweep 2 of its last root, or, when that sweep 2 is dropped,
+   once the drop is decided).
    A strobe that arrives while the block is not ready is remembered, one deep,
    and accepted as soon as the block is ready, so the frame timer needs no
    handshake. A strobe that arrives while one is already remembered is dropped
