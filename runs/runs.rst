@@ -39,5 +39,15 @@ Area is the standard-cell area without macros.
      - not routed
      - 50,897 synthesized, 49,632 placed (55,265 with taps)
      - 7,608
+   * - clock tree trial
+     - ``de43411`` and ``cts_post.tcl`` of the next commit
+     - clock tree
+     - -487
+     - -27,704
+     - not read
+     - not routed
+     - not routed
+     - as placed plus tree buffers
+     - not read
 
-Records: ``first_synthesis.rst``, ``trial_placement.rst``.
+Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``.

@@ -33,7 +33,7 @@ yet routed, and no whole `signoff run` has been made.
 | Outline | about 1.4:1, long side east-west | 209.1 x 151.2 um core (1.38:1) | trial placement |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
 | Scan | full scan, 17 chains, clock gating | 9,184 scan flops in 17 chains (565 to 566 on clk, 136 on ring_clk), 109 clock gates | floorplan check |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS and FF | not yet built | open |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS and FF | trial tree: up to 611 ps, 483 ps setup skew (not met) | clock tree trial |
 | SLVT share | at most 25% of cells | not yet measured | open |
 | Global route overflow | none | not yet routed | open |
 | Static IR drop | at most 3% per rail | not yet measured | open |
@@ -48,7 +48,9 @@ the self-checking testbench with mutants, the constraints of both modes, and
 the flow through detailed placement on the designed floorplan, with placed
 worst slack within 5% of the period.
 
-Open: clock tree, hold repair, routing, GDS, the hand-off views and the whole
+Open: the clock tree (the trial tree misses both limits because the engine
+clock gate is balanced as a sink, run record *Clock tree trial*), hold repair,
+routing, GDS, the hand-off views and the whole
 `signoff run` (first full pass); coverage; our own scripts for clock insertion
 and skew over flops and macro pins, the SLVT share, the scan shift
 simulation and the four-state simulation; RTL freeze. The worst placed path
