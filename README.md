@@ -69,8 +69,8 @@ The test command, which continuous integration runs through `.ci/run`:
 
 It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check. It takes
-about 35 minutes at 8 threads.
+--early` on the placed database, and the floorplan and scan check. On a clean
+clone of `de43411` it took 27 minutes at 8 threads.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
 `make check-floorplan`, `make signoff-early`. The flow builds under
