@@ -64,7 +64,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan_post.tcl
 # Timing repair before placement only sees wire-load estimates, and timing-driven
 # placement removes the synthesis buffers anyway, so drop them here instead.
 export REMOVE_ABC_BUFFERS  = 1
@@ -108,7 +108,8 @@ export HOLD_SLACK_MARGIN = 10
 # The stock rules do not see the hook scripts, so each stage also waits for its own.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_RESULTS)/1_2_yosys.v: $(CLOCK_GATE_MAP_FILE) $(SYNTH_SCRIPT)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/clock_gate_flatten.tcl \
+  $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
