@@ -310,6 +310,15 @@ def ranking():
     raise SystemExit("no ranking pattern found")
 
 
+def backlog():
+    # Eight records per root, so that three roots overflow the 16-entry report FIFO and the output register
+    roots = [14, 59, 120]
+    standard_case("backlog", 109, roots, 8, [[(59, 160, 3000, 700)]], 4000,
+                  expect=[[0, 1, 2]],
+                  notes=["threshold 8 puts T at the floor F, so about half the lags of every root are candidates"
+                         " and each root reports eight peaks, 25 records in all"])
+
+
 README = """Test vectors
 ============
 
@@ -325,7 +334,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README)
-    for case in (workload, two_occasions, nodetect, fullscale, ingest_error, ring_config, defaults, ranking):
+    for case in (workload, two_occasions, nodetect, fullscale, ingest_error, ring_config, defaults, ranking, backlog):
         case()
 
 

@@ -493,9 +493,22 @@ module prach_detector (
   assign in_order = in_index[6] ? order_known && !in_first && order_index == {1'b0, in_index[5:0]}
                                 : !order_known || order_index[6] || in_first;
 
-  scan_alone: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && scan_run))
+  // checks
+  // Registers start at random, and until the synchronizer has passed the pin,
+  // rst_n can pulse high over a random state. The checks therefore wait for a
+  // reset of the minimum length, four cycles. Only the assertions read these
+  // flags, so synthesis drops them.
+  logic [2:0] reset_history = '0;
+  logic       reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_done    <= reset_done | (&reset_history & !rst_n);
+  end
+
+  scan_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(in_valid && scan_run))
     else $error("sweep-1 pass C during the read-back of u_acc1");
-  pair_order: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && !in_order))
+  pair_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(in_valid && !in_order))
     else $error("lag %0d out of the pass C pair order", in_index);
 
 endmodule

@@ -606,15 +606,28 @@ module prach_doppler
     end
   end
 
+  // checks
+  // Registers start at random, and until the synchronizer has passed the pin,
+  // rst_n can pulse high over a random state. The checks therefore wait for a
+  // reset of the minimum length, four cycles. Only the assertions read these
+  // flags, so synthesis drops them.
+  logic [2:0] reset_history = '0;
+  logic       reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_done    <= reset_done | (&reset_history & !rst_n);
+  end
+
   // The list must stay put while a sweep 2 captures, and passes C must leave the product and
   // conversion steps their cycles.
-  list_stable: assert property (@(posedge clk) disable iff (!rst_n) !(peaks_ready && capturing))
+  list_stable: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(peaks_ready && capturing))
     else $error("peak list changed during sweep 2");
-  sweep_order: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_start && doppler_busy))
+  sweep_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(sweep_start && doppler_busy))
     else $error("sweep 2 started while the previous root was busy");
-  pass_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && product_run))
+  pass_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(in_valid && product_run))
     else $error("pass C arrived during the product phase");
-  convert_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(m3_valid && convert_run))
+  convert_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(m3_valid && convert_run))
     else $error("block-pair sums rotated while converting");
 
 endmodule

@@ -268,8 +268,21 @@ module prach_ingest (
     .read_data   (ram_read_data[3])
   );
 
+  // checks
+  // Registers start at random, and until the synchronizer has passed the pin,
+  // rst_n can pulse high over a random state. The checks therefore wait for a
+  // reset of the minimum length, four cycles. Only the assertions read these
+  // flags, so synthesis drops them.
+  logic [2:0] reset_history = '0;
+  logic       reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_done    <= reset_done | (&reset_history & !rst_n);
+  end
+
   // the RAMs are read only while they hold a whole occasion
-  assert property (@(posedge clk) disable iff (!rst_n) !ing_read_enable || occasion_ready)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !ing_read_enable || occasion_ready)
     else $error("ingest RAM read outside a held occasion");
 
 endmodule

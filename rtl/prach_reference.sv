@@ -281,7 +281,20 @@ module prach_reference (
   assert property (@(posedge clk) LARGEST_FIRST_PHASE < 16)
     else $error("a stream 0 start phase needs more than four bits");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checks
+  // Registers start at random, and until the synchronizer has passed the pin,
+  // rst_n can pulse high over a random state. The checks therefore wait for a
+  // reset of the minimum length, four cycles. Only the assertions read these
+  // flags, so synthesis drops them.
+  logic [2:0] reset_history = '0;
+  logic       reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_done    <= reset_done | (&reset_history & !rst_n);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
                    start_bit != 3'd4 || (next_pass == PASS_A && next_index == 7'd0))
     else $error("pass A request not aligned to the reference start");
 

@@ -670,12 +670,24 @@ module prach_transform #(
   assign lag_data = {butterfly_out[1], butterfly_out[0]};
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Registers start at random, and until the synchronizer has passed the pin,
+  // rst_n can pulse high over a random state. The checks therefore wait for a
+  // reset of the minimum length, four cycles. Only the assertions read these
+  // flags, so synthesis drops them.
+  logic [2:0] reset_history = '0;
+  logic       reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    reset_done    <= reset_done | (&reset_history & !rst_n);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
                    !ing_read_enable || ing_read_address - block_base <= 8'd34)
     else $error("pass A read past word 34 of the block");
 
   always_ff @(posedge clk) begin
-    if (rst_n && slot_start) begin
+    if (rst_n && reset_done && slot_start) begin
       assert (token[0].pass == PASS_IDLE || token[0].index == 7'd127)
         else $error("slot started within 128 cycles of the previous slot");
       assert (slot_pass != PASS_A || slot_block <= 3'd5)
@@ -683,7 +695,7 @@ module prach_transform #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
                    rotated_valid == {2{(rotated_step.pass == PASS_B || rotated_step.pass == PASS_C) ||
                                       (rotated_step.pass == PASS_A && pass_a_reads({rotated_step.index[6:1], 1'b0}))}})
     else $error("rotator output out of step with the slot");

@@ -287,13 +287,20 @@ module prach_tb;
   end
 
   // report sink
+  // With ready_spacing set, tready is high for one cycle in every
+  // ready_spacing cycles.
   int ready_percent = 100;
   int stall_cycles = 0;
+  int ready_spacing = 0;
+  int ready_phase = 0;
 
   always @(negedge clk) begin
     if (stall_cycles > 0) begin
       stall_cycles--;
       m_axis_rpt_tready = 1'b0;
+    end else if (ready_spacing > 0) begin
+      ready_phase = (ready_phase + 1) % ready_spacing;
+      m_axis_rpt_tready = ready_phase == 0;
     end else begin
       m_axis_rpt_tready = $urandom_range(99, 0) < ready_percent;
     end
@@ -953,7 +960,10 @@ module prach_tb;
   // Two occasions of one case, the second strobe kept while the first is
   // processed. Stalls longer than a root's time then hold more records than
   // the report FIFO takes, so the engine must wait at a slot boundary
-  // without losing any.
+  // without losing any. Then a case of eight records a root runs against a
+  // report sink that takes nothing until all three roots are through, so
+  // the last root's records meet a full FIFO, and then one record every
+  // few cycles.
   task automatic test_backpressure();
     string name;
     int    budget;
@@ -961,6 +971,7 @@ module prach_tb;
     name = "ranking";
     void'($value$plusargs("case=%s", name));
     load_case(0, name);
+    load_case(1, "backlog");
     power_up();
     configure(0);
     timing_on = 1'b0;
@@ -983,6 +994,20 @@ module prach_tb;
       end
     join
     wait_reports(budget, "occasions under backpressure");
+
+    // full FIFO at the end of a root
+    note("report FIFO full while the last root pushes its records");
+    configure(1);
+    ready_percent = 0;
+    taken = records_taken;
+    budget = expect_occasion(1, 0, 1'b0);
+    run_beats(1, 0, STROBE_ACCEPT);
+    wait_cycles(3 * ROOT_CYCLES);
+    if (records_taken != taken) error("a record was taken while tready was low");
+    ready_spacing = 4;
+    wait_reports(budget, "eight records a root against a full FIFO");
+    ready_spacing = 0;
+    ready_percent = 100;
   endtask
 
   // The block starts unconfigured and the commit comes while the occasion
