@@ -21,25 +21,45 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC)) \
 	OUTLINE_MK=$(OUTLINE)
 
-.PHONY: synth floorplan gpl place cts check-floorplan clean-flow
+.PHONY: synth floorplan gpl place cts route final check-floorplan clean-flow
+
+# In a kept build folder, stages whose inputs' content is unchanged are not redone
+# (flow/scripts/stage_stamps.py), and each stage records its inputs when done.
+STAMPS = python3 flow/scripts/stage_stamps.py --work $(WORK)
 
 # Synthesis, then the outline from its area.  outline.tcl rewrites outline.mk only when
 # the outline changes, so an unchanged outline does not restart the floorplan.
+
 synth:
+	@mkdir -p $(WORK)
+	$(STAMPS)
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline
+	$(STAMPS) --record synth
 
 floorplan: synth
 	$(ORFS) floorplan
+	$(STAMPS) --record floorplan
 
 gpl: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
 	$(ORFS) place
+	$(STAMPS) --record place
 
 cts: place
 	$(ORFS) cts
+	$(STAMPS) --record cts
+
+route: cts
+	$(ORFS) route
+	$(STAMPS) --record route
+
+# fill, the final database, GDS and the flow's own reports
+final: route
+	$(ORFS) finish
+	$(STAMPS) --record final
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -48,6 +68,8 @@ clean-flow:
 	rm -rf $(WORK)
 
 include flow/signoff.mk
+include flow/reports.mk
+include flow/sim.mk
 include ci.mk
 
 # Layout picture for runs/, cells of each unit colored by their registers' names

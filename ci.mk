@@ -1,9 +1,9 @@
 # Checks run by continuous integration (make ci) and by hand
 
-CI_STEPS := model bench flow early floorplan
+CI_STEPS := model bench xsim flow early floorplan
 CI_LOG   := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-xsim ci-flow ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -20,7 +20,10 @@ ci-model:
 	python3 model/prach_model.py --check
 
 ci-bench:
-	signoff run signoff/prach.toml --only lock,design,bench,mutants
+	signoff run signoff/prach.toml --only lock,design,bench,mutants,coverage
+
+ci-xsim:
+	$(MAKE) --no-print-directory xsim
 
 ci-flow:
 	$(MAKE) --no-print-directory gpl

@@ -2,10 +2,14 @@
 include = "signoff/prach.limits.toml"
 design = "design.json"
 
+# another build: signoff run signoff/prach.toml -D results=FOLDER
+[vars]
+results = "build/flow-run/results/asap7/prach/base"
+
 [files]
-synth = "build/flow-run/results/asap7/prach/base/1_2_yosys.v"
-odb = "build/flow-run/results/asap7/prach/base/6_final.odb"
-gds = "build/flow-run/results/asap7/prach/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -145,13 +149,13 @@ reason = "level from the ring that asks the core to send its status again, held 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.root_count", "u_ring.threshold", "u_ring.roots"]
-gated_by = ["u_ring.u_config.commit_request_sync"]
+gated_by = ["u_ring.u_config.u_commit_request_sync.data_out_reg"]
 reason = "the ring locks its register set from the commit request until the handshake completes, and the core captures it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_config.status_word"]
-gated_by = ["u_ring.status_request_sync"]
+gated_by = ["u_ring.u_status_request_sync.data_out_reg"]
 reason = "the core loads the status word before raising the status request and holds it until the acknowledge, and the ring takes it only after the synchronized request"
 
 # Macros
@@ -161,3 +165,9 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Coverage
+[[coverage.exclude]]
+module = "prach_detector"
+text = ["total[24] ? 24'hFFFFFF"]
+reason = "the 24-bit accumulator cannot saturate, because pass C values are saturated to [-32767, 32767], so a lag power term is at most (2 x 32767^2) >> 12 = 524,256 and the 24 terms of a root sum to at most 12,582,144, below 2^24 - 1 = 16,777,215 (Design review, R9)"

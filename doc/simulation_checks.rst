@@ -1,0 +1,138 @@
+Scan shift and four-state simulations
+=====================================
+
+Two short Icarus simulations cover what the sign-off command leaves to us.
+The scan shift simulation shows that every chain of the layout shifts, with
+the length and polarity that the flow stitched. The four-state simulation
+shows that no control output of the RTL is unknown once reset has acted.
+Both fail on a fault, on a missing file or tool, on a build error and on a
+time-out.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` simulates the gate-level netlist of the layout with
+``scan_mode`` and ``scan_en`` high and ``clk`` and ``ring_clk`` both at
+100 MHz. The resets are held inactive and every other input is idle.
+
+The chain list that the flow writes at stitching (``scan_chains.txt`` in the
+results folder) gives the flops of each chain in order. Before the simulation,
+``flow/scripts/scan_trace.py`` follows each link of the list through the
+netlist, through buffers and inverters only: from ``scan_in`` to the SI pin of
+the first flop, from each QN to the next SI, and from the last QN to
+``scan_out``. It counts the inverters on the links and reports a link that is
+missing and a scan flop that is on no chain. The SDFH flops have only QN, so
+a chain of L flops with i inverters on its links inverts when L + i is odd.
+On the placed layout chains 0, 5 and 10 (565 flops) invert and the others
+(566 and 136 flops) do not.
+
+The testbench (``tb/prach_scan_tb.sv``) shifts into every ``scan_in`` a
+pattern 64 bits longer than the longest chain: a walking one, a walking zero,
+and then a 16-bit LFSR sequence that differs from chain to chain. It runs
+for the longest chain's length plus the pattern, 1,196 shifts, and from
+shift L on, every ``scan_out`` must give the bit that entered exactly L
+shifts earlier, with the chain's polarity, and never X. A chain that is cut,
+shorter or longer fails. For a failing chain the testbench looks for the
+delay and polarity at which its output would match, and prints them.
+
+Cells are the kit's Verilog models (``verilog/stdcell`` of the platform),
+which ``flow/scripts/sim_cells.py`` renames for the LVT, SLVT and RVT
+suffixes into ``build/sim/asap7_cells.v``. The models have no delay, and
+neither has the clock tree in the netlist, so a flop behind a clock gate or a
+clock buffer would see its neighbour's new value. ``sim_cells.py`` therefore
+gives every flop and latch output 50 ps. The macros use the models in
+``rtl/models/``. The kit's own ``fakeram_256x128`` model does not parse in
+Icarus, so ``rtl/models/fakeram_256x128.sv`` stands in for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``NETLIST``
+     - ``$(RESULTS)/6_final.v``
+     - netlist to simulate
+   * - ``SCAN_CHAIN_LIST``
+     - ``$(RESULTS)/scan_chains.txt``
+     - chain list of the same flow build
+   * - ``SIM_BUILD``
+     - ``build/sim``
+     - cells, logs and the compiled simulation
+   * - ``SCAN_SIM_TIMEOUT``
+     - 1800 s
+     - limit of the simulation run
+
+Make writes the netlist of any stage from its database when ``NETLIST``
+names it under ``build/sim/``. For example ``make scan-sim
+NETLIST=build/sim/3_place.v`` writes the placed netlist from ``3_place.odb``
+and simulates it, and ``NETLIST=build/sim/6_final.v`` does the same from
+``6_final.odb``.
+
+Four-state simulation
+---------------------
+
+``make xsim`` simulates the RTL of ``design.json`` with the register-file
+model and the RAM model of ``rtl/models/``. Every register starts at X, which
+is the Icarus default. Both reset pins are low from the start, ``rst_n`` for
+four ``clk`` cycles and ``ring_rst_n`` for four ``ring_clk`` cycles, the
+specification's minimum lengths, and the block then stays idle in mission
+mode. Data inputs are X while their valid is low, so a control that uses
+them unqualified shows up as X.
+
+A reset acts two cycles after its pin falls, so from the third rising edge of
+its clock on, and for 4,000 ``clk`` cycles (187 ``ring_clk`` cycles), every
+control output is sampled once a cycle and must be 0 or 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - ``s_axis_ing_tready``, ``m_axis_rpt_tvalid``, ``m_axis_rpt_tlast``, ``scan_out``
+     - every ``clk`` cycle
+   * - ``ring_out_valid``
+     - every ``ring_clk`` cycle
+   * - ``m_axis_rpt_tdata``
+     - while ``m_axis_rpt_tvalid`` is high
+   * - ``ring_out_data``
+     - while ``ring_out_valid`` is high
+
+The two data buses may be X while their valid is low, and the simulation
+prints this with its result. Icarus ignores the concurrent assertions of the
+RTL (``-gsupported-assertions``), which the bench checks under Verilator.
+``XSIM_ROOT`` points the simulation at another copy of the RTL, for example
+a scratch copy under ``build/``.
+
+Results
+-------
+
+The scan shift simulation was run on the placed netlist (``3_place``) and on
+the netlist after the clock tree (``4_cts``). The final netlist has not been
+simulated yet, since the flow has not reached it. Each fault below was made
+in a scratch copy under ``build/sim/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``scan-sim``, placed netlist
+     - PASS, 17 chains, no mismatch and no X
+     - 2 min 31 s
+   * - ``scan-sim``, netlist after the clock tree (1,100 clock buffers)
+     - PASS, 17 chains, no mismatch and no X
+     - 3 min 1 s
+   * - ``scan-sim``, placed netlist with the SI of flop 300 of chain 5 left open
+     - FAIL, chain 5 gives X in all 631 compared bits
+     - 2 min 21 s
+   * - ``scan-sim``, placed netlist with flop 199 of chain 9 bypassed
+     - FAIL, chain 9 returns the pattern after 565 shifts, inverted
+     - 2 min 27 s
+   * - ``xsim``
+     - PASS, no output unknown
+     - 1 s
+   * - ``xsim``, RTL with the reset of the report FIFO count removed
+     - FAIL, ``m_axis_rpt_tvalid`` X from 6.6 ns on
+     - 1 s

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Keep finished flow stages when only file dates have changed.
+
+A fresh checkout gives every source a new date, so make would redo every stage
+of a kept build folder.  For each stage we store a hash of its inputs' content
+(and of the stage before it).  Where the hash is unchanged and the results
+exist, the results are touched in stage order, so that make takes them as up to
+date.  The first stage whose inputs changed, and every later one, is left to
+make.  Run it with --record STAGE after a stage has been built.
+"""
+
+import argparse
+import hashlib
+import json
+import os
+import sys
+import time
+
+STAGES = [
+    ("1", "synth", ["design.json", "rtl", "flow/techmap", "flow/scripts/synth.tcl",
+                    "flow/scripts/rtl_files.py", "flow/scripts/outline.tcl"]),
+    ("2", "floorplan", ["constraints/func.sdc", "flow/scripts/macro_place.tcl",
+                        "flow/scripts/pins.tcl", "flow/scripts/tapcell.tcl", "flow/scripts/pdn.tcl",
+                        "flow/scripts/floorplan_post.tcl", "flow/scripts/clock_gate_flatten.tcl",
+                        "flow/scripts/scan_swap.tcl", "flow/scripts/scan_util.tcl",
+                        "flow/scripts/set_rc.tcl"]),
+    ("3", "place", ["flow/scripts/scan_stitch.tcl", "flow/scripts/global_place_post.tcl"]),
+    ("4", "cts", ["flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl",
+                  "flow/scripts/clock_macro_pins.tcl", "flow/scripts/clock_balance.tcl"]),
+    ("5", "route", []),
+    ("6", "final", []),
+]
+COMMON = ["flow/config.mk", "Makefile"]
+
+
+def file_list(root, paths):
+    for path in paths:
+        full = os.path.join(root, path)
+        if os.path.isdir(full):
+            for folder, _, names in sorted(os.walk(full)):
+                for name in sorted(names):
+                    yield os.path.relpath(os.path.join(folder, name), root)
+        elif os.path.exists(full):
+            yield path
+        else:
+            sys.exit(f"stage_stamps: input {path} is missing")
+
+
+def stage_hashes(root):
+    hashes = {}
+    previous = ""
+    for number, name, paths in STAGES:
+        digest = hashlib.sha256(previous.encode())
+        for path in file_list(root, COMMON + paths):
+            digest.update(path.encode())
+            with open(os.path.join(root, path), "rb") as handle:
+                digest.update(handle.read())
+        previous = digest.hexdigest()
+        hashes[number] = previous
+    return hashes
+
+
+def results(work, number):
+    folder = os.path.join(work, "results", "asap7", "prach", "base")
+    if not os.path.isdir(folder):
+        return []
+    found = sorted(os.path.join(folder, name) for name in os.listdir(folder)
+                   if name.startswith(number + "_"))
+    if number == "1" and os.path.exists(os.path.join(work, "outline.mk")):
+        found.append(os.path.join(work, "outline.mk"))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--record", metavar="STAGE", help="stage just built, for example cts")
+    args = parser.parse_args()
+
+    stamp_file = os.path.join(args.work, "stage_stamps.json")
+    hashes = stage_hashes(args.root)
+
+    if args.record:
+        names = [name for _, name, _ in STAGES]
+        if args.record not in names:
+            sys.exit(f"stage_stamps: unknown stage {args.record}")
+        last = names.index(args.record)
+        kept = {number: hashes[number] for number, _, _ in STAGES[:last + 1]
+                if results(args.work, number)}
+        with open(stamp_file, "w") as handle:
+            json.dump(kept, handle, indent=1)
+        print(f"stage_stamps: recorded stages {', '.join(sorted(kept))}")
+        return
+
+    if not os.path.exists(stamp_file):
+        print("stage_stamps: no record, make decides")
+        return
+    with open(stamp_file) as handle:
+        stored = json.load(handle)
+    now = time.time()
+    for offset, (number, name, _) in enumerate(STAGES):
+        files = results(args.work, number)
+        if stored.get(number) != hashes[number] or not files:
+            print(f"stage_stamps: {name} and later stages are redone")
+            return
+        for path in files:
+            os.utime(path, (now + offset, now + offset))
+        print(f"stage_stamps: {name} kept")
+
+
+if __name__ == "__main__":
+    main()
