@@ -111,7 +111,7 @@ set resized 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [string match "ICG*" $master_name] && $master_name != "ICGx4_ASAP7_75t_L" } {
-    replace_cell [get_cells [$inst getName]] [get_lib_cells ICGx4_ASAP7_75t_L]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells ICGx4_ASAP7_75t_L] 0]
     incr resized
   }
 }
