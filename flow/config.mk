@@ -113,4 +113,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_D
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scripts/clock_macro_pins.tcl \
-  $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_taps.tcl
+  $(FLOW_DIR)/scripts/clock_balance.tcl

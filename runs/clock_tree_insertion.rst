@@ -178,3 +178,34 @@ repair is not yet known. The worst slew at a clock tree pin rose from 178 to
 replays at SS Liberty alone, before timing repair, hold repair and routing.
 The tree must be measured again in a full run with both corners loaded, and
 the hold buffer count read there.
+
+Full run and withdrawal
+-----------------------
+
+The change (``clock_taps.tcl``, commit ``e6260d8``, with ``dc3566b`` for a
+Liberty lookup that failed with both corners loaded) was run in full from run
+2's placement as run 3. The tree stage gave:
+
+.. code-block:: text
+
+   Clock balance: target clk 341.7 ps, latest sink 345.0 ps
+   [INFO RSZ-0046] Found 5926 endpoints with hold violations.
+       0 |  0 |     0 | 0 | +0.0% | -122.968 | -57146.160 | m_axis_rpt_tdata[27]
+   final |  0 | 11522 | 0 | +5.5% |  -33.580 |   -377.576 | m_axis_rpt_tvalid
+   [INFO RSZ-0032] Inserted 11522 hold buffers.
+
+Run 2 needed 399 hold buffers at the same stage and closed hold there. The
+faster tree launches the report outputs about 30 ps earlier at FF, and the
+report outputs are held against the neighbours' spine clock, which the SDC
+puts at 350 ps at FF as well as at SS. Those outputs then needed over 120 ps
+of hold delay each, which the repair built from chains of buffers and still
+missed by 34 ps. A review of the change also found three clock gates tapped
+straight onto level-1 tree nets with 116 to 182 ps of slew at their clock
+pins at TT, against the 60 ps that sign-off allows on ASAP7, and a gate
+enable that misses setup by 25.8 ps before repair (design review, C1 and C3).
+
+Run 3 was stopped after the tree stage and the change was taken out of the
+flow, so the first full pass stands on run 2's tree. Before the taps come
+back, the spine clock's latency at FF has to be settled (the neighbours' tree
+is faster at FF too), each tapped gate needs a buffer of its own, and the
+gate enables need their setup margin checked after repair.

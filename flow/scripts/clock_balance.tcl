@@ -64,18 +64,12 @@ proc balance_root { net } {
   }
 }
 
-# mean and latest arrival of a group's sinks
-proc balance_arrivals { sinks } {
+proc balance_mean_arrival { sinks } {
   set sum 0.0
-  set latest ""
   foreach iterm $sinks {
-    set arrival [get_property [get_pins [balance_pin_name $iterm]] arrival_max_rise]
-    set sum [expr { $sum + $arrival }]
-    if { $latest == "" || $arrival > $latest } {
-      set latest $arrival
-    }
+    set sum [expr { $sum + [get_property [get_pins [balance_pin_name $iterm]] arrival_max_rise] }]
   }
-  return [list [expr { $sum / [llength $sinks] }] $latest]
+  return [expr { $sum / [llength $sinks] }]
 }
 
 # The tree builder's delay buffers
@@ -95,8 +89,6 @@ foreach inst [$block getInsts] {
   incr removed
 }
 puts "Clock balance: $removed delay buffers of the tree builder removed"
-
-source $::env(FLOW_DIR)/scripts/clock_taps.tcl
 
 # Pad the early groups: first in front of each clock gate, for the mean of the
 # flops behind it, then in front of the flop pins of each leaf net that is
@@ -157,24 +149,21 @@ proc balance_pad { block net pins cell name } {
 
 proc balance_measure { groups } {
   set means {}
-  set latests {}
   set roots {}
   foreach group $groups {
-    lassign [balance_arrivals [lindex $group 2]] mean latest
-    lappend means $mean
-    lappend latests $latest
+    lappend means [balance_mean_arrival [lindex $group 2]]
     lappend roots [balance_root [lindex $group 0]]
   }
-  return [list $means $roots $latests]
+  return [list $means $roots]
 }
 
 # the latest group mean of each clock
-proc balance_targets { groups {index 0} } {
+proc balance_targets { groups } {
   set targets [dict create]
-  set measured [balance_measure $groups]
-  foreach value [lindex $measured [expr { $index == 0 ? 0 : 2 }]] root [lindex $measured 1] {
-    if { ![dict exists $targets $root] || $value > [dict get $targets $root] } {
-      dict set targets $root $value
+  lassign [balance_measure $groups] means roots
+  foreach mean $means root $roots {
+    if { ![dict exists $targets $root] || $mean > [dict get $targets $root] } {
+      dict set targets $root $mean
     }
   }
   return $targets
@@ -183,14 +172,11 @@ proc balance_targets { groups {index 0} } {
 # groups: {net pins sinks}.  A group is padded while it is early against its
 # clock's target by at least the threshold, which sits a little above the
 # pad's own delay, so that no pad moves a group past the target.
-# A group whose latest sink would pass the clock's latest sink is left alone.
-# The engine gate's flops spread widely, and padding that gate by its mean made
-# its last flops the latest of the die.
-proc balance_round { block groups targets ceilings threshold cell prefix } {
-  lassign [balance_measure $groups] means roots latests
+proc balance_round { block groups targets threshold cell prefix } {
+  lassign [balance_measure $groups] means roots
   set inserted 0
   set earliest ""
-  foreach group $groups mean $means root $roots latest $latests {
+  foreach group $groups mean $means root $roots {
     if { ![dict exists $targets $root] } {
       continue
     }
@@ -198,7 +184,7 @@ proc balance_round { block groups targets ceilings threshold cell prefix } {
     if { $earliest == "" || $early > $earliest } {
       set earliest $early
     }
-    if { $early >= $threshold && $latest + $threshold <= [dict get $ceilings $root] } {
+    if { $early >= $threshold } {
       lassign $group net pins
       balance_pad $block $net $pins $cell "${prefix}_$inserted"
       incr inserted
@@ -224,14 +210,13 @@ set targets [balance_targets [balance_leaf_triples $block]]
 dict for {root target} [balance_targets [balance_gate_groups $block]] {
   dict set targets $root $target
 }
-set ceilings [balance_targets [balance_leaf_triples $block] 2]
 dict for {root target} $targets {
-  puts [format "Clock balance: target %s %.1f ps, latest sink %.1f ps" $root $target [dict get $ceilings $root]]
+  puts [format "Clock balance: target %s %.1f ps" $root $target]
 }
 
 set padded 0
 for { set round 1 } { $round <= 16 } { incr round } {
-  set inserted [balance_round $block [balance_gate_groups $block] $targets $ceilings 30.0 \
+  set inserted [balance_round $block [balance_gate_groups $block] $targets 30.0 \
     BUFx4_ASAP7_75t_L clkpad_gate_$round]
   incr padded $inserted
   estimate_parasitics -placement
@@ -240,7 +225,7 @@ for { set round 1 } { $round <= 16 } { incr round } {
   }
 }
 for { set round 1 } { $round <= 12 } { incr round } {
-  set inserted [balance_round $block [balance_leaf_triples $block] $targets $ceilings 30.0 \
+  set inserted [balance_round $block [balance_leaf_triples $block] $targets 30.0 \
     BUFx12f_ASAP7_75t_L clkpad_leaf_$round]
   incr padded $inserted
   estimate_parasitics -placement
