@@ -238,3 +238,97 @@ worked through exhaustively and held.
      - minor
      - Stated: the two meet only within one group, at a latency below 2.
      - model check ``schedule``
+
+Review of the clock-structure change
+-------------------------------------
+
+The clock structure changed during the first full pass. Gates that synthesis
+put behind the engine gate now take the engine gate's clock and the AND of
+both enables, and after the tree build every gate is sized to ``ICGx4``, the
+gates and buffered macro clock pins are fed from early tree nets, the tree
+builder's delay buffers are removed, and the tree is padded to balance. A
+reader who had no part in the change worked it through on the replayed clock
+tree database of the clock insertion record (SS and TT Liberty, parasitics
+estimated from placement, before timing repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``clock_taps.tcl`` hangs three gates straight on level-1 nets of the
+       register tree, with no buffer at the gate. At TT the slew at
+       ``_87556_/CLK`` is 181.8 ps and at ``_87519_/CLK`` 138.4 ps (both on
+       ``clknet_1_1_0_clk``, 18 loads), and at ``_87531_/CLK`` 116.2 ps
+       (``clknet_1_0_0_clk``). At SS they are 187.0, 147.8 and 129.4 ps.
+       Sign-off's clock-pin slew limit on ASAP7 is 60 ps at typical, and the
+       ICG's CLK is a clock pin in the Liberty. In run 2's tree the same pins
+       sat behind pads at 10.8 to 10.9 ps. The tap cost counts arrival plus
+       1 ps per um only, and the balance does not pad these gates because
+       they are not early.
+     - serious
+     - The taps were taken out of the flow after run 3 (record *Clock
+       insertion delay*). Before they return, every tapped gate gets a
+       buffer of its own at the gate, or a net whose slew at the nearest pin
+       is over the limit is refused.
+     - sign-off clocks check on the final layout; a replay of the tree stage
+       that lists the TT slew of every gate, flop and macro clock pin
+   * - C2
+     - Seven flops on one leaf (``u_transform.tag[5..12]_reg``, net
+       ``clknet_1_0__leaf__45818_``) have 61.9 to 63.7 ps of clock-pin slew
+       at TT, over the same 60 ps limit. The leaf is the same in run 2's
+       tree, so the change did not cause it. It removed the worse pins of
+       run 2 (20 flops up to 94.4 ps and 9 macro pins up to 109.5 ps at TT,
+       now 35.8 ps at the worst macro pin).
+     - minor
+     - Open. Split or re-drive that leaf. The balance pads by arrival only
+       and never by slew.
+     - sign-off clocks check; the same replay listing
+   * - C3
+     - The AND of the two enables adds 26.8 ps to the enable of every moved
+       gate, and the gates' clock pins now come early. For ``_87512_`` the
+       enable launches from ``u_detector.pick_sum[2]_reg`` with its clock at
+       332.0 ps, while the gate's CLK is at 200.3 ps (1141.3 - 941). The
+       gating check then fails by 25.8 ps at SS, of which the AND is 26.8 ps.
+       ``_87513_`` fails by 0.7 ps. Run 2's scripts gave -18.4 ps. The replay
+       stopped before timing repair, so whether repair closes these paths is
+       not known.
+     - minor
+     - Timing repair after the balance (``cts_post.tcl``) must close the
+       gating checks; with run 2's tree it did at the tree and global route
+       stages. If it cannot, the engine enable should be
+       merged into each gate's enable logic before mapping, so that the AND
+       is not the last stage.
+     - setup and gating slack at SS in the full run
+
+The rest held. In every mode the flattened gating gives the same pulses. Both
+latches are open while their clock is low and close on its rising edge, so in
+function and in capture (``scan_en`` low, ``scan_mode`` high) a cycle gets a
+pulse exactly when both enables were high at that edge, as before. With
+``scan_en`` high both forms pass the clock. A cycle with the engine stopped
+and the inner enable high gives no pulse in either form. Glitch-free gating
+then rests on the gating checks of C3. The flattening runs before the scan
+swap, so all 110 gates, the 82 moved ones included, have SE on ``scan_en``.
+No gate in the database has a tied enable, and a constant inner enable would
+only reduce the AND to the engine enable. The least hold slack at a gate
+enable is 135.1 ps at SS, since the gate clock pins are early. Every moved
+gate keeps ``clk`` as its source and the same enable function, which is what
+the equivalence check proves for clock gates, and no crossing endpoint
+changes its clock. The balance removed 54 delay buffers with their loads
+reconnected, and set targets for each clock (``clk`` 341.8 ps with the latest
+sink at 345.0 ps, ``ring_clk`` 127.5 and 147.2 ps). Afterwards one gate's
+flops averaged 0.8 ps past the target, and the latest sink was 345.1 ps. 49
+of the gate pads take 30.0 to 51.6 ps at SS, which is more than the 30 ps
+threshold that the script assumes a pad stays under. This did no harm here,
+but the ceiling does not bound the overshoot. While the engine is stopped,
+the clock pins of the 82 moved gates (2.27 fF each) and the 96 pads in front
+of them still toggle every cycle. The specification sets no power target, so
+this is a cost and not a fault.
+
+The logic and crossing checks of sign-off were not run on this database.
+The FF corner, routed parasitics and timing repair were not examined.

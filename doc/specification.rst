@@ -479,12 +479,23 @@ location into 17 chains: chains 0 to 15 hold ``clk`` registers, balanced
 within one flop, and chain 16 holds the ``ring_clk`` registers, so no chain
 crosses a clock.
 
-The tree builder builds the whole ``clk`` tree from the pin at mid-south,
-with clock wires estimated on M5 and large LVT buffers. The macro clock pins
-are taken off its separate macro tree and hung on the register tree, so
-that all ten macros and every flop are balanced together. The requirement is
-at most 350 ps of insertion delay and 80 ps of skew at SS and FF, counted over
-every flop and macro clock pin.
+Synthesis puts 80 of its gates behind the engine gate. Two gates and two
+subtrees in a row cost about 100 ps of insertion delay, so after the
+floorplan each such gate takes the engine gate's clock and the AND of both
+enables (``flow/scripts/clock_gate_flatten.tcl``). Both latches are
+transparent while the clock is low, so every gated clock pulse is unchanged.
+The scan swap and the scan check see the same gates as before.
+
+The tree builder builds the ``clk`` tree from the pin at mid-south, with
+clock wires estimated on M5 and large LVT buffers. Our scripts then rework
+it. The macro clock pins, held back during the build, are hung on the nearest
+leaf net of the same source (``clock_macro_pins.tcl``). The tree builder's own
+delay buffers are removed, because its delay model misjudges the gated
+subtrees. ``clock_balance.tcl`` then pads each early clock gate, and after that each
+early leaf net, with buffers in front of its pins until it lies near the
+latest gate's flops. The requirement is at most 350 ps of insertion delay
+and 80 ps of skew at SS and FF, counted over every flop and macro clock pin,
+and ``make clock-report`` measures it.
 
 Timing budget
 -------------
