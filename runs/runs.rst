@@ -49,5 +49,36 @@ Area is the standard-cell area without macros.
      - not routed
      - as placed plus tree buffers
      - not read
+   * - clock gates at one level, the tree builder's balance (tree stage on the trial placement)
+     - ``08a9ad5``, gate script of ``6f1da46`` run before the tree
+     - global route (stopped in detailed route)
+     - +0.009 at the tree stage
+     - 0
+     - +10.0 after 4,235 hold buffers
+     - 0
+     - not finished
+     - 67,195 after the tree
+     - not read
+   * - run 2, first full pass
+     - ``ee1dce6``, netlist of ``6a42c23``
+     - detailed route
+     - +0.085 at global route
+     - 0
+     - +10.0 (10 ps margin) after 399 + 397 hold buffers
+     - 0
+     - 0 router violations
+     - 69,269 standard cells and 5,633 taps after global route
+     - 9,274 (standard cells without taps)
+   * - run 3, clock taps
+     - ``dc3566b``
+     - tree (stopped)
+     - +0.126 at the tree stage
+     - 0
+     - -33.6 after 11,522 hold buffers
+     - not routed
+     - not routed
+     - not read
+     - +5.5% in hold buffers
 
-Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``.
+Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
+``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``.
