@@ -105,6 +105,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST  = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+# ASAP7 has no antenna rules, so the repair after detailed routing can change
+# nothing, and each of its checks took over 15 minutes on one thread in run 2.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # The stock rules do not see the hook scripts, so each stage also waits for its own.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_RESULTS)/1_2_yosys.v: $(CLOCK_GATE_MAP_FILE) $(SYNTH_SCRIPT)

@@ -11,8 +11,12 @@ assertions.
 Stage times: floorplan and placement 15.6 minutes, tree 9.2 minutes (7.3 of
 them timing repair), global route with repair about 60 minutes (the setup and
 hold repair alone 29 minutes), detailed route 140 minutes (2 hours 20 minutes
-for ``detailed_route`` alone), then the flow's antenna check, which took over
-15 minutes on one thread although ASAP7 has no antenna rules.
+for ``detailed_route`` alone), then the flow's antenna repair after detailed
+routing. ASAP7 has no antenna rules, yet each of its checks (up to three)
+took over 25 minutes on one thread and 20 GB, so the route stage had not
+written its database when this pass was recorded. The flow now skips that
+repair (``SKIP_ANTENNA_REPAIR_POST_DRT``), which leaves the stage's one
+closing check.
 
 .. code-block:: text
 
