@@ -31,7 +31,7 @@ finished layout yet.
 | Bit-exact reports | every record equal to the model's | 12 of 12 bench runs pass | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | `make ci` |
-| Cells | about 50,000 placed, at most 100,000 | 50,681 synthesized at RTL freeze | synthesis of `8cd26d2` |
+| Cells | about 50,000 placed, at most 100,000 | 50,681 synthesized at RTL freeze; 69,269 standard cells after global route in run 2; sign-off `size` passes on run 2's netlist (47,612 logic cells) | synthesis of `8cd26d2`, run 2 |
 | Starting utilization | 46% | 45.97% | same |
 | Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | same |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
