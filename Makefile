@@ -4,7 +4,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build/flow-run
 NUM_CORES   ?= 8
 DESIGN_JSON ?= design.json
-SDC         ?= constraints/func.sdc
+SDC         ?= constraints/flow.sdc
 
 export TMPDIR = /tmp
 

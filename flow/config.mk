@@ -18,7 +18,7 @@ export VERILOG_INCLUDE_DIRS := $(shell $(FLOW_DIR)/scripts/rtl_files.py --root $
 export SYNTH_HDL_FRONTEND = slang
 
 # SDC_FILE is gone by the clock tree stage, so the hooks read it under a name of their own.
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
 export PRACH_SDC_FILE := $(SDC_FILE)
 
 # corners: SS for synthesis and setup, FF for hold; the macros have a typical view only

@@ -123,38 +123,38 @@ reason = "while the chains shift, scan_mode holds the synchronized resets inacti
 # Configuration ring handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.commit_request"]
+from = ["u_ring.commit_request_reg"]
 reason = "four-phase commit request from the ring, a level held until the acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_config.commit_acknowledge"]
+from = ["u_ring.u_config.commit_acknowledge_reg"]
 reason = "four-phase commit acknowledge from the core, a level held until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_config.status_request"]
+from = ["u_ring.u_config.status_request_reg"]
 reason = "four-phase status request from the core, a level held until the acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.status_acknowledge"]
+from = ["u_ring.status_acknowledge_reg"]
 reason = "four-phase status acknowledge from the ring, a level held until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.status_refresh"]
+from = ["u_ring.status_refresh_reg"]
 reason = "level from the ring that asks the core to send its status again, held until the next status transfer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.root_count", "u_ring.threshold", "u_ring.roots"]
+from = ["u_ring.root_count[*]_reg", "u_ring.threshold[*]_reg", "u_ring.roots[*]_reg"]
 gated_by = ["u_ring.u_config.u_commit_request_sync.data_out_reg"]
 reason = "the ring locks its register set from the commit request until the handshake completes, and the core captures it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_config.status_word"]
+from = ["u_ring.u_config.status_word[*]_reg"]
 gated_by = ["u_ring.u_status_request_sync.data_out_reg"]
 reason = "the core loads the status word before raising the status request and holds it until the acknowledge, and the ring takes it only after the synchronized request"
 

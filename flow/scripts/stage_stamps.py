@@ -19,7 +19,7 @@ import time
 STAGES = [
     ("1", "synth", ["design.json", "rtl", "flow/techmap", "flow/scripts/synth.tcl",
                     "flow/scripts/rtl_files.py", "flow/scripts/outline.tcl"]),
-    ("2", "floorplan", ["constraints/func.sdc", "flow/scripts/macro_place.tcl",
+    ("2", "floorplan", ["constraints/func.sdc", "constraints/flow.sdc", "flow/scripts/macro_place.tcl",
                         "flow/scripts/pins.tcl", "flow/scripts/tapcell.tcl", "flow/scripts/pdn.tcl",
                         "flow/scripts/floorplan_post.tcl", "flow/scripts/clock_gate_flatten.tcl",
                         "flow/scripts/scan_swap.tcl", "flow/scripts/scan_util.tcl",

@@ -1,0 +1,30 @@
+# prach: constraints that the implementation flow reads (ps, fF)
+#
+# The mission-mode constraints (func.sdc) with two changes that only the flow
+# sees. Sign-off reads func.sdc and shift.sdc, which stay as they are.
+#
+# 1. scan_en is left free. Under case analysis the net is a constant, and the
+#    resizer neither buffers it nor repairs hold on the shift paths: in the
+#    first full pass its 9,300 loads were driven straight from the port, with
+#    316 ns of slew at SS against 320 ps. Free, repair_design builds its
+#    buffer tree and the flow repairs hold on the scan paths (Q to SI) as well.
+#    scan_en has no input delay here, so no path from it is timed.
+# 2. The port paths get 20 ps more hold margin at their minimum delays. The
+#    clock pins of the port registers end on balance pads, and their arrivals
+#    moved by up to 22 ps between global routing and extraction in the first
+#    full pass: hold was met by 10 ps at global route and missed by 7.7 ps at
+#    an input (SS) and 12.1 ps at an output (FF) at sign-off.
+
+set port_hold_margin 20
+source [file join [file dirname [info script]] func.sdc]
+
+unset_case_analysis [get_ports scan_en]
+
+# The first call replaces the minimum delays that func.sdc set (for every
+# clock), the second adds the spine's again; the maximum delays stay.
+set hold_inputs [get_ports {s_axis_ing_tdata[*] s_axis_ing_tvalid s_axis_ing_tlast occ_strobe m_axis_rpt_tready}]
+set hold_outputs [get_ports {s_axis_ing_tready m_axis_rpt_tdata[*] m_axis_rpt_tvalid m_axis_rpt_tlast}]
+set_input_delay {*}$core_arrival -min [expr {-$port_hold_margin}] $hold_inputs
+set_input_delay -clock clk_spine -min [expr {-$port_hold_margin}] -add_delay $hold_inputs
+set_output_delay {*}$core_arrival -min $port_hold_margin $hold_outputs
+set_output_delay -clock clk_spine -min $port_hold_margin -add_delay $hold_outputs
