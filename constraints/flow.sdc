@@ -16,7 +16,13 @@
 #    an input (SS) and 12.1 ps at an output (FF) at sign-off.
 
 set port_hold_margin 20
-source [file join [file dirname [info script]] func.sdc]
+# The flow copies this file into its results folder before reading it, so the
+# mission-mode file is found through the flow's settings (flow/config.mk).
+if {[info exists ::env(PRACH_FUNC_SDC_FILE)]} {
+  source $::env(PRACH_FUNC_SDC_FILE)
+} else {
+  source [file join [file dirname [info script]] func.sdc]
+}
 
 unset_case_analysis [get_ports scan_en]
 

@@ -20,6 +20,8 @@ export SYNTH_HDL_FRONTEND = slang
 # SDC_FILE is gone by the clock tree stage, so the hooks read it under a name of their own.
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
 export PRACH_SDC_FILE := $(SDC_FILE)
+# flow.sdc sources the mission-mode constraints from here
+export PRACH_FUNC_SDC_FILE := $(PROJECT_DIR)/constraints/func.sdc
 
 # corners: SS for synthesis and setup, FF for hold; the macros have a typical view only
 export CORNER  = WC
