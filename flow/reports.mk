@@ -2,7 +2,7 @@
 
 REPORT_DIR     ?= build/reports
 REPORT_THREADS ?= 4
-ODB            ?= $(RESULTS)/6_final.odb
+ODB            ?= $(ECO_RESULTS)/6_final.odb
 SPEF           ?=
 CORNER         ?= slow
 
@@ -14,7 +14,7 @@ SLVT_SHARE_MAX_PCT ?= 25
 FLOORPLAN_ODB      ?= $(RESULTS)/2_floorplan.odb
 
 VIEWS_DIR ?= build/views
-GDS       ?= $(RESULTS)/6_final.gds
+GDS       ?= $(ECO_RESULTS)/6_final.gds
 VIEW_SDCS ?= func:constraints/func.sdc shift:constraints/shift.sdc
 
 # The makefile that includes this one, for the targets that call their own steps

@@ -4,7 +4,23 @@ SIGNOFF_CONFIG ?= signoff/prach.toml
 SIGNOFF_JOBS ?= 4
 PLACED_ODB ?= build/flow-run/results/asap7/prach/base/3_3_place_gp.odb
 
-.PHONY: signoff signoff-run signoff-early check
+# The ECO variant: the routed database after flow/scripts/eco.tcl, with the
+# flow's final report, netlist, SPEF and GDS written again.  Sign-off, the views
+# and our own checks read this folder.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK)/results/asap7/prach/$(ECO_VARIANT)
+ECO_REPORTS := $(WORK)/reports/asap7/prach/$(ECO_VARIANT)
+
+.PHONY: signoff signoff-run signoff-early check eco
+
+# ECO on the final database: clock sink slew and the last hold misses
+eco: final
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_INPUT_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Constraints and taps on the placed database
 signoff-early: $(PLACED_ODB)
@@ -16,7 +32,7 @@ check:
 
 # The whole sign-off on the final layout
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # From a clean checkout: the flow to GDS, the command, our own checks and the
 # hand-off views.  Every step runs even when an earlier one fails, and make
@@ -28,7 +44,7 @@ SIGNOFF_STEPS ?= signoff-run views clock-final cell-report scan-sim xsim
 .PHONY: clock-final
 clock-final:
 	$(MAKE) --no-print-directory clock-reports SPEF=$(VIEWS_DIR)/prach_slow.spef
-signoff: final
+signoff: eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \

@@ -3,7 +3,8 @@
 FLOW_HOME       ?= /opt/orfs/flow
 RESULTS         ?= $(abspath build/flow-run)/results/asap7/prach/base
 SIM_BUILD       ?= build/sim
-NETLIST         ?= $(RESULTS)/6_final.v
+ECO_RESULTS     ?= $(abspath build/flow-run)/results/asap7/prach/eco
+NETLIST         ?= $(ECO_RESULTS)/6_final.v
 SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
 SCAN_SIM_TIMEOUT ?= 1800
 XSIM_ROOT       ?= .

@@ -4,7 +4,7 @@ design = "design.json"
 
 # another build: signoff run signoff/prach.toml -D results=FOLDER
 [vars]
-results = "build/flow-run/results/asap7/prach/base"
+results = "build/flow-run/results/asap7/prach/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

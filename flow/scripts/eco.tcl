@@ -1,0 +1,252 @@
+# ECO on the routed database: clock sink slew and the last hold misses.
+#
+# Reads 6_final.odb and its extracted SPEF, and writes 6_1_fill.odb and
+# 6_1_fill.sdc of the ECO variant, from which the flow's final report and GDS
+# steps run again.  Steps:
+#   1. Clock leaf nets whose worst sink slew at the slow corner exceeds
+#      ECO_CLOCK_SLEW_PS are split in two along their longer side: the driver
+#      is cloned onto the same input net, each half of the sinks gets one of the
+#      two drivers, and each driver moves to the middle of its half.
+#   2. Hold repair on both corners with the flow's margin (repair_timing -hold).
+#   3. Only new and moved cells are legalized; every other cell is locked.
+#   4. The wires of every net on a new or moved cell are removed, and global
+#      and detailed routing run incrementally.  Fill goes back in.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/report_util.tcl
+
+set eco_in [report_setting ECO_INPUT_ODB]
+set eco_spef [report_setting ECO_INPUT_SPEF]
+set eco_out_dir [report_setting ECO_RESULTS_DIR]
+set eco_reports [report_setting ECO_REPORTS_DIR]
+set slew_limit [report_setting ECO_CLOCK_SLEW_PS 65]
+set hold_margin [report_setting HOLD_SLACK_MARGIN]
+require_file $eco_in database
+require_file $eco_spef SPEF
+file mkdir $eco_out_dir $eco_reports
+
+# Design, extracted parasitics for both corners, constraints with the tree built
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $eco_in
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PRACH_SDC_FILE)
+set block [ord::get_db_block]
+
+proc eco_log { text } {
+  puts "ECO: $text"
+}
+
+# Clock sinks: flop clock pins and the macros' clock pins
+proc clock_sinks { block } {
+  set sinks [all_registers -edge_triggered -clock_pins]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+      if { [llength $lib_pin] >= 1 && [get_property [lindex $lib_pin 0] is_clock] } {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Worst sink slew (ps, over corners) of each clock net that exceeds the limit
+proc slow_clock_nets { block limit } {
+  set worst [dict create]
+  foreach pin [clock_sinks $block] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $limit } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set name [$net getName]
+    if { ![dict exists $worst $name] || [dict get $worst $name] < $slew } {
+      dict set worst $name $slew
+    }
+  }
+  return $worst
+}
+
+proc iterm_center { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc place_at { inst x y } {
+  set master [$inst getMaster]
+  set x [expr { $x - [$master getWidth] / 2 }]
+  set y [expr { $y - [$master getHeight] / 2 }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set eco_insts [dict create]
+set split_count 0
+# Every cell's master and place before the ECO; only cells that are new, resized
+# or moved by it are legalized and routed again
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before [slow_clock_nets $block $slew_limit]
+eco_log "[dict size $before] clock nets with a sink slew over $slew_limit ps at the slow corner"
+dict for {name slew} $before {
+  eco_log [format "  %s: %.1f ps" $name $slew]
+}
+
+# Fill out, and the global router's state from the routed design
+remove_fillers
+global_route -start_incremental
+
+# 1. Split the slow clock nets
+dict for {name slew} $before {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads [concat [list $iterm] [iterm_center $iterm]]
+    }
+  }
+  if { $driver == "" || [llength $loads] < 2 } {
+    eco_log "  $name: no driver or fewer than two sinks, left as it is"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set input ""
+  foreach iterm [$driver_inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if { $input == "" || [llength [$driver_inst getITerms]] > 4 } {
+    eco_log "  $name: driver [$driver_inst getName] is not a buffer, left as it is"
+    continue
+  }
+  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+  set axis [expr { ([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr { [llength $loads] / 2 }]
+  set near [lrange $loads 0 [expr { $half - 1 }]]
+  set far [lrange $loads $half end]
+
+  incr split_count
+  set clone [odb::dbInst_create $block $master "eco_clkslew_$split_count"]
+  set clone_net [odb::dbNet_create $block "eco_clkslew_net_$split_count"]
+  $clone_net setSigType CLOCK
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$clone findITerm $input_pin] connect $input
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach group [list [list $driver_inst $near] [list $clone $far]] {
+    lassign $group inst members
+    set sx 0
+    set sy 0
+    foreach load $members {
+      set sx [expr { $sx + [lindex $load 1] }]
+      set sy [expr { $sy + [lindex $load 2] }]
+    }
+    place_at $inst [expr { $sx / [llength $members] }] [expr { $sy / [llength $members] }]
+    dict set eco_insts [$inst getName] 1
+  }
+  eco_log "  $name: [llength $near] sinks stay on [$driver_inst getName], [llength $far] go to [$clone getName]"
+}
+eco_log "$split_count clock nets split"
+
+# 2. Hold, with the flow's margin
+set hold_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -verbose
+eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
+
+# 3. Legalize only what is new, resized or moved: lock the rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isFixed] || [dict exists $eco_insts $name] || ![dict exists $original $name] } {
+    continue
+  }
+  if { [lindex [dict get $original $name] 0] != [[$inst getMaster] getName] } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isFixed] } {
+    continue
+  }
+  if { ![dict exists $original $name] } {
+    dict set eco_insts $name 1
+    continue
+  }
+  lassign [dict get $original $name] master location
+  if { $master != [[$inst getMaster] getName] || $location != [$inst getLocation] } {
+    dict set eco_insts $name 1
+  }
+}
+check_placement -verbose
+
+# 4. Route again every net on a new or moved cell
+set touched [dict create]
+dict for {name _} $eco_insts {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+eco_log "[dict size $eco_insts] cells new or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+detailed_route -output_drc $eco_reports/eco_route_drc.rpt -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets"
+}
+
+# Slews on placement estimates of the new nets, for the log only; sign-off reads
+# the extracted layout
+estimate_parasitics -placement
+set after [slow_clock_nets $block $slew_limit]
+eco_log "after the ECO (placement estimates): [dict size $after] clock nets over $slew_limit ps"
+
+orfs_write_db $eco_out_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_out_dir/6_1_fill.sdc
