@@ -214,25 +214,114 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# 4. Route again every net on a new or moved cell
-set touched [dict create]
-dict for {name _} $eco_insts {
-  set inst [$block findInst $name]
+# 4. Route again every net on a new or moved cell, and on the cells beside them:
+# a new neighbour changes a pin's access, and the router then stops on a pin
+# without an access point (DRT-1231) on a net that was not touched.
+proc destroy_wires { nets } {
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+proc inst_nets { inst } {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set margin_x [ord::microns_to_dbu 1.0]
+set margin_y [ord::microns_to_dbu 0.3]
+# Areas around the new and moved cells, in buckets of 2 um
+set bucket [ord::microns_to_dbu 2.0]
+set buckets [dict create]
+dict for {name _} $eco_insts {
+  set box [[$block findInst $name] getBBox]
+  set area [list [expr { [$box xMin] - $margin_x }] [expr { [$box yMin] - $margin_y }] \
+    [expr { [$box xMax] + $margin_x }] [expr { [$box yMax] + $margin_y }]]
+  lassign $area x0 y0 x1 y1
+  for { set bx [expr { $x0 / $bucket }] } { $bx <= $x1 / $bucket } { incr bx } {
+    for { set by [expr { $y0 / $bucket }] } { $by <= $y1 / $bucket } { incr by } {
+      dict lappend buckets "$bx,$by" $area
+    }
+  }
+}
+set touched [dict create]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set near [dict exists $eco_insts $name]
+  if { !$near && [[$inst getMaster] getType] == "CORE" } {
+    set box [$inst getBBox]
+    set areas {}
+    for { set bx [expr { [$box xMin] / $bucket }] } { $bx <= [$box xMax] / $bucket } { incr bx } {
+      for { set by [expr { [$box yMin] / $bucket }] } { $by <= [$box yMax] / $bucket } { incr by } {
+        if { [dict exists $buckets "$bx,$by"] } {
+          lappend areas {*}[dict get $buckets "$bx,$by"]
+        }
+      }
+    }
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+        set near 1
+        incr neighbours
+        break
+      }
+    }
+  }
+  if { $near } {
+    foreach net [inst_nets $inst] {
       dict set touched [$net getName] $net
     }
   }
 }
-dict for {name net} $touched {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-eco_log "[dict size $eco_insts] cells new or moved, [dict size $touched] nets routed again"
+destroy_wires [dict values $touched]
+eco_log "[dict size $eco_insts] cells new or moved, $neighbours beside them, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
-detailed_route -output_drc $eco_reports/eco_route_drc.rpt -verbose 1
+
+# Should the router still stop on a pin without an access point, the nets of
+# that pin's cell lose their wires too, and it runs again (at most three times).
+set log_file $::env(LOG_DIR)/7_eco.log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  flush stdout
+  after 2000
+  set pins {}
+  if { [file exists $log_file] } {
+    set handle [open $log_file]
+    foreach {_ pin} [regexp -all -inline -- {Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+  }
+  set cells {}
+  foreach pin [lsort -unique $pins] {
+    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if { $inst != "NULL" } {
+      lappend cells $inst
+    }
+  }
+  if { $attempt >= 3 || [llength $cells] == 0 } {
+    error "ECO: detailed routing failed: $message"
+  }
+  eco_log "detailed routing stopped ($message); routing the nets of [llength $cells] cells again"
+  foreach inst $cells {
+    destroy_wires [inst_nets $inst]
+  }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
