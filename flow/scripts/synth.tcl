@@ -15,15 +15,36 @@ techmap -map $::env(CLOCK_GATE_MAP_FILE) t:prach_clock_gate
 hierarchy -top $::env(DESIGN_NAME)
 
 # coarse
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+# These are synth's coarse steps without fsm and with memory -nowiden -nordff, so that
+# every flop keeps the name and place of its RTL register and sign-off can pair them.
+# Stock synth packs neighbouring words of a register array into one wide word
+# (list_key[1][100]), turns the CORDIC angle table into a clocked ROM (angle) and
+# recodes the state machines one-hot.
+hierarchy -check -top $::env(DESIGN_NAME)
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # fine
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
