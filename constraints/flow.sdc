@@ -26,11 +26,13 @@ if {[info exists ::env(PRACH_FUNC_SDC_FILE)]} {
 
 unset_case_analysis [get_ports scan_en]
 
-# The first call replaces the minimum delays that func.sdc set (for every
-# clock), the second adds the spine's again; the maximum delays stay.
+# Each call adds a second minimum delay beside func.sdc's, for both references;
+# hold takes the worse of the two, and the maximum delays stay as they are. A
+# lower minimum delay holds an input earlier, and a lower (negative) minimum
+# external delay holds an output later, so both ask for more delay.
 set hold_inputs [get_ports {s_axis_ing_tdata[*] s_axis_ing_tvalid s_axis_ing_tlast occ_strobe m_axis_rpt_tready}]
 set hold_outputs [get_ports {s_axis_ing_tready m_axis_rpt_tdata[*] m_axis_rpt_tvalid m_axis_rpt_tlast}]
-set_input_delay {*}$core_arrival -min [expr {-$port_hold_margin}] $hold_inputs
-set_input_delay -clock clk_spine -min [expr {-$port_hold_margin}] -add_delay $hold_inputs
-set_output_delay {*}$core_arrival -min $port_hold_margin $hold_outputs
-set_output_delay -clock clk_spine -min $port_hold_margin -add_delay $hold_outputs
+foreach reference [list $core_arrival {-clock clk_spine}] {
+  set_input_delay {*}$reference -min [expr {-$port_hold_margin}] -add_delay $hold_inputs
+  set_output_delay {*}$reference -min [expr {-$port_hold_margin}] -add_delay $hold_outputs
+}
