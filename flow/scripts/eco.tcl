@@ -7,7 +7,8 @@
 #      ECO_CLOCK_SLEW_PS are split in two along their longer side: the driver
 #      is cloned onto the same input net, each half of the sinks gets one of the
 #      two drivers, and each driver moves to the middle of its half.
-#   2. Hold repair on both corners with the flow's margin (repair_timing -hold).
+#   2. Setup repair with a 5 ps margin, then hold repair on both corners with
+#      the flow's margin (repair_timing).
 #   3. Only new and moved cells are legalized; every other cell is locked.
 #   4. The wires of every net on a new or moved cell are removed, and global
 #      and detailed routing run incrementally.  Fill goes back in.
@@ -176,7 +177,10 @@ dict for {name slew} $before {
 }
 eco_log "$split_count clock nets split"
 
-# 2. Hold, with the flow's margin
+# 2. Setup with a small margin for the step from these parasitics to sign-off's,
+# then hold with the flow's margin
+set setup_margin [report_setting ECO_SETUP_MARGIN_PS 5]
+repair_timing -setup -setup_margin $setup_margin -verbose
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
