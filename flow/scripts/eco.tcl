@@ -101,6 +101,15 @@ set original [dict create]
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set original_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
+    dict set original_pins [$net getName] [net_pins $net]
+  }
+}
 set before [slow_clock_nets $block $slew_limit]
 eco_log "[dict size $before] clock nets with a sink slew over $slew_limit ps at the slow corner"
 dict for {name slew} $before {
@@ -282,6 +291,13 @@ foreach inst [$block getInsts] {
     foreach net [inst_nets $inst] {
       dict set touched [$net getName] $net
     }
+  }
+}
+# and every net whose pins the repairs changed (a removed buffer, a moved load)
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict exists $original_pins $name] && [dict get $original_pins $name] != [net_pins $net] } {
+    dict set touched $name $net
   }
 }
 destroy_wires [dict values $touched]
