@@ -190,8 +190,18 @@ eco_log "$split_count clock nets split"
 # then hold with the flow's margin
 set setup_margin [report_setting ECO_SETUP_MARGIN_PS 5]
 repair_timing -setup -setup_margin $setup_margin -verbose
+# One pass gives each output about one buffer and then stops (RSZ-0064), so the
+# repair runs again while it still adds cells, at most four times.
 set hold_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -verbose
+for { set round 1 } { $round <= 4 } { incr round } {
+  set round_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set added [expr { [llength [$block getInsts]] - $round_before }]
+  eco_log "hold repair round $round added $added cells"
+  if { $added == 0 } {
+    break
+  }
+}
 eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
 
 # 3. Legalize only what is new, resized or moved: lock the rest
