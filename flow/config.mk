@@ -105,15 +105,6 @@ export PRE_CTS_TCL   = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST  = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# The tree builder treats the clock gates as macros, and with its default clusters
-# (4 gates over up to 168 um) their clock pins sat three levels below the root.
-export CTS_ARGS      = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                       -macro_clustering_size 8 -macro_clustering_max_diameter 50
-# Gates with more flops than this are split by region before the tree build
-# (clock_gate_split.tcl), so that no gated subtree is deeper than two levels.
-export CLOCK_GATE_SPLIT_SINKS = 64
-# Each macro's clock pins get a buffer of their own (clock_macro_pins.tcl).
-export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # routing
@@ -129,4 +120,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_D
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scripts/clock_macro_pins.tcl \
-  $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_gate_split.tcl
+  $(FLOW_DIR)/scripts/clock_balance.tcl

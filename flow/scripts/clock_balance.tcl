@@ -147,33 +147,20 @@ proc balance_pad { block net pins cell name } {
   $buffer setPlacementStatus PLACED
 }
 
-proc balance_latest_arrival { sinks } {
-  set latest 0.0
-  foreach iterm $sinks {
-    set arrival [get_property [get_pins [balance_pin_name $iterm]] arrival_max_rise]
-    if { $arrival > $latest } {
-      set latest $arrival
-    }
-  }
-  return $latest
-}
-
 proc balance_measure { groups } {
   set means {}
-  set latests {}
   set roots {}
   foreach group $groups {
     lappend means [balance_mean_arrival [lindex $group 2]]
-    lappend latests [balance_latest_arrival [lindex $group 2]]
     lappend roots [balance_root [lindex $group 0]]
   }
-  return [list $means $roots $latests]
+  return [list $means $roots]
 }
 
 # the latest group mean of each clock
 proc balance_targets { groups } {
   set targets [dict create]
-  lassign [balance_measure $groups] means roots latests
+  lassign [balance_measure $groups] means roots
   foreach mean $means root $roots {
     if { ![dict exists $targets $root] || $mean > [dict get $targets $root] } {
       dict set targets $root $mean
@@ -184,16 +171,12 @@ proc balance_targets { groups } {
 
 # groups: {net pins sinks}.  A group is padded while it is early against its
 # clock's target by at least the threshold, which sits a little above the
-# pad's own delay, so that no pad moves a group past the target.  A group is
-# also left alone when its latest sink would then pass its clock's latest sink
-# before the balance (limits): a macro behind a gate arrives well after that
-# gate's flops, and padding the gate by its flops' mean made the macro the
-# latest pin of the die.  The pad's delay is taken as the threshold plus 5 ps.
-proc balance_round { block groups targets limits threshold cell prefix } {
-  lassign [balance_measure $groups] means roots latests
+# pad's own delay, so that no pad moves a group past the target.
+proc balance_round { block groups targets threshold cell prefix } {
+  lassign [balance_measure $groups] means roots
   set inserted 0
   set earliest ""
-  foreach group $groups mean $means root $roots latest $latests {
+  foreach group $groups mean $means root $roots {
     if { ![dict exists $targets $root] } {
       continue
     }
@@ -201,7 +184,7 @@ proc balance_round { block groups targets limits threshold cell prefix } {
     if { $earliest == "" || $early > $earliest } {
       set earliest $early
     }
-    if { $early >= $threshold && $latest + $threshold + 5.0 <= [dict get $limits $root] } {
+    if { $early >= $threshold } {
       lassign $group net pins
       balance_pad $block $net $pins $cell "${prefix}_$inserted"
       incr inserted
@@ -223,24 +206,17 @@ proc balance_leaf_triples { block } {
 # Targets: the latest clock gate's flops, or for a clock without gates its
 # latest leaf net
 estimate_parasitics -placement
-lassign [balance_measure [balance_leaf_triples $block]] means roots latests
-set limits [dict create]
-foreach root $roots latest $latests {
-  if { ![dict exists $limits $root] || $latest > [dict get $limits $root] } {
-    dict set limits $root $latest
-  }
-}
 set targets [balance_targets [balance_leaf_triples $block]]
 dict for {root target} [balance_targets [balance_gate_groups $block]] {
   dict set targets $root $target
 }
 dict for {root target} $targets {
-  puts [format "Clock balance: target %s %.1f ps, latest sink %.1f ps" $root $target [dict get $limits $root]]
+  puts [format "Clock balance: target %s %.1f ps" $root $target]
 }
 
 set padded 0
 for { set round 1 } { $round <= 16 } { incr round } {
-  set inserted [balance_round $block [balance_gate_groups $block] $targets $limits 30.0 \
+  set inserted [balance_round $block [balance_gate_groups $block] $targets 30.0 \
     BUFx4_ASAP7_75t_L clkpad_gate_$round]
   incr padded $inserted
   estimate_parasitics -placement
@@ -249,7 +225,7 @@ for { set round 1 } { $round <= 16 } { incr round } {
   }
 }
 for { set round 1 } { $round <= 12 } { incr round } {
-  set inserted [balance_round $block [balance_leaf_triples $block] $targets $limits 30.0 \
+  set inserted [balance_round $block [balance_leaf_triples $block] $targets 30.0 \
     BUFx12f_ASAP7_75t_L clkpad_leaf_$round]
   incr padded $inserted
   estimate_parasitics -placement
