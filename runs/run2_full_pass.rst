@@ -65,7 +65,56 @@ sequencer and ingest flops on the root register tree (366.1 ps). The
 register files' clock pins (25 fF each) sit on flop leaves, which the
 balance pads by the leaf's mean, so the macros end up late on their leaves.
 
-Not run on this layout yet: fill, the final database and GDS, the whole
-``signoff run`` in both modes, the hand-off views and the scan shift
-simulation on the final netlist. Run 3 (``runs/clock_tree_insertion.rst``)
-was stopped after its tree stage.
+Run 3 (``runs/clock_tree_insertion.rst``) was stopped after its tree stage.
+
+Run 2 at sign-off
+-----------------
+
+The route stage of run 2 did write its database in the end (fill and the
+final database followed), and the GDS was streamed from it with the flow's
+``do-gds`` step. The whole ``signoff run`` then ran on it in both modes
+(``signoff run signoff/prach.toml -j 6 -D results=...``, command version
+1.6d, 25 minutes), with the configuration of commit ``de52497``. The netlist
+is the trial synthesis of RTL ``6a42c23``, so this run shows the classes of
+misses; it is not the sign-off of the frozen RTL.
+
+Passed, once the ``signoff/pending`` rows written before any final layout
+existed are set aside: lock, design, size, bench, coverage, mutants,
+gatesim, equiv, structure, placement, macros, grid, routing, antenna (the kit
+has no antenna rules), power, ir (1.64%, 11.5 mV), drc (0 violations beside
+the kit's 38,807 stock markers), lvs (metal traced to the cells' pins; the
+kit has no LVS deck), corners, parasitics, sdc, constrained, exceptions,
+goals. Setup slack +9.4 ps at SS, +71.0 ps at TT, +93.3 ps at FF in ``func``.
+
+.. code-block:: text
+
+   OPEN  crossings    85 crossings with no [[crossing]] entry ... (drafts in crossings/unlisted.toml)
+   OPEN  electrical   slew/func/SS: 9300 pins over; worst u_transform.u_rotator1.carry_i[23]_reg/SE 316.6 ns (at most 0.32)
+   OPEN  slack        hold/func/SS: -0.007739 ns, s_axis_ing_tdata[118] to u_ingest.tdata_q[118]_reg/D
+                      output_hold/func/FF: -0.012053 ns, u_ingest.tready_q_reg/QN to s_axis_ing_tready
+   OPEN  clocks       slew/func/TT: 102.04 ps (at most 60), u_transform.bank_write_frame[1][0]_reg/CLK; 28 of 9196 pins over
+   OPEN  rtl          registers: 1321 of 9051 registers' next states differ from the RTL (netlist of RTL 6a42c23)
+
+Diagnosis and fixes (commits ``f7ae368``, ``15fdf5c``, ``84c7f92``):
+
+- Crossings: the entries named the ring registers without the netlist's
+  ``_reg`` suffix and matched nothing. Named as the netlist names them, the
+  check passes on this netlist (``--only crossings``, 11 of 11 items apart
+  from the stale pending row).
+- Scan enable slew: ``func.sdc`` holds ``scan_en`` at 0 by case analysis, and
+  the resizer leaves constant nets alone, so its 9,300 loads hung on the port
+  unbuffered. The flow now reads ``constraints/flow.sdc``, which is
+  ``func.sdc`` with ``scan_en`` free; sign-off still reads ``func.sdc`` and
+  ``shift.sdc``. In the next run the placement's ``repair_design`` spread the
+  scan enables over 201 nets of at most 88 loads.
+- Port hold: four port paths met hold by 10 ps at global route and missed by
+  up to 12.1 ps after extraction; their clock pins end on balance pads whose
+  arrivals moved by up to 22 ps. ``flow.sdc`` gives the port paths 20 ps
+  more at their minimum delays.
+- Clock sink slew: 28 pins on seven leaf nets, each with few sinks spread over
+  up to 65 um or 30 um from its driver (``clknet_3_1__leaf__45742_``: seven
+  sinks from x = 68.6 to 133.5 um, driver at the west end). ``make eco``
+  (``flow/scripts/eco.tcl``) splits such nets with a clone of the driver and
+  repairs the last hold misses on the routed database.
+- Register mismatch: expected on a netlist of older RTL; it is judged again on
+  the frozen RTL's netlist.
