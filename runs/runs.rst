@@ -80,5 +80,37 @@ Area is the standard-cell area without macros.
      - not read
      - +5.5% in hold buffers
 
+   * - run 4, frozen RTL from a clean checkout
+     - ``15fdf5c``
+     - GDS and a whole ``signoff run``
+     - -12.9 at SS, sign-off
+     - -352 at SS, sign-off
+     - -29.5 at FF, sign-off (outputs)
+     - 0 (12.8%)
+     - 0 router violations, 0 DRC
+     - 69,632 standard cells and 5,633 taps
+     - 9,317
+   * - run 5, split clock gates
+     - ``c50e794``
+     - tree (stopped, RSZ-0060)
+     - +0.7 at the tree stage
+     - 0
+     - -50.7 after 11,650 hold buffers
+     - not routed
+     - not routed
+     - not read
+     - +5.6% in hold buffers
+   * - run 6, head flow
+     - ``eea3f78``
+     - detailed route (not finished in this pass)
+     - +0.5 at the tree stage
+     - 0
+     - -30.2 after 212 hold buffers at the tree stage
+     - not read
+     - not read
+     - not read
+     - not read
+
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
-``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``.
+``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
+``run4_release.rst``, ``clock_tree_split.rst``.

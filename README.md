@@ -9,40 +9,45 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-![Trial placement](runs/img/trial_place.png)
+![Run 4 final layout](runs/img/run4_final.png)
 
-The picture is the trial placement (run record *Trial placement at two lanes*): ingest RAMs
-in two staggered pairs in the west, the four transform banks and two
-accumulator RAMs east of them, cells colored by unit.
+The picture is run 4's final layout (cells colored by unit): ingest RAMs in
+two staggered pairs in the west, the four transform banks and two
+accumulator RAMs east of them, reports and the ring in the north-east.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (table in `runs/runs.rst`).
-Run 2 is the first full pass: the netlist of the trial synthesis, the flow of
-commit `ee1dce6`, placement, tree, global and detailed routing at 6 threads.
-The design is not signed off, and no whole `signoff run` has been made on a
-finished layout yet.
+Run 4 is `make signoff` on a clean worktree of commit `15fdf5c`: synthesis of
+the frozen RTL to GDS at 8 threads in 98.6 minutes, then the whole `signoff
+run` in both modes on that layout (`runs/run4_release.rst`,
+`runs/reports/run4_signoff.txt`). The design is not signed off: sign-off on
+run 4 ended with the register pairing (rtl), setup, hold and clock-sink slew
+open, beside its stale pending rows, and our own clock report misses the
+insertion delay.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | WNS +0.085 ps after repair on global-route parasitics | run 2, global route |
-| Hold at FF, 8 ps uncertainty | no violation | +10.0 ps (10 ps repair margin) after 399 + 397 hold buffers | run 2, tree and global route |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup -12.9 ps at SS on 58 RAM write-data pins (not met); +99.1 ps at TT, +114.1 ps at FF | run 4, sign-off |
+| Hold, 8 ps uncertainty | no violation | -29.5 ps at FF on 67 of 101 outputs, -4.5 ps on 39 internal endpoints (not met) | run 4, sign-off |
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 12 of 12 bench runs pass | `make ci` |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass, RTL and gate level | run 4, sign-off `bench`, `gatesim` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | `make ci` |
-| Cells | about 50,000 placed, at most 100,000 | 50,681 synthesized at RTL freeze; 69,269 standard cells after global route in run 2; sign-off `size` passes on run 2's netlist (47,612 logic cells) | synthesis of `8cd26d2`, run 2 |
-| Starting utilization | 46% | 45.97% | same |
-| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | same |
+| Cells | about 50,000 placed, at most 100,000 | 50,681 synthesized; 69,632 standard cells placed (47,474 logic cells in sign-off's count) | run 4 |
+| Starting utilization | 46% | 45.78% at the floorplan, 52.20% final | run 4, `make cell-report` |
+| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 4 |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
-| Scan | full scan, 17 chains, clock gating | 9,184 scan flops in 17 chains, 110 clock gates on `scan_en`; `make scan-sim` passes on the placed and tree netlists | floorplan check, scan simulation |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 366.1 to 453.7 ps (not met), FF 223.5 to 293.3 ps, late arrivals with 5% derate | run 2, global route parasitics, `make clock-report` |
-| Clock skew | at most 80 ps at SS and FF | SS 87.6 ps (not met), FF 69.9 ps; 71.6 and 57.2 ps on placement parasitics after the tree | same |
-| SLVT share | at most 25% of cells | 0.91% (632 of 69,269 standard cells) | run 2, global route, `make cell-report` |
-| Utilization | 46% at the start | 45.81% of the core at the floorplan (cells, taps, macros), 52.07% after global route | same |
-| Global route overflow | none | none (13.0% usage) | run 2, global route |
-| Routing | no violation | 0 violations after detailed routing | run 2 |
-| Static IR drop, DRC, LVS | at most 3% per rail; clean | not yet measured | open |
+| Scan | full scan, 17 chains, clock gating | 9,184 scan flops in 17 chains, 110 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 4, `make scan-sim` |
+| Four-state start | no control output unknown after reset | passes | `make xsim` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 365.4 to 441.4 ps (not met), FF 226.9 to 287.8 ps, late arrivals with 5% derate | run 4, extracted, `make clock-final` |
+| Clock skew | at most 80 ps at SS and FF | SS 76.0 ps, FF 60.9 ps | same |
+| Clock sink slew | sign-off's 60 ps at TT | 107.9 ps on 24 of 9,196 pins (not met) | run 4, sign-off `clocks` |
+| SLVT share | at most 25% of cells | 0.70% (485 of 69,632 standard cells) | run 4, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow (12.8% usage), 0 violations, 298,670 um of wire | run 4 |
+| Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | run 4, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 38,795 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 4, sign-off |
+| Power | | 85.2 mW, 1.39 mW of it leakage | run 4, sign-off `power` |
 
 ## What is closed and what is open
 
@@ -51,24 +56,40 @@ Closed: the specification and interface (`doc/`), the design review tables
 reference model, the RTL of every unit at `LANES = 2`, the self-checking
 testbench with mutants and full coverage, the constraints of both modes, the
 flow from RTL to GDS (`make final`) with our own Tcl for the floorplan, pins,
-grid, scan, clock gating and clock tree, the hand-off views (`make views`),
-and our own checks (`make clock-reports`, `make cell-report`, `make scan-sim`,
-`make xsim`), each seen to fail once on a bad input.
+grid, scan, clock gating and clock tree, the ECO stage (`make eco`), the
+hand-off views (`make views`), and our own checks (`make clock-reports`,
+`make cell-report`, `make scan-sim`, `make xsim`), each seen to fail once on
+a bad input. A whole `signoff run` in both modes has been made on a final
+layout from a clean checkout (run 4); every check passed there apart from the
+open items below.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
-50,681 cells (13,719 um2); at 46% starting utilization this gives the
-209.088 x 151.2 um core (die 213.408 x 155.52 um) of `flow/scripts/outline.tcl`.
-Later RTL changes need a reason from a report, a review or a failing test.
-Run 2 used the netlist of the trial synthesis (RTL `6a42c23`, 50,897 cells),
-which differs from the frozen RTL only in assertions; `make signoff` from a
-clean checkout synthesizes the frozen RTL.
+50,681 cells (13,719 um2) with the flow of run 4; at 46% starting
+utilization this gives the 209.088 x 151.2 um core (die 213.408 x 155.52 um)
+of `flow/scripts/outline.tcl`. Later RTL changes need a reason from a report,
+a review or a failing test. The synthesis of `3facede`, which keeps the RTL's
+register names, gives 50,938 cells and the same outline.
 
-Open (each with its figure in `signoff/pending`): the clock insertion delay
-and skew at SS (454 ps and 88 ps on global-route parasitics, against 350 ps
-and 80 ps; a faster tree was tried in run 3 and withdrawn, run record *Clock
-insertion delay*); the whole `signoff run` in both modes on
-run 2's final layout, with IR drop, DRC and LVS; the final figures of our own
-checks on that layout.
+Open (each with its figure and cause in `signoff/pending`):
+
+- rtl: run 4's synthesis renamed register arrays, so sign-off paired flops
+  with the wrong bits; the synthesis of `3facede` passes the check on its
+  own netlist, and no layout of it is finished yet.
+- slack: setup -12.9 ps at SS on 58 RAM write-data pins; hold on 67 outputs
+  at FF (-29.5 ps), caused by run 4's first `flow.sdc` and fixed in
+  `9e3c9f8`, and on 39 internal endpoints (-4.5 ps).
+- clocks: 24 clock pins over 60 ps of slew at TT.
+- The clock insertion delay at SS (441.4 ps against 350 ps). A tree with
+  split gates and macro buffers reached 336.7 ps in a replay, but needs
+  about 130 ps of hold delay on each output at FF, because the constraints
+  hold the outputs against the neighbours' spine at 350 ps at FF as well;
+  run 5 with it stopped in hold repair (`runs/clock_tree_split.rst`). The
+  spine's latency at FF has to be settled first.
+- `make eco` on run 4 (setup, hold, clock sink slew on the extracted layout)
+  had not finished routing when this was written; nothing of it is judged here.
+- The head's flow (synthesis of `3facede`, `flow.sdc` of `9e3c9f8`, ECO) has
+  not been run to GDS; run 6 with it reached detailed routing.
+- `runs/signoff.csv`: run 4's sign-off was made without `--record`.
 
 ## Use
 
@@ -85,18 +106,33 @@ It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`58deb1a` it took 24 minutes at 8 threads, beside a flow run at 6.
+`84c7f92` with an empty HOME it took 16.7 minutes at 8 threads, beside a flow
+run at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
-(`make final`), runs the whole `signoff run`, writes the hand-off views
+(`make final`), applies the ECO on the routed database (`make eco`, below),
+runs the whole `signoff run` and records its figures in `runs/signoff.csv`, writes the hand-off views
 (`make views`: GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC
 per mode) and runs our own checks: clock insertion and skew over every flop
 and macro clock pin at SS and FF (`make clock-reports`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
 chain of the final netlist (`make scan-sim`) and the four-state simulation
-(`make xsim`). It takes hours; the route stage alone took 2.3 hours at 6
-threads in run 2. A kept `build/` folder redoes only the stages whose inputs
+(`make xsim`). In run 4 the flow to GDS took 98.6 minutes at 8 threads
+(59 of them detailed routing) and the sign-off run 25 minutes; the ECO's
+incremental routing on run 4 took over 45 minutes. A kept `build/` folder redoes only the stages whose inputs
 changed in content (`flow/scripts/stage_stamps.py`).
+
+The flow reads `constraints/flow.sdc`: the mission-mode constraints with
+`scan_en` left free, so that the resizer buffers the scan enable and repairs
+hold on the scan paths, and with 20 ps more hold margin on the port paths.
+Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc` unchanged.
+`make eco` (`flow/scripts/eco.tcl`) works on the final database: it splits the
+clock leaf nets whose sink slew at SS is over 65 ps (53 ps at TT, at the
+SS-to-TT ratio of 1.22 measured on run 2, against sign-off's 60 ps), repairs
+hold with the flow's margin, legalizes only new and moved cells, routes their
+nets and their neighbours' nets again, and writes the variant
+`build/flow-run/results/asap7/prach/eco`, which sign-off, the views and our
+own checks read.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make picture`, `make check-floorplan`, `make signoff-early`.
