@@ -332,3 +332,37 @@ this is a cost and not a fault.
 
 The logic and crossing checks of sign-off were not run on this database.
 The FF corner, routed parasitics and timing repair were not examined.
+
+Spine clock at the fast corner
+------------------------------
+
+This finding comes from runs 4 and 5 (run records *Run 4* and *Clock tree:
+split gates and macro buffers*). It is open.
+
+The statement of work puts the neighbours' port registers on a balanced spine
+at 350 ps of insertion delay, and ``func.sdc`` gives ``clk_spine`` a source
+latency of 350 ps at every corner. A spine built to 350 ps at SS from the
+same cells as our own tree arrives near 220 ps at FF (our tree's FF to SS
+ratio is 0.62 to 0.65). Holding our outputs against 350 ps at FF therefore
+assumes a neighbour that is 130 ps slower than the cells allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - S1
+     - Every output launched by our tree must reach the port after 358 ps at
+       FF. Run 4's tree launches the report outputs at about 210 ps at FF
+       and met that only with chains of hold buffers, and missed it by
+       29.5 ps at sign-off. A tree that meets the 350 ps insertion limit
+       (run 5, 180 to 213 ps at FF) would need about 130 ps of delay on each
+       of 101 outputs; run 5's hold repair stopped after 11,650 buffers.
+     - serious
+     - Open. Either the spine's latency is given per corner (about 220 ps at
+       FF for a spine of 350 ps at SS), or the outputs are launched from a
+       late branch of our tree. The first needs the integrator's figure for
+       the spine at FF; the second costs the outputs' setup margin at SS.
