@@ -122,6 +122,11 @@ router passed that point here.
 
 The router stopped again in its third iteration with DRT-1231, on
 ``u_doppler.value[1][49]_reg/D``; the script removed that cell's wires and
-started detailed routing again, from the unrouted state. That second
-attempt had not finished when this record was written, so no figure of the
-ECO is judged here.
+started detailed routing again, from the unrouted state (17,771 violations
+after its first pass). In that second attempt the process was killed by the
+kernel for memory (make's Error 137), while run 6's detailed routing ran
+beside it: each router held about 24 GB of the machine's 47. No figure of the
+ECO exists. Two things follow for the script: an ECO's detailed routing needs
+the machine to itself, and a retry after DRT-1231 costs a whole incremental
+route (about 45 minutes here), so the cells beside new ones need a wider
+margin than 1 um, or the pin's access has to be checked before routing.

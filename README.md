@@ -86,7 +86,9 @@ Open (each with its figure and cause in `signoff/pending`):
   run 5 with it stopped in hold repair (`runs/clock_tree_split.rst`). The
   spine's latency at FF has to be settled first.
 - `make eco` on run 4 (setup, hold, clock sink slew on the extracted layout)
-  had not finished routing when this was written; nothing of it is judged here.
+  repaired setup to +5.9 ps and split five clock nets, but its incremental
+  routing stopped once on DRT-1231 and was then killed for memory beside
+  another run's router; no ECO result exists (`runs/run4_release.rst`).
 - The head's flow (synthesis of `3facede`, `flow.sdc` of `9e3c9f8`, ECO) has
   not been run to GDS; run 6 with it reached detailed routing.
 - `runs/signoff.csv`: run 4's sign-off was made without `--record`.
