@@ -100,17 +100,17 @@ Area is the standard-cell area without macros.
      - not routed
      - not read
      - +5.6% in hold buffers
-   * - run 6, head flow
+   * - run 6, head flow (no ECO)
      - ``eea3f78``
-     - detailed route (not finished in this pass)
-     - +0.5 at the tree stage
+     - GDS and a whole ``signoff run`` (``--record``)
+     - +8.0 at SS, sign-off
      - 0
-     - -30.2 after 212 hold buffers at the tree stage
-     - not read
-     - not read
-     - not read
-     - not read
+     - -9.3 at FF, sign-off (46 RAM write-data pins)
+     - 0 (13.1%)
+     - 0 router violations, 0 DRC
+     - 68,505 standard cells
+     - 9,208
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
-``run4_release.rst``, ``clock_tree_split.rst``.
+``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``.

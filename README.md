@@ -9,45 +9,49 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-![Run 4 final layout](runs/img/run4_final.png)
+![Run 6 final layout](runs/img/run6_final.png)
 
-The picture is run 4's final layout (cells colored by unit): ingest RAMs in
+The picture is run 6's final layout (cells colored by unit): ingest RAMs in
 two staggered pairs in the west, the four transform banks and two
 accumulator RAMs east of them, reports and the ring in the north-east.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (table in `runs/runs.rst`).
-Run 4 is `make signoff` on a clean worktree of commit `15fdf5c`: synthesis of
-the frozen RTL to GDS at 8 threads in 98.6 minutes, then the whole `signoff
-run` in both modes on that layout (`runs/run4_release.rst`,
-`runs/reports/run4_signoff.txt`). The design is not signed off: sign-off on
-run 4 ended with the register pairing (rtl), setup, hold and clock-sink slew
-open, beside its stale pending rows, and our own clock report misses the
-insertion delay.
+Run 6 is the head's flow (commit `eea3f78`: synthesis with the RTL's register
+names, `constraints/flow.sdc` with the ports' hold margin) from an empty build
+folder to GDS at 8 threads in 96.3 minutes, then the whole `signoff run` in
+both modes with `--record` (`runs/reports/run6_signoff.txt`,
+`runs/signoff.csv`). Its make chain was stopped during detailed routing; the
+router ran on alone and the remaining ORFS steps (fill, final report, GDS)
+were run by hand, so `make eco` was not applied. The design is not signed
+off: on run 6 every check passed except slack (hold at FF) and clocks (sink
+slew), and our own clock report misses the insertion delay at SS. Run 4
+(`runs/run4_release.rst`) is the earlier full pass of commit `15fdf5c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup -12.9 ps at SS on 58 RAM write-data pins (not met); +99.1 ps at TT, +114.1 ps at FF | run 4, sign-off |
-| Hold, 8 ps uncertainty | no violation | -29.5 ps at FF on 67 of 101 outputs, -4.5 ps on 39 internal endpoints (not met) | run 4, sign-off |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +8.0 ps at SS, +56.7 ps at TT, +81.2 ps at FF | run 6, sign-off |
+| Hold, 8 ps uncertainty | no violation | -9.3 ps at FF on 46 RAM write-data pins, -5.3 ps on one output (not met); +7.0 ps at SS, +5.4 ps at TT | run 6, sign-off |
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass, RTL and gate level | run 4, sign-off `bench`, `gatesim` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make ci` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | `make ci` |
-| Cells | about 50,000 placed, at most 100,000 | 50,681 synthesized; 69,632 standard cells placed (47,474 logic cells in sign-off's count) | run 4 |
-| Starting utilization | 46% | 45.78% at the floorplan, 52.20% final | run 4, `make cell-report` |
-| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 4 |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 6, sign-off `bench`, `gatesim` |
+| RTL to netlist | every register's next state equal | rtl and equiv pass | run 6, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | sign-off `coverage` |
+| Cells | about 50,000 placed, at most 100,000 | 50,938 synthesized; 68,505 standard cells placed (47,634 logic cells in sign-off's count) | run 6 |
+| Starting utilization | 46% | 45.83% at the floorplan, 51.86% final | run 6, `make cell-report` |
+| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 6 |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
-| Scan | full scan, 17 chains, clock gating | 9,184 scan flops in 17 chains, 110 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 4, `make scan-sim` |
+| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 6, `make scan-sim` |
 | Four-state start | no control output unknown after reset | passes | `make xsim` |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 365.4 to 441.4 ps (not met), FF 226.9 to 287.8 ps, late arrivals with 5% derate | run 4, extracted, `make clock-final` |
-| Clock skew | at most 80 ps at SS and FF | SS 76.0 ps, FF 60.9 ps | same |
-| Clock sink slew | sign-off's 60 ps at TT | 107.9 ps on 24 of 9,196 pins (not met) | run 4, sign-off `clocks` |
-| SLVT share | at most 25% of cells | 0.70% (485 of 69,632 standard cells) | run 4, `make cell-report` |
-| Routing | no overflow, no violation | 0 overflow (12.8% usage), 0 violations, 298,670 um of wire | run 4 |
-| Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | run 4, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations beside the kit's 38,795 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 4, sign-off |
-| Power | | 85.2 mW, 1.39 mW of it leakage | run 4, sign-off `power` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 309.9 to 386.8 ps (not met), FF 191.9 to 249.9 ps, late arrivals with 5% derate | run 6, extracted, `make clock-reports` |
+| Clock skew | at most 80 ps at SS and FF | SS 76.9 ps, FF 58.0 ps | same |
+| Clock sink slew | sign-off's 60 ps at TT | 121.3 ps on 14 of 9,173 pins (not met) | run 6, sign-off `clocks` |
+| SLVT share | at most 25% of cells | 0.78% of standard cells | run 6, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow (13.1% usage), 0 violations, 303,151 um of wire | run 6 |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) | run 6, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 39,161 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 6, sign-off |
+| Power | | 83.8 mW, 1.39 mW of it leakage | run 6, sign-off `power` |
 
 ## What is closed and what is open
 
@@ -72,26 +76,22 @@ register names, gives 50,938 cells and the same outline.
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- rtl: run 4's synthesis renamed register arrays, so sign-off paired flops
-  with the wrong bits; the synthesis of `3facede` passes the check on its
-  own netlist, and no layout of it is finished yet.
-- slack: setup -12.9 ps at SS on 58 RAM write-data pins; hold on 67 outputs
-  at FF (-29.5 ps), caused by run 4's first `flow.sdc` and fixed in
-  `9e3c9f8`, and on 39 internal endpoints (-4.5 ps).
-- clocks: 24 clock pins over 60 ps of slew at TT.
-- The clock insertion delay at SS (441.4 ps against 350 ps). A tree with
+- slack: hold at FF on 46 RAM write-data pins (-9.3 ps) and one output
+  (-5.3 ps) in run 6. `make eco` repairs hold and setup on the extracted
+  layout; its one run, on run 4, repaired setup to +5.9 ps and split five
+  clock nets, but its incremental routing stopped once on DRT-1231 and was
+  then killed for memory beside another run's router, so no ECO result
+  exists.
+- clocks: 14 clock pins over 60 ps of slew at TT in run 6 (the ECO's net
+  split is meant for these).
+- The clock insertion delay at SS (386.8 ps against 350 ps). A tree with
   split gates and macro buffers reached 336.7 ps in a replay, but needs
   about 130 ps of hold delay on each output at FF, because the constraints
   hold the outputs against the neighbours' spine at 350 ps at FF as well;
-  run 5 with it stopped in hold repair (`runs/clock_tree_split.rst`). The
-  spine's latency at FF has to be settled first.
-- `make eco` on run 4 (setup, hold, clock sink slew on the extracted layout)
-  repaired setup to +5.9 ps and split five clock nets, but its incremental
-  routing stopped once on DRT-1231 and was then killed for memory beside
-  another run's router; no ECO result exists (`runs/run4_release.rst`).
-- The head's flow (synthesis of `3facede`, `flow.sdc` of `9e3c9f8`, ECO) has
-  not been run to GDS; run 6 with it reached detailed routing.
-- `runs/signoff.csv`: run 4's sign-off was made without `--record`.
+  run 5 with it stopped in hold repair (`runs/clock_tree_split.rst`, design
+  review S1). The spine's latency at FF has to be settled first.
+- `make signoff` has not yet run uninterrupted from a clean checkout of the
+  head: run 4 did for `15fdf5c`, and run 6 for the head's flow up to routing.
 
 ## Use
 
