@@ -63,9 +63,9 @@ flow from RTL to GDS (`make final`) with our own Tcl for the floorplan, pins,
 grid, scan, clock gating and clock tree, the ECO stage (`make eco`), the
 hand-off views (`make views`), and our own checks (`make clock-reports`,
 `make cell-report`, `make scan-sim`, `make xsim`), each seen to fail once on
-a bad input. A whole `signoff run` in both modes has been made on a final
-layout from a clean checkout (run 4); every check passed there apart from the
-open items below.
+a bad input. Whole `signoff run`s in both modes have been made on final
+layouts built from empty build folders (run 4 of `15fdf5c`, run 6 of the
+head's flow); on run 6 every check passed apart from the open items below.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,681 cells (13,719 um2) with the flow of run 4; at 46% starting
