@@ -105,6 +105,9 @@ export PRE_CTS_TCL   = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL  = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST  = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Gate splitting, macro buffers and the balance: their own file, an input
+# of the tree stage alone (flow/scripts/stage_stamps.py)
+include $(FLOW_DIR)/clock_tree.mk
 export HOLD_SLACK_MARGIN = 10
 
 # routing
@@ -120,4 +123,5 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_D
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scripts/clock_macro_pins.tcl \
-  $(FLOW_DIR)/scripts/clock_balance.tcl
+  $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_gate_split.tcl \
+  $(FLOW_DIR)/scripts/clock_gate_place.tcl $(FLOW_DIR)/clock_tree.mk

@@ -210,6 +210,19 @@ set targets [balance_targets [balance_leaf_triples $block]]
 dict for {root target} [balance_targets [balance_gate_groups $block]] {
   dict set targets $root $target
 }
+# Floor under a clock's target.  The report registers sit on padded leaves a
+# little below the target, and a faster tree launches them earlier at FF; their
+# outputs are held against the spine clock at 350 ps, and the hold delay that
+# this asks for must still fit into their setup at SS.
+if { [info exists ::env(CLOCK_BALANCE_FLOOR)] } {
+  foreach floor $::env(CLOCK_BALANCE_FLOOR) {
+    lassign [split $floor :] root minimum
+    if { [dict exists $targets $root] && [dict get $targets $root] < $minimum } {
+      puts [format "Clock balance: target %s %.1f ps raised to its floor" $root [dict get $targets $root]]
+      dict set targets $root $minimum
+    }
+  }
+}
 dict for {root target} $targets {
   puts [format "Clock balance: target %s %.1f ps" $root $target]
 }

@@ -35,8 +35,69 @@ foreach net [$block getNets] {
   }
   if { $flops > 0 } {
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $x $y $net [clock_source $net]]
+    set feed [[scan_input_iterm [$driver getInst]] getNet]
+    lappend leaves [list $x $y $net [clock_source $net] $feed]
   }
+}
+
+# With CLOCK_MACRO_BUFFER set, each macro gets a buffer of its own at its clock
+# pins, fed from the net one level above the nearest leaf.  The pins are 25 fF
+# each, and on a leaf net they slowed every flop of that leaf.
+if { [info exists ::env(CLOCK_MACRO_BUFFER)] && $::env(CLOCK_MACRO_BUFFER) != "" } {
+  set buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
+  set by_inst [dict create]
+  foreach entry $::macro_clock_pins {
+    dict lappend by_inst [lindex $entry 0] $entry
+  }
+  dict for {inst_name entries} $by_inst {
+    set inst [$block findInst $inst_name]
+    set source [clock_source [$block findNet [lindex $entries 0 2]]]
+    set pin_x 0
+    set pin_y 0
+    foreach entry $entries {
+      set box [[$inst findITerm [lindex $entry 1]] getBBox]
+      set pin_x [expr { $pin_x + ([$box xMin] + [$box xMax]) / 2 }]
+      set pin_y [expr { $pin_y + ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set pin_x [expr { $pin_x / [llength $entries] }]
+    set pin_y [expr { $pin_y / [llength $entries] }]
+    set feed ""
+    set best_distance ""
+    foreach leaf $leaves {
+      lassign $leaf x y net leaf_source leaf_feed
+      if { $leaf_source != $source } {
+        continue
+      }
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best_distance == "" || $distance < $best_distance } {
+        set feed $leaf_feed
+        set best_distance $distance
+      }
+    }
+    if { $feed == "" } {
+      continue
+    }
+    set name "clkmacro_[string map {. _} $inst_name]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffered [odb::dbNet_create $block "${name}_net"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach entry $entries {
+      [$inst findITerm [lindex $entry 1]] connect $buffered
+      puts [format "Clock tree: %s/%s from %s on its own buffer, fed from %s, %.1f um from the nearest leaf" \
+        $inst_name [lindex $entry 1] $source [$feed getName] [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
+    }
+  }
+  set unbuffered {}
+  foreach entry $::macro_clock_pins {
+    if { [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet] == "NULL" } {
+      lappend unbuffered $entry
+    }
+  }
+  set ::macro_clock_pins $unbuffered
 }
 
 foreach entry $::macro_clock_pins {

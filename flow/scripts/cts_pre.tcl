@@ -20,3 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held back"
+
+if { [info exists ::env(CLOCK_GATE_SPLIT_SINKS)] && $::env(CLOCK_GATE_SPLIT_SINKS) > 0 } {
+  source $::env(FLOW_DIR)/scripts/clock_gate_split.tcl
+}

@@ -26,7 +26,9 @@ STAGES = [
                         "flow/scripts/set_rc.tcl"]),
     ("3", "place", ["flow/scripts/scan_stitch.tcl", "flow/scripts/global_place_post.tcl"]),
     ("4", "cts", ["flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl",
-                  "flow/scripts/clock_macro_pins.tcl", "flow/scripts/clock_balance.tcl"]),
+                  "flow/scripts/clock_macro_pins.tcl", "flow/scripts/clock_balance.tcl",
+                  "flow/scripts/clock_gate_split.tcl", "flow/scripts/clock_gate_place.tcl",
+                  "flow/clock_tree.mk"]),
     ("5", "route", []),
     ("6", "final", []),
 ]
