@@ -68,8 +68,10 @@ def results(work, number):
         return []
     found = sorted(os.path.join(folder, name) for name in os.listdir(folder)
                    if name.startswith(number + "_"))
-    if number == "1" and os.path.exists(os.path.join(work, "outline.mk")):
-        found.append(os.path.join(work, "outline.mk"))
+    if number == "1":
+        # clock_period.txt comes before synthesis and is read from the SDC
+        found += [path for path in (os.path.join(folder, "clock_period.txt"),
+                                    os.path.join(work, "outline.mk")) if os.path.exists(path)]
     return found
 
 
