@@ -20,7 +20,10 @@ set eco_spef [report_setting ECO_INPUT_SPEF]
 set eco_out_dir [report_setting ECO_RESULTS_DIR]
 set eco_reports [report_setting ECO_REPORTS_DIR]
 set slew_limit [report_setting ECO_CLOCK_SLEW_PS 65]
-set hold_margin [report_setting HOLD_SLACK_MARGIN]
+# Hold margin on extracted parasitics: on run 6 the worst output read within
+# 0.4 ps of sign-off here, so the flow's 10 ps (for global-route estimates)
+# only added buffers, 569 of them for 46 misses.
+set hold_margin [report_setting ECO_HOLD_MARGIN_PS 5]
 require_file $eco_in database
 require_file $eco_spef SPEF
 file mkdir $eco_out_dir $eco_reports
@@ -345,12 +348,29 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $attempt >= 3 || [llength $cells] == 0 } {
     error "ECO: detailed routing failed: $message"
   }
+  # The stopped run leaves its partial wires in place, and the next run then
+  # keeps their violations (6,830 in every iteration on run 6), so every net
+  # routed again loses its wires once more.
   eco_log "detailed routing stopped ($message); routing the nets of [llength $cells] cells again"
+  destroy_wires [dict values $touched]
   foreach inst $cells {
     destroy_wires [inst_nets $inst]
   }
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+}
+
+# The router ends after its last iteration even with violations left
+set violations 0
+set handle [open $eco_reports/eco_route_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if { [string match "violation type:*" $line] } {
+    incr violations
+  }
+}
+close $handle
+if { $violations > 0 } {
+  error "ECO: detailed routing left $violations violations ($eco_reports/eco_route_drc.rpt)"
 }
 
 # Fill and supplies
