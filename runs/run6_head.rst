@@ -38,3 +38,33 @@ insertion at SS 309.9 to 386.8 ps (not met, skew 76.9 ps), at FF 191.9 to
 249.9 ps (skew 58.0 ps), on the flow's extracted SPEF; SLVT 0.78% of 68,505
 standard cells; utilization 45.83% at the floorplan and 51.86% final; the
 scan shift simulation passes through all 17 chains of the final netlist.
+
+ECO on run 6
+------------
+
+``make eco`` of ``7b5a263`` on run 6's final database (8 threads) split the
+six clock leaf nets with a sink slew over 65 ps at SS and repaired hold with
+the flow's 10 ps margin:
+
+.. code-block:: text
+
+   ECO: 6 clock nets split
+   [INFO RSZ-0032] Inserted 559 hold buffers.      (-35.7 -> -19.1 ps at m_axis_rpt_tvalid, margins included)
+   ECO: 586 cells new or moved, 7045 beside them, 11589 nets routed again
+   [ERROR DRT-1231] Pin u_report.entries\[15\]\[30\]_reg/D does not have access point
+   [INFO DRT-0199]   Number of violations = 6830.    (iterations 4 to 64)
+   [INFO DRT-0198] Complete detail routing.
+
+The router stopped after 90% of its first iteration (15 minutes). The retry
+destroyed only that cell's nets, so the first run's partial wires stayed,
+and their 6,830 violations (shorts and spacing on M2 and M3) stood through
+all 64 iterations, after which the router reported the routing complete.
+The result was not used, and the final report and GDS of the variant were
+stopped.
+
+Fix (``e2245bd``): before the router runs again, every net that the ECO
+routes loses its wires once more; a routing report with any violation stops
+the ECO (it counts 6,830 on this report and none on run 6's own); the hold
+margin is 5 ps, since the worst output read within 0.4 ps of sign-off on the
+extracted parasitics (-35.7 ps less the 30 ps of margins here, -5.3 ps at
+sign-off).

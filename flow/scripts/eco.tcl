@@ -7,8 +7,10 @@
 #      ECO_CLOCK_SLEW_PS are split in two along their longer side: the driver
 #      is cloned onto the same input net, each half of the sinks gets one of the
 #      two drivers, and each driver moves to the middle of its half.
+#   1b. The balance pad nearest to each clock pin later than
+#      ECO_CLOCK_LATENCY_PS at the slow corner is removed.
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
-#      the flow's margin (repair_timing).
+#      a 5 ps margin (repair_timing).
 #   3. Only new and moved cells are legalized; every other cell is locked.
 #   4. The wires of every net on a new or moved cell are removed, and global
 #      and detailed routing run incrementally.  Fill goes back in.
@@ -188,6 +190,64 @@ dict for {name slew} $before {
   eco_log "  $name: [llength $near] sinks stay on [$driver_inst getName], [llength $far] go to [$clone getName]"
 }
 eco_log "$split_count clock nets split"
+
+# 1b. Balance pads above clock pins later than the insertion limit
+# The tree stage pads early groups to a target on placement estimates, and
+# after extraction a padded group can end above the limit (run 7: the
+# u_doppler.earlier flops behind one gate pad at 353.5 ps at SS). The pad
+# nearest to each such pin goes, and its loads move to its input net.
+set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 345]
+set pads [dict create]
+foreach pin [clock_sinks $block] {
+  if { [get_property $pin arrival_max_rise] <= $latency_limit } {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match "clkpad_*" [$inst getName]] } {
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![dict exists $pads [$inst getName]] || [dict get $pads [$inst getName]] < $arrival } {
+        dict set pads [$inst getName] $arrival
+      }
+      break
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "" } {
+      break
+    }
+    set net $input
+  }
+}
+dict for {name latest} $pads {
+  set pad [$block findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  eco_log [format "  pad %s removed (latest pin below it %.1f ps)" $name $latest]
+}
+eco_log "[dict size $pads] balance pads removed above pins later than $latency_limit ps"
 
 # 2. Setup with a small margin for the step from these parasitics to sign-off's,
 # then hold with the flow's margin
