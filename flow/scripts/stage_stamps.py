@@ -68,6 +68,15 @@ def results(work, number):
         return []
     found = sorted(os.path.join(folder, name) for name in os.listdir(folder)
                    if name.startswith(number + "_"))
+    if not found:
+        return []
+    # The flow's logs and reports are targets too (the final report is made
+    # again when 6_report.log is older than 6_final.odb)
+    for kind in ("logs", "reports"):
+        others = os.path.join(work, kind, "asap7", "prach", "base")
+        if os.path.isdir(others):
+            found += sorted(os.path.join(others, name) for name in os.listdir(others)
+                            if name.startswith(number + "_"))
     if number == "1":
         # clock_period.txt comes before synthesis and is read from the SDC
         found += [path for path in (os.path.join(folder, "clock_period.txt"),
