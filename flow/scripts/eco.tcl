@@ -233,6 +233,51 @@ foreach pin [clock_sinks $block] {
     set net $input
   }
 }
+# A pad above a register that launches to an output stays: the outputs are
+# held against the spine clock at FF, and removing the pad above the report
+# registers left their hold 8.5 ps short after repair.
+set launching [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set launching [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc clock_loads { net } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+          set output [$other getNet]
+        }
+      }
+      if { $output != "" && [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] } {
+        lappend nets $output
+      } else {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+foreach name [dict keys $pads] {
+  set held 0
+  foreach load [clock_loads [[[$block findInst $name] findITerm Y] getNet]] {
+    if { [dict exists $launching $load] } {
+      set held 1
+      break
+    }
+  }
+  if { $held } {
+    eco_log "  pad $name kept: it clocks a register that launches to an output"
+    dict unset pads $name
+  }
+}
 dict for {name latest} $pads {
   set pad [$block findInst $name]
   set input [[$pad findITerm A] getNet]
