@@ -366,3 +366,7 @@ assumes a neighbour that is 130 ps slower than the cells allow.
        FF for a spine of 350 ps at SS), or the outputs are launched from a
        late branch of our tree. The first needs the integrator's figure for
        the spine at FF; the second costs the outputs' setup margin at SS.
+       Run 7 takes the second way: the balance target has a floor of
+       379 ps on placement estimates, so the report registers stay late
+       (188.4 to 228.0 ps over all pins at FF), and hold on the outputs was
+       met at sign-off with the flow's hold buffers.

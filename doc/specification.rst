@@ -487,15 +487,26 @@ transparent while the clock is low, so every gated clock pulse is unchanged.
 The scan swap and the scan check see the same gates as before.
 
 The tree builder builds the ``clk`` tree from the pin at mid-south, with
-clock wires estimated on M5 and large LVT buffers. Our scripts then rework
-it. The macro clock pins, held back during the build, are hung on the nearest
-leaf net of the same source (``clock_macro_pins.tcl``). The tree builder's own
+clock wires estimated on M5 and large LVT buffers. Before the build, every
+gate with more than 260 sinks is split by region into copies with the same
+enable and scan enable (``clock_gate_split.tcl``), so that no gated subtree
+spans the die. Our scripts then rework the tree. Each macro gets a buffer of
+its own at its clock pins, fed one level above the nearest leaf of the same
+source (``clock_macro_pins.tcl``), and a gate copy that lies more than 10 um
+from its subtree's first buffer is moved beside it. The tree builder's own
 delay buffers are removed, because its delay model misjudges the gated
-subtrees. ``clock_balance.tcl`` then pads each early clock gate, and after that each
-early leaf net, with buffers in front of its pins until it lies near the
-latest gate's flops. The requirement is at most 350 ps of insertion delay
-and 80 ps of skew at SS and FF, counted over every flop and macro clock pin,
-and ``make clock-report`` measures it.
+subtrees. ``clock_balance.tcl`` then pads each early clock gate, and after
+that each early leaf net, with buffers in front of its pins until it lies
+near the target, which is the latest gate's mean flop arrival but at least
+379 ps on placement estimates. The floor keeps the report registers late
+enough that their outputs' hold against the spine clock at FF can be
+repaired. The settings are in ``flow/clock_tree.mk``.
+
+After routing, ``make eco`` removes the balance pad nearest to each clock
+pin that extraction puts later than 345 ps at SS, except above registers
+that launch to an output. The requirement is at most 350 ps of insertion
+delay and 80 ps of skew at SS and FF, counted over every flop and macro
+clock pin, and ``make clock-report`` measures it.
 
 Timing budget
 -------------

@@ -110,7 +110,28 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 68,505 standard cells
      - 9,208
+   * - ECO on run 6
+     - ``7b5a263``
+     - incremental route (64 iterations, not used)
+     - not read
+     - not read
+     - -19.1 with margins, after 559 hold buffers
+     - not read
+     - 6,830 left after a stop on DRT-1231
+     - 68,505 plus 586 new or moved
+     - not read
+   * - run 7, split clock tree (from run 6's placement)
+     - ``b493720`` (tree), ``7b5a263``
+     - GDS and a whole ``signoff run`` before the ECO
+     - +1.5 at SS, sign-off
+     - 0
+     - -0.17 at FF, sign-off (one scan path)
+     - 0 (13.0%)
+     - 0 router violations, 0 DRC
+     - 66,153 standard cells
+     - 9,076
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
-``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``.
+``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
+``run7_tree.rst``.

@@ -9,49 +9,50 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-![Run 6 final layout](runs/img/run6_final.png)
+![Run 7 final layout](runs/img/run7_final.png)
 
-The picture is run 6's final layout (cells colored by unit): ingest RAMs in
+The picture is run 7's final layout (cells colored by unit): ingest RAMs in
 two staggered pairs in the west, the four transform banks and two
 accumulator RAMs east of them, reports and the ring in the north-east.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (table in `runs/runs.rst`).
-Run 6 is the head's flow (commit `eea3f78`: synthesis with the RTL's register
-names, `constraints/flow.sdc` with the ports' hold margin) from an empty build
-folder to GDS at 8 threads in 96.3 minutes, then the whole `signoff run` in
-both modes with `--record` (`runs/reports/run6_signoff.txt`,
-`runs/signoff.csv`). Its make chain was stopped during detailed routing; the
-router ran on alone and the remaining ORFS steps (fill, final report, GDS)
-were run by hand, so `make eco` was not applied. The design is not signed
-off: on run 6 every check passed except slack (hold at FF) and clocks (sink
-slew), and our own clock report misses the insertion delay at SS. Run 4
-(`runs/run4_release.rst`) is the earlier full pass of commit `15fdf5c`.
+Run 7 (`runs/run7_tree.rst`) takes run 6's placement through the clock tree
+of commit `b493720` (the five largest clock gates split by region, a buffer
+for each macro, a balance target of at least 379 ps) to GDS at 8 threads,
+and the whole `signoff run` in both modes was made on its final layout
+before the ECO. Run 6 (`runs/run6_head.rst`) is the head's flow from an
+empty build folder to GDS with the earlier tree, with the whole `signoff
+run` recorded in `runs/signoff.csv`. The design is not signed off: on run
+7's final layout every check passed except slack, where one scan path misses
+hold at FF by 0.17 ps, and our own clock report reads 353.5 ps at SS against
+350 ps. `make eco` addresses both, but its routing on run 7 has not finished
+cleanly (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +8.0 ps at SS, +56.7 ps at TT, +81.2 ps at FF | run 6, sign-off |
-| Hold, 8 ps uncertainty | no violation | -9.3 ps at FF on 46 RAM write-data pins, -5.3 ps on one output (not met); +7.0 ps at SS, +5.4 ps at TT | run 6, sign-off |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +1.5 ps at SS, +50.5 ps at TT, +76.4 ps at FF | run 7 before the ECO, sign-off |
+| Hold, 8 ps uncertainty | no violation | -0.17 ps at FF on one scan path (not met); +8.7 ps at SS, +7.7 ps at TT | run 7 before the ECO, sign-off |
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 6, sign-off `bench`, `gatesim` |
-| RTL to netlist | every register's next state equal | rtl and equiv pass | run 6, sign-off |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 7, sign-off `bench`, `gatesim` |
+| RTL to netlist | every register's next state equal | rtl and equiv pass | run 7, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | sign-off `coverage` |
-| Cells | about 50,000 placed, at most 100,000 | 50,938 synthesized; 68,505 standard cells placed (47,634 logic cells in sign-off's count) | run 6 |
-| Starting utilization | 46% | 45.83% at the floorplan, 51.86% final | run 6, `make cell-report` |
+| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,153 standard cells placed (47,634 logic cells in sign-off's count) | run 7 |
+| Starting utilization | 46% | 45.83% at the floorplan, 51.44% final | run 7, `make cell-report` |
 | Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 6 |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
 | Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 6, `make scan-sim` |
 | Four-state start | no control output unknown after reset | passes | `make xsim` |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 309.9 to 386.8 ps (not met), FF 191.9 to 249.9 ps, late arrivals with 5% derate | run 6, extracted, `make clock-reports` |
-| Clock skew | at most 80 ps at SS and FF | SS 76.9 ps, FF 58.0 ps | same |
-| Clock sink slew | sign-off's 60 ps at TT | 121.3 ps on 14 of 9,173 pins (not met) | run 6, sign-off `clocks` |
-| SLVT share | at most 25% of cells | 0.78% of standard cells | run 6, `make cell-report` |
-| Routing | no overflow, no violation | 0 overflow (13.1% usage), 0 violations, 303,151 um of wire | run 6 |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) | run 6, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations beside the kit's 39,161 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 6, sign-off |
-| Power | | 83.8 mW, 1.39 mW of it leakage | run 6, sign-off `power` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 310.5 to 353.5 ps (not met), FF 188.4 to 228.0 ps, late arrivals with 5% derate | run 7 before the ECO, extracted, `make clock-reports` |
+| Clock skew | at most 80 ps at SS and FF | SS 43.0 ps, FF 39.6 ps | same |
+| Clock sink slew | sign-off's 60 ps at TT | 59.6 ps | run 7 before the ECO, sign-off `clocks` |
+| SLVT share | at most 25% of cells | 0.84% of standard cells | run 7, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations, 300,860 um of wire | run 7 |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) | run 7, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 38,367 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 7, sign-off |
+| Power | | 84.1 mW, 1.39 mW of it leakage | run 7, sign-off `power` |
 
 ## What is closed and what is open
 
@@ -65,7 +66,8 @@ hand-off views (`make views`), and our own checks (`make clock-reports`,
 `make cell-report`, `make scan-sim`, `make xsim`), each seen to fail once on
 a bad input. Whole `signoff run`s in both modes have been made on final
 layouts built from empty build folders (run 4 of `15fdf5c`, run 6 of the
-head's flow); on run 6 every check passed apart from the open items below.
+flow of `eea3f78`) and on run 7's final layout; on run 7 every check passed
+apart from the open items below, clocks included.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,681 cells (13,719 um2) with the flow of run 4; at 46% starting
@@ -76,22 +78,22 @@ register names, gives 50,938 cells and the same outline.
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- slack: hold at FF on 46 RAM write-data pins (-9.3 ps) and one output
-  (-5.3 ps) in run 6. `make eco` repairs hold and setup on the extracted
-  layout; its one run, on run 4, repaired setup to +5.9 ps and split five
-  clock nets, but its incremental routing stopped once on DRT-1231 and was
-  then killed for memory beside another run's router, so no ECO result
-  exists.
-- clocks: 14 clock pins over 60 ps of slew at TT in run 6 (the ECO's net
-  split is meant for these).
-- The clock insertion delay at SS (386.8 ps against 350 ps). A tree with
-  split gates and macro buffers reached 336.7 ps in a replay, but needs
-  about 130 ps of hold delay on each output at FF, because the constraints
-  hold the outputs against the neighbours' spine at 350 ps at FF as well;
-  run 5 with it stopped in hold repair (`runs/clock_tree_split.rst`, design
-  review S1). The spine's latency at FF has to be settled first.
+- slack: one scan path misses hold at FF by 0.17 ps on run 7's final layout
+  (setup +1.5 ps at SS). `make eco` repairs it on the extracted layout
+  (182 cells on run 7), but its incremental routing on run 7 stopped on
+  DRT-1231 after two iterations and is being run again, so no ECO result
+  has been signed off (`runs/run7_tree.rst`).
+- Clock insertion: 353.5 ps at SS on run 7 against 350 ps (skew 43.0 ps;
+  FF passes), on the `u_doppler.earlier` flops behind one gate that the
+  balance padded on placement estimates. `make eco` removes such pads
+  (7 on run 7), not yet on a finished layout.
+- The spine's latency at FF (design review S1) is still an assumption of
+  350 ps at every corner. The tree now meets hold on the report outputs at
+  FF with the balance floor of 379 ps, so S1 no longer blocks the insertion
+  target, but the integrator's figure is still needed.
 - `make signoff` has not yet run uninterrupted from a clean checkout of the
-  head: run 4 did for `15fdf5c`, and run 6 for the head's flow up to routing.
+  head: run 4 did for `15fdf5c`, run 6 for the flow of `eea3f78` up to
+  routing, and run 7 restarted from run 6's placement.
 
 ## Use
 
@@ -108,8 +110,8 @@ It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`84c7f92` with an empty HOME it took 16.7 minutes at 8 threads, beside a flow
-run at 8.
+`e2245bd` with an empty HOME it took 17.5 minutes at 6 threads, beside a
+detailed route at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
@@ -120,19 +122,26 @@ and macro clock pin at SS and FF (`make clock-reports`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
 chain of the final netlist (`make scan-sim`) and the four-state simulation
 (`make xsim`). In run 4 the flow to GDS took 98.6 minutes at 8 threads
-(59 of them detailed routing) and the sign-off run 25 minutes; the ECO's
-incremental routing on run 4 took over 45 minutes. A kept `build/` folder redoes only the stages whose inputs
-changed in content (`flow/scripts/stage_stamps.py`).
+(59 of them detailed routing) and the sign-off run 25 minutes. In run 7 the
+tree stage took 8 minutes, global route 11 and detailed route 70; each
+attempt of the ECO's incremental routing takes 15 minutes an iteration. A
+kept `build/` folder redoes only the stages whose inputs changed in content
+(`flow/scripts/stage_stamps.py`); the clock tree settings in
+`flow/clock_tree.mk` are inputs of the tree stage alone.
 
 The flow reads `constraints/flow.sdc`: the mission-mode constraints with
 `scan_en` left free, so that the resizer buffers the scan enable and repairs
 hold on the scan paths, and with 20 ps more hold margin on the port paths.
 Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc` unchanged.
-`make eco` (`flow/scripts/eco.tcl`) works on the final database: it splits the
-clock leaf nets whose sink slew at SS is over 65 ps (53 ps at TT, at the
-SS-to-TT ratio of 1.22 measured on run 2, against sign-off's 60 ps), repairs
-hold with the flow's margin, legalizes only new and moved cells, routes their
-nets and their neighbours' nets again, and writes the variant
+`make eco` (`flow/scripts/eco.tcl`) works on the final database with the
+flow's extracted SPEF: it splits the clock leaf nets whose sink slew at SS is
+over 65 ps (53 ps at TT, at the SS-to-TT ratio of 1.22 measured on run 2,
+against sign-off's 60 ps), removes the balance pad above each clock pin later
+than 345 ps at SS unless it clocks a register that launches to an output,
+repairs setup with 5 ps of margin and hold with 5 ps, legalizes only new and
+moved cells, routes their nets and their neighbours' nets again (all of them
+again when the router stops on a pin without access, and it fails on any
+violation left), and writes the variant
 `build/flow-run/results/asap7/prach/eco`, which sign-off, the views and our
 own checks read.
 
