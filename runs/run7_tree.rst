@@ -117,8 +117,20 @@ step. On run 7 the step removed 7 gate pads and kept one.
 The hold repair left the report outputs inside the margins only, at about
 +5 ps against ``func.sdc``; their setup at SS bounds the delay that can be
 added. The router stopped after its second iteration (30 minutes) on three
-scan pins of cells that the ECO had not touched, and runs again with every
-touched net's wires removed. No ECO result has been signed off yet.
+scan pins of cells that the ECO had not touched. The second attempt, with
+every touched net's wires removed again, went 17,765, 2,777, 2,105 and
+then 1,022 violations, which stood to the 64th iteration, and the ECO
+stopped on its own check:
+
+.. code-block:: text
+
+   Error: eco.tcl, 479 ECO: detailed routing left 1022 violations (.../eco/eco_route_drc.rpt)
+
+Of the 1,022, 814 are metal spacing and 29 shorts, and 542 involve a clock
+net, mostly the first net below a gate (``clknet_0_*``), which carries the
+tree's double-spacing rule. These nets lost their wires only for being
+beside new cells, and the first attempt's router had also moved wires of
+nets that the second attempt kept. No ECO result exists for run 7.
 
 Figures of the final layout before the ECO: ``runs/reports/run7_signoff.txt``
 (sign-off excerpt), ``run7_final_clock_slow.txt``, ``run7_final_clock_fast.txt``

@@ -27,8 +27,8 @@ empty build folder to GDS with the earlier tree, with the whole `signoff
 run` recorded in `runs/signoff.csv`. The design is not signed off: on run
 7's final layout every check passed except slack, where one scan path misses
 hold at FF by 0.17 ps, and our own clock report reads 353.5 ps at SS against
-350 ps. `make eco` addresses both, but its routing on run 7 has not finished
-cleanly (below).
+350 ps. `make eco` addresses both, but its routing on run 7 did not finish
+clean (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,8 +81,9 @@ Open (each with its figure and cause in `signoff/pending`):
 - slack: one scan path misses hold at FF by 0.17 ps on run 7's final layout
   (setup +1.5 ps at SS). `make eco` repairs it on the extracted layout
   (182 cells on run 7), but its incremental routing on run 7 stopped on
-  DRT-1231 after two iterations and is being run again, so no ECO result
-  has been signed off (`runs/run7_tree.rst`).
+  DRT-1231, and the second attempt left 1,022 violations (half of them on
+  the double-spaced clock nets below the gates), so the ECO failed and no
+  ECO result exists (`runs/run7_tree.rst`).
 - Clock insertion: 353.5 ps at SS on run 7 against 350 ps (skew 43.0 ps;
   FF passes), on the `u_doppler.earlier` flops behind one gate that the
   balance padded on placement estimates. `make eco` removes such pads
