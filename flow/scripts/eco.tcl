@@ -12,8 +12,9 @@
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
 #   3. Only new and moved cells are legalized; every other cell is locked.
-#   4. The wires of every net on a new or moved cell are removed, and global
-#      and detailed routing run incrementally.  Fill goes back in.
+#   4. Global routing runs incrementally for the changed nets; every signal net,
+#      and each clock net whose pins changed, is routed again from its guides.
+#      Fill goes back in.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/report_util.tcl
 
@@ -345,9 +346,15 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# 4. Route again every net on a new or moved cell, and on the cells beside them:
-# a new neighbour changes a pin's access, and the router then stops on a pin
-# without an access point (DRT-1231) on a net that was not touched.
+# 4. Routing.  An incremental route of the touched nets failed twice: on run 6
+# it kept 6,830 violations, and on run 7 (5,010 nets: those of new and moved
+# cells and of the cells beside them) it stopped on DRT-1231 at scan pins of
+# untouched cells and then stayed at 1,022 violations, 542 of them on the
+# double-spaced clock nets below the gates that had lost their wires only as
+# neighbours.  The full route of the same guides converged to none, so every
+# signal net loses its wires and is routed again from its guides; clock nets
+# keep theirs unless their pins changed or they reach a new or moved cell.
+# Should that stop or leave violations, every clock net is routed again too.
 proc destroy_wires { nets } {
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -355,128 +362,69 @@ proc destroy_wires { nets } {
     }
   }
 }
-proc inst_nets { inst } {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      lappend nets $net
+proc route_violations { report } {
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if { [string match "violation type:*" $line] } {
+      incr count
     }
   }
-  return $nets
+  close $handle
+  return $count
 }
-set margin_x [ord::microns_to_dbu 1.0]
-set margin_y [ord::microns_to_dbu 0.3]
-# Areas around the new and moved cells, in buckets of 2 um
-set bucket [ord::microns_to_dbu 2.0]
-set buckets [dict create]
+set changed_clocks [dict create]
 dict for {name _} $eco_insts {
-  set box [[$block findInst $name] getBBox]
-  set area [list [expr { [$box xMin] - $margin_x }] [expr { [$box yMin] - $margin_y }] \
-    [expr { [$box xMax] + $margin_x }] [expr { [$box yMax] + $margin_y }]]
-  lassign $area x0 y0 x1 y1
-  for { set bx [expr { $x0 / $bucket }] } { $bx <= $x1 / $bucket } { incr bx } {
-    for { set by [expr { $y0 / $bucket }] } { $by <= $y1 / $bucket } { incr by } {
-      dict lappend buckets "$bx,$by" $area
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      dict set changed_clocks [$net getName] $net
     }
   }
 }
-set touched [dict create]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set near [dict exists $eco_insts $name]
-  if { !$near && [[$inst getMaster] getType] == "CORE" } {
-    set box [$inst getBBox]
-    set areas {}
-    for { set bx [expr { [$box xMin] / $bucket }] } { $bx <= [$box xMax] / $bucket } { incr bx } {
-      for { set by [expr { [$box yMin] / $bucket }] } { $by <= [$box yMax] / $bucket } { incr by } {
-        if { [dict exists $buckets "$bx,$by"] } {
-          lappend areas {*}[dict get $buckets "$bx,$by"]
-        }
-      }
-    }
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
-        set near 1
-        incr neighbours
-        break
-      }
-    }
-  }
-  if { $near } {
-    foreach net [inst_nets $inst] {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# and every net whose pins the repairs changed (a removed buffer, a moved load)
+set signal_nets {}
+set clock_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if { [dict exists $original_pins $name] && [dict get $original_pins $name] != [net_pins $net] } {
-    dict set touched $name $net
+  switch -- [$net getSigType] {
+    SIGNAL { lappend signal_nets $net }
+    CLOCK {
+      lappend clock_nets $net
+      if { ![dict exists $original_pins $name] || [dict get $original_pins $name] != [net_pins $net] } {
+        dict set changed_clocks $name $net
+      }
+    }
   }
 }
-destroy_wires [dict values $touched]
-eco_log "[dict size $eco_insts] cells new or moved, $neighbours beside them, [dict size $touched] nets routed again"
+destroy_wires $signal_nets
+destroy_wires [dict values $changed_clocks]
+eco_log "[dict size $eco_insts] cells new or moved; [llength $signal_nets] signal nets and\
+  [dict size $changed_clocks] of [llength $clock_nets] clock nets routed again"
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
-# Should the router still stop on a pin without an access point, the nets of
-# that pin's cell lose their wires too, and it runs again (at most three times).
-set log_file $::env(LOG_DIR)/7_eco.log
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt -verbose 1 } message] } {
-    break
-  }
-  flush stdout
-  after 2000
-  set pins {}
-  if { [file exists $log_file] } {
-    set handle [open $log_file]
-    foreach {_ pin} [regexp -all -inline -- {Pin (\S+) does not have access point} [read $handle]] {
-      lappend pins $pin
-    }
-    close $handle
-  }
-  set cells {}
-  foreach pin [lsort -unique $pins] {
-    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst == "NULL" } {
-      set inst [$block findInst [string map {"\\" ""} $inst_name]]
-    }
-    if { $inst != "NULL" } {
-      lappend cells $inst
-    }
-  }
-  if { $attempt >= 3 || [llength $cells] == 0 } {
-    error "ECO: detailed routing failed: $message"
-  }
-  # The stopped run leaves its partial wires in place, and the next run then
-  # keeps their violations (6,830 in every iteration on run 6), so every net
-  # routed again loses its wires once more.
-  eco_log "detailed routing stopped ($message); routing the nets of [llength $cells] cells again"
-  destroy_wires [dict values $touched]
-  foreach inst $cells {
-    destroy_wires [inst_nets $inst]
-  }
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+set route_args [list -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+file delete -force $eco_reports/eco_route_drc.rpt $eco_reports/eco_route_drc_first.rpt
+set failure ""
+if { [catch { detailed_route {*}$route_args } message] } {
+  set failure "stopped ($message)"
+} elseif { [set violations [route_violations $eco_reports/eco_route_drc.rpt]] > 0 } {
+  set failure "left $violations violations"
+}
+if { $failure != "" } {
+  eco_log "detailed routing $failure; every signal and clock net is routed again"
+  file rename -force $eco_reports/eco_route_drc.rpt $eco_reports/eco_route_drc_first.rpt
+  destroy_wires $signal_nets
+  destroy_wires $clock_nets
+  detailed_route {*}$route_args
 }
 
 # The router ends after its last iteration even with violations left
-set violations 0
-set handle [open $eco_reports/eco_route_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-  if { [string match "violation type:*" $line] } {
-    incr violations
-  }
-}
-close $handle
+set violations [route_violations $eco_reports/eco_route_drc.rpt]
 if { $violations > 0 } {
   error "ECO: detailed routing left $violations violations ($eco_reports/eco_route_drc.rpt)"
 }
+# Antenna state after the new routing, for the record (sign-off's drc judges it)
+check_antennas -report_file $eco_reports/eco_antennas.log
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
