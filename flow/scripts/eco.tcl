@@ -12,9 +12,8 @@
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
 #   3. Only new and moved cells are legalized; every other cell is locked.
-#   4. Global routing runs incrementally for the changed nets; every signal net,
-#      and each clock net whose pins changed, is routed again from its guides.
-#      Fill goes back in.
+#   4. Global routing runs incrementally for the changed nets; every signal and
+#      clock net is routed again from its guides.  Fill goes back in.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/report_util.tcl
 
@@ -351,10 +350,13 @@ check_placement -verbose
 # cells and of the cells beside them) it stopped on DRT-1231 at scan pins of
 # untouched cells and then stayed at 1,022 violations, 542 of them on the
 # double-spaced clock nets below the gates that had lost their wires only as
-# neighbours.  The full route of the same guides converged to none, so every
-# signal net loses its wires and is routed again from its guides; clock nets
-# keep theirs unless their pins changed or they reach a new or moved cell.
-# Should that stop or leave violations, every clock net is routed again too.
+# neighbours.  A second try on run 7 routed every signal net again and kept
+# the clock nets' wires: it ended with no violation, but the router had moved
+# the kept net from the clk port to the root buffer and left the port
+# unconnected (sign-off's routing and lvs: 1 open net; the clock then reached
+# the registers 27 ps early).  The flow's full route of the same guides
+# converged to none with every port connected, so every signal and clock net
+# loses its wires and is routed again from its guides.
 proc destroy_wires { nets } {
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -373,56 +375,74 @@ proc route_violations { report } {
   close $handle
   return $count
 }
-set changed_clocks [dict create]
-dict for {name _} $eco_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
-      dict set changed_clocks [$net getName] $net
-    }
-  }
-}
-set signal_nets {}
-set clock_nets {}
+set routed_nets {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  switch -- [$net getSigType] {
-    SIGNAL { lappend signal_nets $net }
-    CLOCK {
-      lappend clock_nets $net
-      if { ![dict exists $original_pins $name] || [dict get $original_pins $name] != [net_pins $net] } {
-        dict set changed_clocks $name $net
-      }
-    }
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
+    lappend routed_nets $net
   }
 }
-destroy_wires $signal_nets
-destroy_wires [dict values $changed_clocks]
-eco_log "[dict size $eco_insts] cells new or moved; [llength $signal_nets] signal nets and\
-  [dict size $changed_clocks] of [llength $clock_nets] clock nets routed again"
+destroy_wires $routed_nets
+eco_log "[dict size $eco_insts] cells new or moved; [llength $routed_nets] signal and clock nets routed again"
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
-set route_args [list -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-file delete -force $eco_reports/eco_route_drc.rpt $eco_reports/eco_route_drc_first.rpt
-set failure ""
-if { [catch { detailed_route {*}$route_args } message] } {
-  set failure "stopped ($message)"
-} elseif { [set violations [route_violations $eco_reports/eco_route_drc.rpt]] > 0 } {
-  set failure "left $violations violations"
-}
-if { $failure != "" } {
-  eco_log "detailed routing $failure; every signal and clock net is routed again"
-  file rename -force $eco_reports/eco_route_drc.rpt $eco_reports/eco_route_drc_first.rpt
-  destroy_wires $signal_nets
-  destroy_wires $clock_nets
-  detailed_route {*}$route_args
-}
+file delete -force $eco_reports/eco_route_drc.rpt
+detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The router ends after its last iteration even with violations left
 set violations [route_violations $eco_reports/eco_route_drc.rpt]
 if { $violations > 0 } {
   error "ECO: detailed routing left $violations violations ($eco_reports/eco_route_drc.rpt)"
 }
+# The router reports no violation for a port that its net's wire does not
+# reach (run 7, second try: clk).  Each port's net must have a wire point on the
+# port's pin; this finds a missing port connection, not every open.
+proc port_opens { block } {
+  set opens {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] == 0 } {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set reached 0
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set points [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+      while { !$reached } {
+        set op [$decoder next]
+        if { $op == $::odb::dbWireDecoder_END_DECODE } {
+          break
+        }
+        if { $op in $points } {
+          lassign [$decoder getPoint] x y
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+              set reached 1
+            }
+          }
+        }
+      }
+    }
+    if { !$reached } {
+      lappend opens [$bterm getName]
+    }
+  }
+  return $opens
+}
+set opens [port_opens $block]
+if { [llength $opens] > 0 } {
+  error "ECO: [llength $opens] ports not reached by their nets' wires: [lrange $opens 0 9]"
+}
+eco_log "every port is reached by its net's wire"
 # Antenna state after the new routing, for the record (sign-off's drc judges it)
 check_antennas -report_file $eco_reports/eco_antennas.log
 
