@@ -21,6 +21,16 @@ eco: final
 	  ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-vt
+
+# Hold misses left after the ECO's routing: SLVT cells on their paths swapped
+# for LVT twins of the same shape (flow/scripts/eco_vt.tcl), no new wire
+.PHONY: eco-vt
+eco-vt:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt \
+	  ECO_VT_INPUT_ODB=$(ECO_RESULTS)/6_final.odb ECO_VT_INPUT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_VT_SDC=$(CURDIR)/constraints/func.sdc ECO_VT_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Constraints and taps on the placed database
 signoff-early: $(PLACED_ODB)
@@ -31,8 +41,13 @@ check:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
 
 # The whole sign-off on the final layout
+# The command's status is 0 for an open item as well: only SIGNOFF PASS passes.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	@mkdir -p $(WORK)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record >$(WORK)/signoff-run.log 2>&1; \
+	  status=$$?; cat $(WORK)/signoff-run.log; \
+	  grep -q '^SIGNOFF PASS' $(WORK)/signoff-run.log || { echo "signoff-run: not SIGNOFF PASS"; exit 1; }; \
+	  exit $$status
 
 # From a clean checkout: the flow to GDS, the command, our own checks and the
 # hand-off views.  Every step runs even when an earlier one fails, and make
