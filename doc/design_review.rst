@@ -369,4 +369,6 @@ assumes a neighbour that is 130 ps slower than the cells allow.
        Run 7 takes the second way: the balance target has a floor of
        379 ps on placement estimates, so the report registers stay late
        (188.4 to 228.0 ps over all pins at FF), and hold on the outputs was
-       met at sign-off with the flow's hold buffers.
+       met at sign-off with the flow's hold buffers. On run 8, signed off,
+       the worst output held by +0.2 ps at FF after the ECO and three
+       threshold-voltage swaps; the integrator's figure is still needed.

@@ -504,7 +504,9 @@ repaired. The settings are in ``flow/clock_tree.mk``.
 
 After routing, ``make eco`` removes the balance pad nearest to each clock
 pin that extraction puts later than 345 ps at SS, except above registers
-that launch to an output. The requirement is at most 350 ps of insertion
+that launch to an output, repairs hold and routes every net again from its
+guides; ``make eco-vt`` then swaps SLVT cells for LVT cells of the same
+shape on the paths left within 2 ps of hold at FF. The requirement is at most 350 ps of insertion
 delay and 80 ps of skew at SS and FF, counted over every flop and macro
 clock pin, and ``make clock-report`` measures it.
 

@@ -131,6 +131,8 @@ net, mostly the first net below a gate (``clknet_0_*``), which carries the
 tree's double-spacing rule. These nets lost their wires only for being
 beside new cells, and the first attempt's router had also moved wires of
 nets that the second attempt kept. No ECO result exists for run 7.
+The ECO that followed routes every net again; its runs on run 7 and on run 8
+(a clean checkout that reproduced run 7) are in ``run8_clean.rst``.
 
 Figures of the final layout before the ECO: ``runs/reports/run7_signoff.txt``
 (sign-off excerpt), ``run7_final_clock_slow.txt``, ``run7_final_clock_fast.txt``

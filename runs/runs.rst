@@ -130,8 +130,38 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 66,153 standard cells
      - 9,076
+   * - ECO on run 7, second try
+     - ``91cd5bf``
+     - every signal net routed again, clock wires kept; GDS and a whole ``signoff run``
+     - -20.0 at SS, sign-off (clk port open)
+     - not read
+     - -17.9 at FF, sign-off (clk port open)
+     - not read
+     - 0 router violations; 1 open net (clk), sign-off
+     - 66,328 standard cells
+     - 9,094
+   * - run 8, clean checkout, ``make signoff``
+     - ``ddd09f5``
+     - ECO with every net routed again, GDS, whole ``signoff run``
+     - +2.5 at SS, sign-off
+     - 0
+     - -0.06 at FF, sign-off (one output)
+     - 0 (13.0%)
+     - 0 router violations, 0 DRC
+     - 66,328 standard cells
+     - 9,094
+   * - run 8 with ``make eco-vt``
+     - ``462e0eb``, pending of ``89e9955``
+     - three SLVT cells to LVT, GDS, whole ``signoff run``
+     - +2.5 at SS, sign-off
+     - 0
+     - +0.2, sign-off (worst of both modes)
+     - 0 (13.0%)
+     - 0 router violations, 0 DRC; ``SIGNOFF PASS``
+     - 66,328 standard cells
+     - 9,094
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
-``run7_tree.rst``.
+``run7_tree.rst``, ``run8_clean.rst``.

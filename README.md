@@ -9,50 +9,47 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-![Run 7 final layout](runs/img/run7_final.png)
+![Run 8 final layout](runs/img/run8_final.png)
 
-The picture is run 7's final layout (cells colored by unit): ingest RAMs in
+The picture is run 8's final layout (cells colored by unit): ingest RAMs in
 two staggered pairs in the west, the four transform banks and two
 accumulator RAMs east of them, reports and the ring in the north-east.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (table in `runs/runs.rst`).
-Run 7 (`runs/run7_tree.rst`) takes run 6's placement through the clock tree
-of commit `b493720` (the five largest clock gates split by region, a buffer
-for each macro, a balance target of at least 379 ps) to GDS at 8 threads,
-and the whole `signoff run` in both modes was made on its final layout
-before the ECO. Run 6 (`runs/run6_head.rst`) is the head's flow from an
-empty build folder to GDS with the earlier tree, with the whole `signoff
-run` recorded in `runs/signoff.csv`. The design is not signed off: on run
-7's final layout every check passed except slack, where one scan path misses
-hold at FF by 0.17 ps, and our own clock report reads 353.5 ps at SS against
-350 ps. `make eco` addresses both, but its routing on run 7 did not finish
-clean (below).
+Run 8 (`runs/run8_clean.rst`) is a clean checkout of `ddd09f5` built at 8
+threads from an empty build folder (`make cts`, then `make signoff`) to GDS,
+through the ECO, the whole `signoff run`, the views and our own checks; it reproduced
+run 7's stages exactly. One output then missed hold at FF by 0.06 ps, and
+`make eco-vt` of `462e0eb` (three SLVT cells swapped for LVT on the routed
+database, no wire changed) mended it. The whole `signoff run` in both modes
+on that layout, with the `signoff/pending` of `89e9955` (empty), ended
+`SIGNOFF PASS prach`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +1.5 ps at SS, +50.5 ps at TT, +76.4 ps at FF | run 7 before the ECO, sign-off |
-| Hold, 8 ps uncertainty | no violation | -0.17 ps at FF on one scan path (not met); +8.7 ps at SS, +7.7 ps at TT | run 7 before the ECO, sign-off |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +2.5 ps at SS | run 8 with `eco-vt`, sign-off `slack` |
+| Hold, 8 ps uncertainty | no violation | +0.2 ps at the worst (an output at FF), both modes, every corner | run 8 with `eco-vt`, sign-off `slack` |
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 7, sign-off `bench`, `gatesim` |
-| RTL to netlist | every register's next state equal | rtl and equiv pass | run 7, sign-off |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 8, sign-off `bench`, `gatesim` |
+| RTL to netlist | every register's next state equal | rtl and equiv pass | run 8, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | sign-off `coverage` |
-| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,153 standard cells placed (47,634 logic cells in sign-off's count) | run 7 |
-| Starting utilization | 46% | 45.83% at the floorplan, 51.44% final | run 7, `make cell-report` |
-| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 6 |
+| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,328 standard cells placed (47,634 logic cells in sign-off's count) | run 8 |
+| Starting utilization | 46% | 45.83% at the floorplan, 51.50% final | run 8, `make cell-report` |
+| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 8 |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
-| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 6, `make scan-sim` |
-| Four-state start | no control output unknown after reset | passes | `make xsim` |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 310.5 to 353.5 ps (not met), FF 188.4 to 228.0 ps, late arrivals with 5% derate | run 7 before the ECO, extracted, `make clock-reports` |
-| Clock skew | at most 80 ps at SS and FF | SS 43.0 ps, FF 39.6 ps | same |
-| Clock sink slew | sign-off's 60 ps at TT | 59.6 ps | run 7 before the ECO, sign-off `clocks` |
-| SLVT share | at most 25% of cells | 0.84% of standard cells | run 7, `make cell-report` |
-| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations, 300,860 um of wire | run 7 |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) | run 7, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations beside the kit's 38,367 stock markers; LVS passes (metal traced to pins, the kit has no deck) | run 7, sign-off |
-| Power | | 84.1 mW, 1.39 mW of it leakage | run 7, sign-off `power` |
+| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 8, `make scan-sim` |
+| Four-state start | no control output unknown after reset | passes | run 8, `make xsim` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 301.3 to 346.3 ps, FF 186.9 to 224.0 ps, late arrivals with 5% derate | run 8 with `eco-vt`, extracted, `make clock-reports` |
+| Clock skew | at most 80 ps at SS and FF | SS 45.0 ps, FF 37.1 ps | same |
+| Clock sink slew | sign-off's limits | `clocks` passes (16 of 16) | run 8 with `eco-vt`, sign-off |
+| SLVT share | at most 25% of cells | 0.83% of standard cells | run 8 with `eco-vt`, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations after the ECO's route, 301,254 um of wire | run 8 |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS; VDD 11.1 mV) | run 8 with `eco-vt`, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 8 with `eco-vt`, sign-off |
+| Power | | 84.1 mW | run 8, sign-off `power` |
 
 ## What is closed and what is open
 
@@ -61,13 +58,13 @@ Closed: the specification and interface (`doc/`), the design review tables
 reference model, the RTL of every unit at `LANES = 2`, the self-checking
 testbench with mutants and full coverage, the constraints of both modes, the
 flow from RTL to GDS (`make final`) with our own Tcl for the floorplan, pins,
-grid, scan, clock gating and clock tree, the ECO stage (`make eco`), the
-hand-off views (`make views`), and our own checks (`make clock-reports`,
-`make cell-report`, `make scan-sim`, `make xsim`), each seen to fail once on
-a bad input. Whole `signoff run`s in both modes have been made on final
-layouts built from empty build folders (run 4 of `15fdf5c`, run 6 of the
-flow of `eea3f78`) and on run 7's final layout; on run 7 every check passed
-apart from the open items below, clocks included.
+grid, scan, clock gating and clock tree, the ECO stages (`make eco`, `make
+eco-vt`), the hand-off views (`make views`), and our own checks (`make
+clock-reports`, `make cell-report`, `make scan-sim`, `make xsim`, the ECO's
+routing and port checks), each seen to fail once on a bad input. The design
+is signed off: the whole `signoff run` on run 8's final layout after `make
+eco-vt` ended `SIGNOFF PASS prach`, with nothing pending, and our own
+checks passed on it (`runs/run8_clean.rst`).
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,681 cells (13,719 um2) with the flow of run 4; at 46% starting
@@ -76,25 +73,19 @@ of `flow/scripts/outline.tcl`. Later RTL changes need a reason from a report,
 a review or a failing test. The synthesis of `3facede`, which keeps the RTL's
 register names, gives 50,938 cells and the same outline.
 
-Open (each with its figure and cause in `signoff/pending`):
+Open:
 
-- slack: one scan path misses hold at FF by 0.17 ps on run 7's final layout
-  (setup +1.5 ps at SS). `make eco` repairs it on the extracted layout
-  (182 cells on run 7), but its incremental routing on run 7 stopped on
-  DRT-1231, and the second attempt left 1,022 violations (half of them on
-  the double-spaced clock nets below the gates), so the ECO failed and no
-  ECO result exists (`runs/run7_tree.rst`).
-- Clock insertion: 353.5 ps at SS on run 7 against 350 ps (skew 43.0 ps;
-  FF passes), on the `u_doppler.earlier` flops behind one gate that the
-  balance padded on placement estimates. `make eco` removes such pads
-  (7 on run 7), not yet on a finished layout.
+- `make signoff` has not run uninterrupted from a clean checkout of the
+  head. Run 8 ran it for `ddd09f5` (everything up to the ECO is unchanged
+  since); `make eco-vt` and the steps after it then ran on the same build
+  folder with the scripts of `462e0eb` and the pending list of `89e9955`.
 - The spine's latency at FF (design review S1) is still an assumption of
-  350 ps at every corner. The tree now meets hold on the report outputs at
-  FF with the balance floor of 379 ps, so S1 no longer blocks the insertion
-  target, but the integrator's figure is still needed.
-- `make signoff` has not yet run uninterrupted from a clean checkout of the
-  head: run 4 did for `15fdf5c`, run 6 for the flow of `eea3f78` up to
-  routing, and run 7 restarted from run 6's placement.
+  350 ps at every corner; the report outputs' hold at FF rests on it, with
+  margins of 0.2 to 2 ps on seven outputs after `make eco-vt`.
+- The floor of 379 ps under the clock balance target is a number for this
+  placement's estimates, not derived; a new placement can land the report
+  registers a pad early again.
+- Setup at SS is +2.5 ps.
 
 ## Use
 
@@ -111,7 +102,7 @@ It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`e2245bd` with an empty HOME it took 17.5 minutes at 6 threads, beside a
+`ddd09f5` with an empty HOME it took 14.6 minutes at 6 threads, beside a
 detailed route at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
@@ -123,9 +114,10 @@ and macro clock pin at SS and FF (`make clock-reports`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
 chain of the final netlist (`make scan-sim`) and the four-state simulation
 (`make xsim`). In run 4 the flow to GDS took 98.6 minutes at 8 threads
-(59 of them detailed routing) and the sign-off run 25 minutes. In run 7 the
-tree stage took 8 minutes, global route 11 and detailed route 70; each
-attempt of the ECO's incremental routing takes 15 minutes an iteration. A
+(59 of them detailed routing) and the sign-off run 25 minutes. In run 8, from a
+clean checkout at 8 threads, synthesis to global route took 34 minutes,
+detailed route 64, the ECO about 65 (51.5 of them its detailed route),
+`make eco-vt` with its final report 6, and the sign-off run 21 at `-j 5`. A
 kept `build/` folder redoes only the stages whose inputs changed in content
 (`flow/scripts/stage_stamps.py`); the clock tree settings in
 `flow/clock_tree.mk` are inputs of the tree stage alone.
@@ -140,11 +132,16 @@ over 65 ps (53 ps at TT, at the SS-to-TT ratio of 1.22 measured on run 2,
 against sign-off's 60 ps), removes the balance pad above each clock pin later
 than 345 ps at SS unless it clocks a register that launches to an output,
 repairs setup with 5 ps of margin and hold with 5 ps, legalizes only new and
-moved cells, routes their nets and their neighbours' nets again (all of them
-again when the router stops on a pin without access, and it fails on any
-violation left), and writes the variant
+moved cells, and routes every signal and clock net again from its guides
+(incremental routes failed on runs 6 and 7, and kept clock wires left the
+clk port open on run 7). It fails on any routing violation left and on a
+port that its net's wire does not reach, and writes the variant
 `build/flow-run/results/asap7/prach/eco`, which sign-off, the views and our
-own checks read.
+own checks read. It then runs `make eco-vt` (`flow/scripts/eco_vt.tcl`),
+which reads that variant's final database and SPEF with `func.sdc` and swaps
+the SLVT cells on each path within 2 ps of hold at FF for LVT cells of the
+same shape, so no wire changes. `make signoff` fails unless the command
+prints `SIGNOFF PASS` (it returns 0 for open items too).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make picture`, `make check-floorplan`, `make signoff-early`.
