@@ -27,8 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # (flow/scripts/stage_stamps.py), and each stage records its inputs when done.
 STAMPS = python3 flow/scripts/stage_stamps.py --work $(WORK)
 
-# Synthesis, then the outline from its area.  outline.tcl rewrites outline.mk only when
-# the outline changes, so an unchanged outline does not restart the floorplan.
+# Synthesis, then the starting utilization of the fixed outline (outline.mk)
 
 synth:
 	@mkdir -p $(WORK)

@@ -56,12 +56,14 @@ export CLOCK_GATE_MAP_FILE   = $(FLOW_DIR)/techmap/prach_clock_gate.v
 export CLOCK_GATE_CELL       = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS  = 4
 
-# floorplan: the outline comes from the synthesized area (flow/scripts/outline.tcl)
+# floorplan: the outline is fixed at RTL freeze (specification, section Floorplan)
+# outline.tcl writes the synthesized scan netlist's utilization of that core to OUTLINE_MK.
 export OUTLINE_MK ?= $(WORK_HOME)/outline.mk
-export OUTLINE_UTILIZATION = 46
-export OUTLINE_ASPECT      = 1.4
-export OUTLINE_MARGIN_UM   = 2.16
 -include $(OUTLINE_MK)
+export CORE_AREA = 2.160 2.160 211.248 153.360
+export DIE_AREA  = 0 0 213.408 155.520
+export OUTLINE_UTILIZATION = 46
+export OUTLINE_UTILIZATION_TOLERANCE = 0.5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
@@ -118,7 +120,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The stock rules do not see the hook scripts, so each stage also waits for its own.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_RESULTS)/1_2_yosys.v: $(CLOCK_GATE_MAP_FILE) $(SYNTH_SCRIPT)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/clock_gate_flatten.tcl \
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/clock_gate_flatten.tcl \
   $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)

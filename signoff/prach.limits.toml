@@ -92,7 +92,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# a 16-root occasion, both sweeps, reports within 150 us at 1.0625 GHz
+# an occasion of ROOTS_MAX roots, both sweeps, reports within 150 us at 1.0625 GHz
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 159375
+
+# outline fixed at RTL freeze: die 213.408 x 155.52 um (core 209.088 x 151.2 um),
+# 46% starting utilization of the frozen RTL's scan netlist and macros
+[[goal]]
+figure = "die_area_um2"
+max = 33190

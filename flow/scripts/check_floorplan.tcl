@@ -58,12 +58,30 @@ proc check_start_utilization { block synthesized } {
   }
   set core [$block getCoreArea]
   set utilization [expr { 100.0 * ($synthesized + $swap) * $dbu * $dbu / (double([$core dx]) * [$core dy]) }]
-  verdict [expr { $utilization >= 44.0 && $utilization <= 48.0 }] start_utilization \
-    [format "%.2f%% (outline.mk %s%%, allowed 44 to 48%%)" $utilization [setting OUTLINE_START_UTILIZATION ?]]
+  set target $::env(OUTLINE_UTILIZATION)
+  set tolerance $::env(OUTLINE_UTILIZATION_TOLERANCE)
+  verdict [expr { abs($utilization - $target) <= $tolerance }] start_utilization \
+    [format "%.2f%% of the fixed core (outline.mk %s%%, allowed %s +/- %s%%)" $utilization \
+      [setting OUTLINE_START_UTILIZATION ?] $target $tolerance]
 }
 
 proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+proc box_text { box } {
+  return [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc check_box { name box expected } {
+  set actual [box_text $box]
+  set match [expr { [llength $expected] == 4 }]
+  foreach a $actual e $expected {
+    if { $e == "" || abs($a - $e) > 0.001 } {
+      set match 0
+    }
+  }
+  verdict $match [string tolower $name] "database $actual, $name $expected"
 }
 
 proc check_outline { block } {
@@ -73,15 +91,8 @@ proc check_outline { block } {
   set aspect [expr { $width / $height }]
   verdict [expr { $aspect >= 1.3 && $aspect <= 1.5 }] aspect_ratio \
     [format "core %.3f x %.3f um, %.3f:1 with the long side east-west" $width $height $aspect]
-  set expected [setting CORE_AREA ""]
-  set actual [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-  set match [expr { [llength $expected] == 4 }]
-  foreach a $actual e $expected {
-    if { $e == "" || abs($a - $e) > 0.001 } {
-      set match 0
-    }
-  }
-  verdict $match core_area "database $actual, outline.mk $expected"
+  check_box CORE_AREA $core [setting CORE_AREA ""]
+  check_box DIE_AREA [$block getDieArea] [setting DIE_AREA ""]
 }
 
 proc macro_box { inst } {
