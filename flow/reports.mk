@@ -53,6 +53,30 @@ clock-reports:
 	if [ -n "$$failed" ]; then echo "clock-reports: FAIL at$$failed"; exit 1; fi; \
 	echo "clock-reports: PASS at slow and fast"
 
+# Latency window of the spine clock over the ports timed against it, one corner
+# a session, on the ECO variant's own SPEF unless SPEF is given
+SPINE_SDC ?= constraints/func.sdc
+SPINE_LATENCY_PS ?= 350
+
+.PHONY: spine-window spine-window-slow spine-window-fast
+
+spine-window-slow spine-window-fast: SPEF := $(or $(SPEF),$(ECO_RESULTS)/6_final.spef)
+spine-window-slow spine-window-fast: spine-window-%:
+	$(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/spine_window.tcl RUN_LOG_NAME_STEM=spine_window_$* \
+	  SPINE_CORNER=$* \
+	  SPINE_SDC=$(abspath $(SPINE_SDC)) \
+	  SPINE_LATENCY_PS=$(SPINE_LATENCY_PS) \
+	  SPINE_REPORT=$(abspath $(REPORT_DIR))/spine_window_$*.txt
+
+# Both corners; the second still runs when the first fails
+spine-window:
+	@failed=""; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spine-window-$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spine-window: FAIL at$$failed"; exit 1; fi; \
+	echo "spine-window: PASS at slow and fast"
+
 # SLVT share and utilization
 cell-report:
 	$(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cells \
@@ -60,13 +84,14 @@ cell-report:
 	  SLVT_SHARE_MAX_PCT=$(SLVT_SHARE_MAX_PCT) \
 	  CELL_REPORT=$(abspath $(REPORT_DIR))/cells.txt
 
-# Hand-off views: GDS, LEF abstract, netlists, and Liberty and SPEF per corner,
-# each corner in a session of its own, then the mode SDCs as read
+# Hand-off views: GDS, LEF abstract, netlists, and Liberty (setup and hold views)
+# and SPEF per corner, each corner in a session of its own, then the mode SDCs as read
 VIEW_ORFS = $(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_WORK=$(abspath $(REPORT_DIR))/views
 
 VIEW_FILES = prach.gds prach.lef prach.v prach_pg.v \
-	prach_slow.lib prach_fast.lib prach_slow.spef prach_fast.spef \
+	prach_slow.lib prach_fast.lib prach_slow_min.lib prach_fast_min.lib \
+	prach_slow.spef prach_fast.spef \
 	$(foreach mode,$(VIEW_SDCS),prach_$(firstword $(subst :, ,$(mode))).sdc)
 
 .PHONY: views views-gds views-abstract views-slow views-fast views-sdc

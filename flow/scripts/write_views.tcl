@@ -9,6 +9,42 @@ require_file $odb_file database
 file mkdir $views
 set source_line "from [file normalize $odb_file]"
 
+# Earliest arrival at an output from any of the clocks, in ps
+proc early_arrival { port clocks transition } {
+  set earliest ""
+  set ends [find_timing_paths -path_delay min -from $clocks -${transition}_to $port -unconstrained \
+              -group_path_count 1000 -endpoint_path_count 1]
+  foreach end $ends {
+    set arrival [expr { 1e12 * [$end data_arrival_time] }]
+    if { $earliest == "" || $arrival < $earliest } {
+      set earliest $arrival
+    }
+  }
+  if { $earliest == "" } {
+    error "no $transition path to [get_full_name $port] from [lmap clock $clocks { get_name $clock }]"
+  }
+  return $earliest
+}
+
+# Liberty table at a load, linear between and beyond its indices
+proc table_value { index values load } {
+  if { [llength $values] == 1 } {
+    return [lindex $values 0]
+  }
+  if { [llength $index] != [llength $values] } {
+    error "table with [llength $index] indices and [llength $values] values"
+  }
+  set at 1
+  while { $at < [llength $index] - 1 && $load > [lindex $index $at] } {
+    incr at
+  }
+  set low [lindex $index [expr { $at - 1 }]]
+  set high [lindex $index $at]
+  set share [expr { ($load - $low) / ($high - $low) }]
+  set first [lindex $values [expr { $at - 1 }]]
+  return [expr { $first + $share * ([lindex $values $at] - $first) }]
+}
+
 switch -- $step {
   abstract {
     read_db $odb_file
@@ -111,6 +147,79 @@ switch -- $step {
       }
     }
     puts "Views: $lib_file has a pin for each of the block's signal ports"
+
+    # Hold view.  write_timing_model gives each output one clock-to-output arc, from
+    # the late path and without the SDC's derates, which is optimistic for hold at the
+    # top.  The copy lowers each output's cell_rise and cell_fall so that, at the port's
+    # load, they give the early arrival, also without derates because the top applies
+    # its own to both views.  The shift is taken from the model's own table rather than
+    # from a late arrival, because the model sits a few ps above plain timing.
+    if { ![regexp {time_unit\s*:\s*"1ps"\s*;} $text] || ![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} $text] } {
+      error "timing model $lib_file is not in ps and fF"
+    }
+    unset_timing_derate
+    # ring_clk and clk share no period, and every path search would say so
+    suppress_message STA 1010
+    set clocks_of {}
+    foreach clock [all_clocks] {
+      foreach source [$clock sources] {
+        dict lappend clocks_of [get_full_name $source] $clock
+      }
+    }
+    set min_file $views/${design}_${corner}_min.lib
+    set lines {}
+    set pin ""
+    set related ""
+    set arc ""
+    set table ""
+    set index {}
+    set shifts {}
+    foreach line [split [regsub {^/\*[^\n]*\*/\n} $text ""] \n] {
+      if { [regexp {^\s*library\s*\(\s*(\w+)\s*\)} $line match name] } {
+        set line [regsub $name $line ${name}_min]
+      } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line match pin] } {
+        set arc ""
+      } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+        set related ""
+        set arc ""
+      } elseif { [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line match related] } {
+      } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line match arc] } {
+        if { $arc == "falling_edge" } {
+          error "timing model $lib_file has a falling_edge arc at $pin, which the hold view does not handle"
+        }
+      } elseif { [regexp {^\s*(cell_rise|cell_fall)\s*\(\s*(\w*)\s*\)} $line match table template] } {
+        set index {}
+      } elseif { [regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)} $line match values] } {
+        set index [split [string map {" " ""} $values] ,]
+      } elseif { [regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\).*)$} $line match head values tail] \
+                   && $table != "" && $arc == "rising_edge" } {
+        set values [split [string map {" " ""} $values] ,]
+        if { ![dict exists $clocks_of $related] } {
+          error "$pin in $lib_file is related to $related, which is no clock source"
+        }
+        set port [get_ports $pin]
+        set load [expr { 1e15 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) }]
+        set transition [dict get {cell_rise rise cell_fall fall} $table]
+        set earliest [early_arrival $port [dict get $clocks_of $related] $transition]
+        set shift [expr { [table_value $index $values $load] - $earliest }]
+        dict set shifts $pin,$table $shift
+        set line $head[join [lmap value $values { format %.5f [expr { $value - $shift }] }] ,]$tail
+        set table ""
+      } elseif { [regexp {^\s*\}} $line] } {
+        set table ""
+      }
+      lappend lines $line
+    }
+    set rising_edge_arcs [regexp -all {timing_type\s*:\s*rising_edge\s*;} $text]
+    if { [dict size $shifts] != 2 * $rising_edge_arcs } {
+      error "hold view lowered [dict size $shifts] tables for $rising_edge_arcs clock-to-output arcs"
+    }
+    set channel [open $min_file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    stamp_file $min_file "/* Generated by flow/scripts/write_views.tcl $source_line, $corner corner, mode SDC [file tail $sdc_file], clock-to-output at the early arrival without derates */"
+    set values [lsort -real [dict values $shifts]]
+    puts [format "Views: %s lowers %d clock-to-output tables by %.1f to %.1f ps" $min_file [dict size $shifts] [lindex $values 0] [lindex $values end]]
   }
 
   sdc {
