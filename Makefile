@@ -79,3 +79,13 @@ picture:
 	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_DUMP=$(WORK)/$(PICTURE_STAGE).layout.txt \
 	  openroad -no_splash -exit flow/scripts/layout_dump.tcl
 	python3 flow/scripts/layout_picture.py $(WORK)/$(PICTURE_STAGE).layout.txt $(PICTURE_PNG) 3
+
+# The ECO variant's final layout, drawn without fill, decap and taps
+FINAL_PICTURE_PNG  ?= runs/img/final.png
+FINAL_PICTURE_DUMP ?= $(WORK)/6_final.layout.txt
+.PHONY: picture-final
+picture-final:
+	@mkdir -p $(dir $(FINAL_PICTURE_DUMP)) $(dir $(FINAL_PICTURE_PNG))
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DUMP=$(FINAL_PICTURE_DUMP) \
+	  openroad -no_splash -exit flow/scripts/layout_dump.tcl
+	python3 flow/scripts/layout_picture.py $(FINAL_PICTURE_DUMP) $(FINAL_PICTURE_PNG) 3

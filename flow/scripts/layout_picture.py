@@ -6,15 +6,20 @@ import zlib
 
 COLORS = {
     "u_ingest": (70, 130, 180),
-    "u_transform": (220, 120, 30),
+    "u_transform": (230, 140, 30),
     "u_detector": (60, 160, 60),
     "u_doppler": (150, 80, 170),
-    "u_report": (200, 60, 90),
-    "u_sequencer": (120, 120, 120),
-    "u_ring": (30, 160, 160),
-    "tap": (215, 215, 215),
+    "u_report": (200, 40, 70),
+    "u_sequencer": (150, 110, 50),
+    "u_ring": (30, 170, 170),
+    "buffer": (200, 175, 120),
+    "logic": (160, 160, 160),
+    "clock": (20, 20, 20),
     "other": (90, 90, 90),
 }
+
+# Buffers first and the clock tree last, so that neither hides a unit
+ORDER = ["buffer", "logic", "other"] + [unit for unit in COLORS if unit.startswith("u_")] + ["clock"]
 
 
 def main(dump, png, pixels_per_um=4.0):
@@ -37,17 +42,25 @@ def main(dump, png, pixels_per_um=4.0):
                     row[x] = color
 
     macros = []
+    cells = {kind: [] for kind in ORDER}
     for kind, *values in lines[1:]:
         box = [int(v) for v in values[:4]]
         if kind == "macro":
             macros.append(box)
         elif kind == "pin":
-            paint([box[0] - 600, box[1] - 600, box[2] + 600, box[3] + 600], (0, 0, 255))
+            continue
         else:
-            paint(box, COLORS.get(kind, COLORS["other"]))
+            cells[kind if kind in COLORS else "other"].append(box)
+    for kind in ORDER:
+        for box in cells[kind]:
+            paint(box, COLORS[kind])
     for box in macros:
         paint(box, (255, 225, 225))
         paint(box, (180, 0, 0), outline=True)
+    for kind, *values in lines[1:]:
+        if kind == "pin":
+            box = [int(v) for v in values[:4]]
+            paint([box[0] - 600, box[1] - 600, box[2] + 600, box[3] + 600], (0, 0, 255))
 
     raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in image)
 
