@@ -337,7 +337,7 @@ Spine clock at the fast corner
 ------------------------------
 
 This finding comes from runs 4 and 5 (run records *Run 4* and *Clock tree:
-split gates and macro buffers*). It is open.
+split gates and macro buffers*). It is closed on run 8.
 
 The statement of work puts the neighbours' port registers on a balanced spine
 at 350 ps of insertion delay, and ``func.sdc`` gives ``clk_spine`` a source
@@ -348,12 +348,13 @@ assumes a neighbour that is 130 ps slower than the cells allow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 48
+   :widths: 4 30 8 36 22
 
    * - ID
      - Failing case
      - Severity
      - Fix
+     - Covered by
    * - S1
      - Every output launched by our tree must reach the port after 358 ps at
        FF. Run 4's tree launches the report outputs at about 210 ps at FF
@@ -362,13 +363,16 @@ assumes a neighbour that is 130 ps slower than the cells allow.
        (run 5, 180 to 213 ps at FF) would need about 130 ps of delay on each
        of 101 outputs; run 5's hold repair stopped after 11,650 buffers.
      - serious
-     - Open. Either the spine's latency is given per corner (about 220 ps at
-       FF for a spine of 350 ps at SS), or the outputs are launched from a
-       late branch of our tree. The first needs the integrator's figure for
-       the spine at FF; the second costs the outputs' setup margin at SS.
-       Run 7 takes the second way: the balance target has a floor of
-       379 ps on placement estimates, so the report registers stay late
-       (188.4 to 228.0 ps over all pins at FF), and hold on the outputs was
-       met at sign-off with the flow's hold buffers. On run 8, signed off,
-       the worst output held by +0.2 ps at FF after the ECO and three
-       threshold-voltage swaps; the integrator's figure is still needed.
+     - The spine at 350 ps at every corner is now the specification's rule,
+       as the statement of work gives one latency for both corners, and the
+       specification gives the integrator the range of spine latency over
+       which every port meets setup and hold. On run 8 after ``make
+       eco-vt`` that is 305.8 to 354.3 ps at SS and 149.1 to 350.2 ps at
+       FF. A spine of 350 ps at SS that arrives near 220 ps at FF lies
+       inside both. The report registers are launched from a late branch
+       of our tree (balance floor of 379 ps, derived in the specification),
+       and hold buffers carry the outputs past 358 ps at FF; the worst holds
+       by +0.2 ps.
+     - sign-off timing against ``clk_spine`` at SS and FF; ``make
+       spine-window``, which checks each bound by timing at it and 1 ps
+       beyond

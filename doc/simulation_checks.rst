@@ -23,8 +23,10 @@ the first flop, from each QN to the next SI, and from the last QN to
 ``scan_out``. It counts the inverters on the links and reports a link that is
 missing and a scan flop that is on no chain. The SDFH flops have only QN, so
 a chain of L flops with i inverters on its links inverts when L + i is odd.
-On the placed layout chains 0, 5 and 10 (565 flops) invert and the others
-(566 and 136 flops) do not.
+On the trial placement, chains 0, 5 and 10 (565 flops) inverted and the others
+(566 and 136 flops) did not. On run 8's final netlist the chains hold 564 or
+565 flops on ``clk`` and 136 on ``ring_clk``, and chains 2, 5, 7, 10, 13 and
+15 invert.
 
 The testbench (``tb/prach_scan_tb.sv``) shifts into every ``scan_in`` a
 pattern 64 bits longer than the longest chain: a walking one, a walking zero,

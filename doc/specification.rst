@@ -498,9 +498,8 @@ delay buffers are removed, because its delay model misjudges the gated
 subtrees. ``clock_balance.tcl`` then pads each early clock gate, and after
 that each early leaf net, with buffers in front of its pins until it lies
 near the target, which is the latest gate's mean flop arrival but at least
-379 ps on placement estimates. The floor keeps the report registers late
-enough that their outputs' hold against the spine clock at FF can be
-repaired. The settings are in ``flow/clock_tree.mk``.
+379 ps on placement estimates (derived below). The settings are in
+``flow/clock_tree.mk``.
 
 After routing, ``make eco`` removes the balance pad nearest to each clock
 pin that extraction puts later than 345 ps at SS, except above registers
@@ -509,6 +508,93 @@ guides; ``make eco-vt`` then swaps SLVT cells for LVT cells of the same
 shape on the paths left within 2 ps of hold at FF. The requirement is at most 350 ps of insertion
 delay and 80 ps of skew at SS and FF, counted over every flop and macro
 clock pin, and ``make clock-report`` measures it.
+
+The neighbours' port registers sit on their spine at 350 ps of insertion
+delay, and we take the spine at 350 ps at every corner, because the statement
+of work gives one latency for both. ``func.sdc`` times every ingest and
+report port against the virtual clock ``clk_spine`` at that latency, and
+sign-off checks setup and hold against it at SS and FF. The integrator can
+move the spine within the window below and every port still meets setup and
+hold. ``make spine-window`` measures it on the final layout: from the port
+slacks against ``clk_spine`` it computes each bound, then times the ports
+again with the spine at the bound and 1 ps beyond.
+
+.. list-table:: Spine latency window, run 8 after ``make eco-vt`` (extracted)
+   :header-rows: 1
+
+   * - Corner
+     - Lowest latency
+     - Bound by
+     - Highest latency
+     - Bound by
+   * - SS
+     - 305.8 ps
+     - setup of ``m_axis_rpt_tdata[30]``, +44.2 ps at 350 ps
+     - 354.3 ps
+     - setup of ``m_axis_rpt_tready``, +4.3 ps at 350 ps
+   * - FF
+     - 149.1 ps
+     - hold of ``s_axis_ing_tdata[105]``, +200.9 ps at 350 ps
+     - 350.2 ps
+     - hold of ``m_axis_rpt_tdata[63]``, +0.2 ps at 350 ps
+
+A spine built to 350 ps at SS from cells like ours arrives near 220 ps at FF
+(our tree's FF to SS ratio is 0.63), well inside the FF window. The window
+is narrow at SS, and at FF it ends 0.2 ps above 350 ps on the report
+outputs' hold.
+
+The floor of the balance target comes from those outputs. The 64 report data
+registers sit behind one clock gate (``_87563_`` on run 8), and their outputs
+must reach the pins after the spine's 350 ps plus 8 ps of uncertainty at FF.
+To do that without hold delay they would have to launch near 314 ps at FF,
+which is about 490 ps at SS, far over the 350 ps limit. So the outputs carry
+hold buffers (on run 8 about 143 ps at FF between the register's output and
+the pin), and the tree should launch their registers as late as the limit
+allows. The balance pads a gate while its flops' mean arrival is at least
+30 ps before the target, and the gate of the report registers needs exactly
+two pads:
+
+.. list-table:: Floor of the balance target, run 8 (late arrivals at SS unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - report registers on placement estimates, two pads
+     - 369.0 to 375.4 ps, mean 372.3 ps
+   * - delay of one gate pad (``BUFx4``)
+     - 28.4 ps at SS, 14.3 ps at FF
+   * - their mean with one pad
+     - 372.3 - 28.4 = 343.9 ps
+   * - the second pad is taken when the target is at least
+     - 343.9 + 30 = 373.9 ps
+   * - a third pad is taken when the target is at least
+     - 372.3 + 30 = 402.3 ps
+   * - the same registers extracted
+     - 337.0 to 346.3 ps, so the estimates are 29.1 ps high at the latest (30.0 ps on the mean)
+   * - the same registers at FF, extracted
+     - 209.4 to 224.0 ps late, 179.8 to 187.3 ps early; FF to SS ratio 0.633 to 0.647 (0.625 over all flops)
+   * - latest pin of the whole tree before the ECO
+     - 380.6 ps estimated, 353.5 ps extracted (27.1 ps)
+   * - latest pin after the ECO
+     - 346.3 ps (``u_report.m_axis_rpt_tdata[60]_reg``), 3.7 ps under the limit
+
+The floor must therefore lie from 373.9 ps up to, but not including,
+402.3 ps. Below it the report registers lose a pad, about 14 ps at FF on
+each of 64 outputs, and the tree stage's hold repair ran out of buffers
+(RSZ-0060) in run 5 and in the replays of run 7's record with targets of
+361.3 to 375 ps. The replays put the threshold between 375 and 379 ps on
+this placement, 1 to 5 ps above our figure, most likely because the
+balance measured before legalization and before the later rounds' pads. A
+third pad would put the report registers near 375 ps extracted, over the
+limit, and the ECO never removes a pad above a register that launches to an
+output. We keep 379 ps. The
+estimates at the latest pins run 27 to 30 ps above extraction on run 8 (42
+ps on run 6, 70 ps on run 4's global-route estimates of an older tree), so
+every other group padded to within 30 ps of the floor can land up to about
+354 ps. The ECO removes those pads (seven on run 8), and the latest pin is
+then a report register with 3.7 ps to spare. A placement that moves the
+report registers needs the same figures measured again before its tree is
+built.
 
 Timing budget
 -------------
@@ -550,10 +636,44 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.4:1, long side east-west, sized for 46%
-starting utilization: the cell area of the synthesized scan netlist plus
-7,022 um2 of macros, over the core. At two lanes that gives a core of
-209.1 x 151.2 um (1.38:1) with 45.97% at the start. Data flow west to east
-sets the order.
+starting utilization: the cell area of the synthesized scan netlist plus the
+macros, over the core. It was fixed at RTL freeze (commit ``8cd26d2``) and is
+now a setting of the flow (``CORE_AREA`` and ``DIE_AREA`` in
+``flow/config.mk``), so a change of synthesis settings no longer moves the die
+that the top plans around. Data flow west to east sets the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value at RTL freeze
+   * - scan netlist cells (50,671 cells, 6,839.77 um2, plus 9,189 scan flops swapped, +669.88 um2)
+     - 7,509.65 um2
+   * - macros (4 ingest RAMs, 4 banks, 2 accumulators)
+     - 7,022.40 um2
+   * - core area at 46%
+     - 14,532.05 / 0.46 = 31,591 um2
+   * - height at 1.4:1, to the 2.16 um grid (the least common multiple of the 0.27 um row and the 0.048 um M4 pitch)
+     - sqrt(31,591 / 1.4) = 150.2 um, 70 steps = 151.2 um
+   * - width, to the 0.432 um grid (0.054 um sites and 0.048 um M5 pitch)
+     - 31,591 / 151.2 = 208.9 um, 484 steps = 209.088 um
+   * - die, with a 2.16 um margin on each side for the pins
+     - 213.408 x 155.52 um (33,189 um2)
+   * - starting utilization in that core
+     - 45.97%
+
+The figures are from ``make synth`` of ``8cd26d2`` with that commit's flow
+(``runs/reports/outline_freeze.txt``). The grid keeps whole rows and sites
+and puts the M4 and M5 tracks at the same offset on every side, so that a
+macro flush with an edge stays on track. Synthesis now only reports the
+starting utilization of its scan netlist in the fixed core
+(``flow/scripts/outline.tcl``), 46.04% for run 8. The floorplan check in CI
+fails when it leaves 46% by more than 0.5 points. Half a point is about 1% of
+the cells and macros, or some 500 average cells. The synthesis changes seen
+since the freeze moved it by less than 0.1 point, while a change of half a
+point is a change of the design that should reopen the outline with the
+top's owner. The check was seen to fail on a synthesized netlist with
+200 um2 of cells removed (45.41%).
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +707,69 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
 M7 straps at 6.4 um, and M8 and M9 straps at 24 um with the supply pins on
 M9. Static IR drop must stay at most 3% per rail with 2.5 mW per ingest RAM
 and 1.2 mW per register file.
+
+The plan put the Doppler estimator in the east beside the report unit, and
+on run 8 its input, list and output registers are there, but the middle of
+it is placed in the north-west pocket above the south ingest pair and west of
+``u_ing_ram2`` (x below 74 um, y above 88 um). That middle holds 2,135 of its
+3,646 registers: the block-pair products and their sums, the CORDIC, the
+phase rows and a third of the earlier-block store. Its registers connect
+almost only to each other (table below). No net of the ingest RAMs, the
+sequencer or the report unit reaches it, so nothing pulls it east, and the
+timing-driven placer is free to put this self-contained cluster where there
+is room, here beside the ingest RAMs. Its 18 scan links to ingest registers
+are a result of the place, since chains are stitched by location. The
+records reach the report FIFO from the east part, whose 63 record
+registers are placed among the FIFO entries, 0.4 to 47 um from them (the
+worst hold path has 14.8 um of routed net). The paths to the 1,033 report
+registers that they reach take 109 to 433 ps at SS and 50 to 157 ps at FF
+from clock pin to data pin. At the worst they keep +414.3 ps of setup at SS
+and +8.5 ps of hold at FF, against the design's worst of +2.5 ps and
++0.2 ps. The longest links are inside the
+estimator, from the pocket to the update registers, and they keep +84.6 ps
+of setup at SS. The place costs no margin that decides sign-off, so no
+placement region is needed for timing.
+
+.. list-table:: Registers of each unit connected through logic to the Doppler estimator, run 8 after ``make eco-vt`` (D pins; scan links left out)
+   :header-rows: 1
+
+   * - Unit
+     - Into the pocket part
+     - Out of the pocket part
+     - Into the east part
+     - Out of the east part
+   * - Doppler, pocket part (2,135)
+     - 2,051
+     - 2,096
+     - 93
+     - 73
+   * - Doppler, east part (1,511)
+     - 80
+     - 364
+     - 1,405
+     - 1,149
+   * - transform
+     - 4
+     - 0
+     - 82
+     - 0
+   * - detector
+     - 4
+     - 0
+     - 272
+     - 0
+   * - sequencer
+     - 0
+     - 0
+     - 1
+     - 49
+   * - report
+     - 0
+     - 0
+     - 5
+     - 1,033
+   * - ingest, its RAMs included
+     - 0
+     - 0
+     - 0
+     - 0

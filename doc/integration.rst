@@ -1,0 +1,955 @@
+Bradano-PRACH integration notes
+===============================
+
+To the payload processor, ``prach`` is a hard macro of 213.408 x 155.52 um
+that is placed eight times, once for each beam-hopping group. Each instance
+takes its occasions from the extractor that abuts its west edge and sends
+its reports east to the MAC interface. Each instance also sits on the
+configuration ring, whose ports are on the east edge as well. The core clock
+``clk`` (941 ps) comes from the neighbours' balanced spine and enters at the
+middle of the south edge. The ring clock ``ring_clk`` (20 ns) is asynchronous
+to it. Signals stay on M1 to M7 inside the block. The top supplies VDD and
+VSS on M9, at the block's M9 straps, and routes nothing else over the block.
+
+The ports and their function are in the Bradano-PRACH interface, and the
+design behind them is in the Bradano-PRACH specification. These notes give
+what the top needs to place, connect, time and supply the instances. Every
+figure names the run that gave it. Until the release run replaces them, the
+figures come from run 8 (run record *Run 8: make signoff from a clean
+checkout, the ECO routed in full*). That is the final layout after ``make
+eco-vt``, signed off with ``SIGNOFF PASS prach``.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+database of the ECO variant
+(``build/flow-run/results/asap7/prach/eco/6_final.odb``). Each step after the
+GDS copy opens its own OpenROAD session and loads only what it needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 46
+
+   * - View
+     - File
+     - Corner or mode
+     - Source and how it is written
+   * - GDS
+     - ``prach.gds``
+     - none
+     - copy of the flow's ``6_final.gds``, which the GDS step writes again
+       after ``make eco-vt`` from the same database, with the kit's cell
+       layouts merged in
+   * - LEF abstract
+     - ``prach.lef``
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       so every used layer is blocked over the whole outline
+   * - Liberty
+     - ``prach_slow.lib``
+     - SS (0.63 V, 100 C), mode ``func``
+     - ``write_timing_model`` in a session with only the SS Liberty and the
+       macros' typical views, reading the SS SPEF below and ``func.sdc``
+       without its ``set_driving_cell`` lines
+   * - Liberty
+     - ``prach_fast.lib``
+     - FF (0.77 V, 0 C), mode ``func``
+     - the same with only the FF Liberty and the FF SPEF
+   * - Liberty for hold
+     - ``prach_slow_min.lib``, ``prach_fast_min.lib``
+     - SS and FF, mode ``func``
+     - written in the same session as the corner's model: a copy of the
+       model whose clock-to-output tables are lowered, output by output, so
+       that at the port's 5 fF load they give the earliest arrival at the
+       port, timed without derates. Read them with ``read_liberty -min``
+       and the models above with ``-max``
+   * - Netlist
+     - ``prach.v``
+     - none
+     - ``write_verilog`` without supply pins and without tap, fill and
+       endcap cells, for timing and simulation
+   * - Netlist with supplies
+     - ``prach_pg.v``
+     - none
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS
+   * - SPEF
+     - ``prach_slow.spef``
+     - SS
+     - ``extract_parasitics`` with the kit's OpenRCX rules in the SS session
+   * - SPEF
+     - ``prach_fast.spef``
+     - FF
+     - the same in the FF session
+   * - SDC
+     - ``prach_func.sdc``
+     - mode ``func``
+     - ``write_sdc`` after ``constraints/func.sdc`` is read on the final
+       database with both corners and both SPEF files loaded
+   * - SDC
+     - ``prach_shift.sdc``
+     - mode ``shift``
+     - the same from ``constraints/shift.sdc``
+
+The kit has one set of extraction rules, so the two SPEF files hold the same
+parasitics. Our SDC counts port budgets from the clock pin nearest the mean
+arrival of its clock, and that pin is chosen on the layout. In the SDC views
+it is therefore written out as a fixed ``-reference_pin``. In run 8 these
+pins are ``u_doppler.earlier[23][29]_reg/CLK`` (``clk``) and
+``u_ring.in_data[5]_reg/CLK`` (``ring_clk``) in ``func``, and
+``u_ingest.tdata_q[123]_reg/CLK`` and ``u_ring.roots[48]_reg/CLK`` in
+``shift``. The views need no file from outside ``build/views`` and the kit.
+The Liberty models leave out the driving cell of the clock ports. If it were
+kept, its delay would be counted into every arc.
+
+The kit has no layout for the two SRAM macros, so ``prach.gds`` places the
+ten macro instances as references to ``fakeram_256x128`` (4) and
+``fakeregfile_64x64`` (6) but defines neither structure. The top's GDS merge
+must supply them, or knowingly leave them empty as our flow does.
+
+The SRAM macros also come with a typical timing view only (0.7 V, 25 C),
+which timing derates by 10% at every corner. The following figures rest on
+those views and are estimates:
+
+- the setup and hold slack of every path that starts or ends at a macro pin
+- the clock arrival at the 16 macro clock pins, whose pin load comes from
+  the typical view
+- the power, where the macros' share is 63.8 of 84.1 mW in run 8
+- the static IR drop, because it is solved at that power
+
+Every ingest and report port is registered at the pin, and
+``m_axis_rpt_tready`` reaches only the enables of registers. No arc of the
+Liberty models passes through a macro, so the typical-only views do not make
+the port arcs estimates.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze (Bradano-PRACH specification, section
+Floorplan) and is the same in every run since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 213.408 x 155.52 um (33,189 um2), origin at the lower-left corner
+   * - core
+     - 209.088 x 151.2 um, from (2.16, 2.16) to (211.248, 153.36) um
+   * - margin, die to core
+     - 2.16 um on every side
+   * - aspect ratio of the core
+     - 1.38:1, long side east-west
+
+Signal pins
+~~~~~~~~~~~
+
+The block has 273 signal pins, and each one is a single rectangle on the die
+edge. In the table below, positions are pin centres in um from the die
+origin: y on the west and east edges, x on the north and south edges. They
+are read from the run 8 LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 8 22
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Range (um)
+   * - ``s_axis_ing_tdata[127:0]``
+     - west
+     - M4
+     - 77
+     - y 44.652 to 147.084
+   * - ``s_axis_ing_tdata[127:0]``
+     - west
+     - M6
+     - 51
+     - y 40.848 to 143.376
+   * - ``s_axis_ing_tlast``, ``s_axis_ing_tvalid``, ``s_axis_ing_tready``,
+       ``occ_strobe``
+     - west
+     - M4
+     - 4
+     - y 106.956, 107.340, 108.012, 110.892
+   * - ``m_axis_rpt_tdata[63:0]``
+     - east
+     - M4
+     - 31
+     - y 127.116 to 146.412
+   * - ``m_axis_rpt_tdata[63:0]``
+     - east
+     - M6
+     - 33
+     - y 134.160 to 143.120
+   * - ``m_axis_rpt_tvalid``, ``m_axis_rpt_tready``, ``m_axis_rpt_tlast``
+     - east
+     - M4
+     - 3
+     - y 126.252, 126.732, 129.996
+   * - ``ring_in_data[15:0]``
+     - east
+     - M4
+     - 16
+     - y 122.796 to 125.772
+   * - ``ring_out_data[15:0]``
+     - east
+     - M4
+     - 16
+     - y 123.084 to 126.156
+   * - ``ring_out_valid``, ``ring_in_valid``
+     - east
+     - M4
+     - 2
+     - y 125.868, 125.964
+   * - ``ring_clk``
+     - east
+     - M4
+     - 1
+     - y 118.188
+   * - ``ring_rst_n``
+     - east
+     - M6
+     - 1
+     - y 120.720
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 106.716
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x 133.164
+   * - ``scan_in[16:0]``
+     - north
+     - M5
+     - 17
+     - x 22.764 to 197.004
+   * - ``scan_out[16:0]``
+     - north
+     - M5
+     - 17
+     - x 36.876 to 200.460
+   * - ``scan_mode``, ``scan_en``
+     - north
+     - M5
+     - 2
+     - x 155.340, 210.540
+
+By edge and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Range (um)
+     - Closest pitch (um)
+     - Pin shape (um)
+   * - west
+     - M4
+     - 81
+     - y 44.652 to 147.084
+     - 0.096
+     - 0.084 x 0.024
+   * - west
+     - M6
+     - 51
+     - y 40.848 to 143.376
+     - 0.128
+     - 0.069 x 0.032
+   * - east
+     - M4
+     - 69
+     - y 118.188 to 146.412
+     - 0.096
+     - 0.084 x 0.024
+   * - east
+     - M6
+     - 34
+     - y 120.720 to 143.120
+     - 0.128
+     - 0.069 x 0.032
+   * - north
+     - M5
+     - 36
+     - x 22.764 to 210.540
+     - 0.384
+     - 0.024 x 0.084
+   * - south
+     - M5
+     - 2
+     - x 106.716 and 133.164
+     - 26.448
+     - 0.048 x 0.192 (``clk``), 0.024 x 0.084 (``rst_n``)
+
+The clock pin lies on the M5 track nearest the middle of the south edge,
+which is at x = 106.704 um. It is twice the M5 width and four M5 pitches
+deep. The pin sides follow the statement of work (section Technical
+requirements) for an instance placed in R0. The west edge carries 132 pins
+within 106 um and the east edge 103 pins within 28 um, so the top needs open
+M4 and M6 tracks to reach them at those edges.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the block's own M9 straps, nine for each net, 1.6 um
+wide and on a 24 um pitch. M9 runs north-south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - x of the strap's west side (um)
+     - y extent (um)
+   * - ``VDD``
+     - M9
+     - 9
+     - 8.56 + 24 k, k = 0 to 8 (8.56 to 200.56)
+     - 2.151 to 154.160
+   * - ``VSS``
+     - M9
+     - 9
+     - 5.36 + 24 k, k = 0 to 8 (5.36 to 197.36)
+     - 2.151 to 153.369
+
+The straps end short of the die edge. The top reaches them from the layer
+above or with M9 straps of its own laid over the pins at the same x. When
+every instance origin is placed on a multiple of 24 um from the top's own M9
+offset, one strap pattern of the top serves all eight instances.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+Inside the block, signals and the clock use M2 to M7. Run 8 has no signal
+wire on M8 or M9, and only 143 um on M7. The block's grid, from
+``flow/scripts/pdn.tcl``, has the layers below. Every strap is a VDD and VSS
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - M1, M2
+     - rails along the cell rows
+   * - M5
+     - straps at 5.4 um, and at 1.8 um over each macro's M4 supply rails
+   * - M6
+     - straps at 5.4 um
+   * - M7
+     - straps at 6.4 um
+   * - M8
+     - straps 1.6 um wide at a 24 um pitch, east-west
+   * - M9
+     - straps 1.6 um wide at a 24 um pitch, north-south, which are the
+       supply pins
+
+The top must respect these keep-outs:
+
+- The LEF abstract blocks M1 to M9 and the threshold-voltage layers over the
+  whole outline, from (0, 0) to (213.408, 155.52) um. The top places no cell
+  over the block and routes no wire across it on any layer. It reaches the
+  signal pins at the die edge, and the supply only at the M9 pins.
+- The block's own M8 and M9 grid fills the outline, so no top strap crosses
+  the block on M8. On M9 the only top wires allowed over the block are
+  straps that lie on the block's pins.
+- The macro halos (2 um) and the 14 um minimum row width beside the macros
+  are inside the core and need nothing from the top.
+
+Clocks
+------
+
+``clk`` reaches every flop and macro clock pin through our own tree from the
+pin at mid-south. ``ring_clk`` reaches the 139 ring flops from its pin on the
+east edge. The statement of work sets at most 350 ps of insertion delay and
+80 ps of skew at SS and at FF, counted over every flop and macro clock pin.
+``make clock-reports`` measures this at both corners on the final layout,
+with extracted parasitics and ``func.sdc`` (for example ``make clock-reports
+SPEF=build/views/prach_slow.spef``). It writes
+``build/reports/clock_slow.txt`` and ``clock_fast.txt``. *Late* arrivals
+carry the SDC's 5% late derate and are the ones that the limits apply to.
+*Nominal* arrivals are the mean of early and late, which is what the port
+budgets count from. Skew is the latest sink less the earliest.
+
+Run 8, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
+``runs/reports/run8_final_clock_slow.txt`` and
+``run8_final_clock_fast.txt``). Times in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Arrival
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+   * - ``clk``
+     - 9,034 flops, 16 macro pins
+     - SS
+     - late
+     - 301.3
+     - 327.6
+     - 346.3
+     - 45.0
+   * - ``clk``
+     -
+     - SS
+     - nominal
+     - 277.6
+     - 301.4
+     - 319.8
+     - 42.2
+   * - ``clk``
+     -
+     - FF
+     - late
+     - 186.9
+     - 204.8
+     - 224.0
+     - 37.1
+   * - ``clk``
+     -
+     - FF
+     - nominal
+     - 172.7
+     - 188.9
+     - 205.7
+     - 33.0
+   * - ``ring_clk``
+     - 139 flops
+     - SS
+     - late
+     - 134.6
+     - 140.1
+     - 156.5
+     - 21.9
+   * - ``ring_clk``
+     -
+     - SS
+     - nominal
+     - 124.2
+     - 129.2
+     - 144.1
+     - 19.9
+   * - ``ring_clk``
+     -
+     - FF
+     - late
+     - 82.3
+     - 86.6
+     - 92.4
+     - 10.1
+   * - ``ring_clk``
+     -
+     - FF
+     - nominal
+     - 76.2
+     - 80.0
+     - 85.5
+     - 9.4
+
+The latest ``clk`` sinks are the report output registers
+(``u_report.m_axis_rpt_tdata[*]_reg``), and the tree keeps them late on
+purpose so that the report outputs hold against the spine at FF (see Port
+timing model). The earliest are registers of the Doppler estimator. At both
+corners the minimum and the maximum fall on flops. The macro clock pins lie
+inside the range (316.7 to 344.3 ps late at SS, 191.9 to 218.4 ps at FF), so
+the typical-only macro views do not set any figure of the table.
+
+The Liberty models also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` for both clocks. OpenSTA's model writer sets them,
+and they are not counted over the same sinks and derates as the table (run
+8, ``clk``: 245.5 to 333.0 ps at SS, 158.6 to 216.0 ps at FF). Budget with
+the table above.
+
+The ``clk`` pin presents 13.2 fF at SS and 14.1 fF at FF, and ``ring_clk``
+10.7 fF and 11.7 fF (run 8 Liberty models).
+
+Port timing model
+-----------------
+
+Each port budget below is a delay outside the block, taken from the
+statement of work. Ports of ``clk`` count it from our own mean clock arrival
+(the reference pin of the SDC views), and the ingest and report ports count
+it once more from the spine clock ``clk_spine``. Sign-off times both
+references, in both modes and at every corner. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 12 14 14 20
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``, max and min (ps)
+     - ``shift``, max and min (ps)
+     - Note
+   * - ``s_axis_ing_tdata[127:0]``, ``s_axis_ing_tvalid``,
+       ``s_axis_ing_tlast``, ``occ_strobe``
+     - in
+     - ``clk``, ``clk_spine``
+     - 375, 0
+     - 375, 0 (``clk``)
+     - extractor abuts the west edge
+   * - ``s_axis_ing_tready``
+     - out
+     - ``clk``, ``clk_spine``
+     - 375, 0
+     - 375, 0 (``clk``)
+     -
+   * - ``m_axis_rpt_tready``
+     - in
+     - ``clk``, ``clk_spine``
+     - 470, 0
+     - 470, 0 (``clk``)
+     - through logic to the report register enables
+   * - ``m_axis_rpt_tdata[63:0]``, ``m_axis_rpt_tvalid``,
+       ``m_axis_rpt_tlast``
+     - out
+     - ``clk``, ``clk_spine``
+     - 470, 0
+     - 470, 0 (``clk``)
+     - consumer across the payload
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``
+     - in
+     - ``ring_clk``
+     - 9,000, 0
+     - 9,000, 0
+     -
+   * - ``ring_out_data[15:0]``, ``ring_out_valid``
+     - out
+     - ``ring_clk``
+     - 9,000, 0
+     - 9,000, 0
+     -
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - 377, 0
+     - 4,000, 0
+     - chains 0 to 15
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``ring_clk``
+     - 8,000, 0
+     - 4,000, 0
+     - ring chain
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - at most 941 from the pin, no hold
+     - the same
+     - two-flop synchronizer
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - none
+     - held at 0
+     - held at 1
+     - static in both modes
+
+In ``func`` the period is 941 ps for ``clk`` and 20 ns for ``ring_clk``,
+each with 28 ps of setup and 8 ps of hold uncertainty. In ``shift`` both run
+at 10 ns. ``clk_spine`` is a
+virtual clock with the period of ``clk`` and a source latency of 350 ps at
+every corner. The statement of work puts the neighbours' port registers on a
+balanced spine at that latency (section Technical requirements). Take an
+ingest input as an example. The extractor launches it at 350 ps on the
+spine, and it may reach our pin up to 375 ps later. From there it must reach
+its register 28 ps before our next edge, which comes at 941 ps plus our own
+insertion delay. The scan ports keep 40% of the period in ``func`` (377 ps
+and 8,000 ps). Nothing samples them there, but sign-off times every port in
+every mode.
+
+The Liberty models hold the arcs of these ports with our tree included.
+They give setup and hold to the ``clk`` and ``ring_clk`` pins and
+clock-to-output from them. The top times the paths between instances and
+neighbours with these arcs and its own spine. ``m_axis_rpt_tready`` is the
+only input that goes through logic before a register. At SS it has
+941 - 470 - 28 = 443 ps inside the block when our tree is at 350 ps, and
+443 - (350 - L) ps for a tree of insertion delay L (Bradano-PRACH
+specification, section Timing budget). The worst setup slack of run 8 at SS
+is +2.5 ps, and the worst hold slack is +0.2 ps, on a report output at FF.
+
+Spine latency window
+~~~~~~~~~~~~~~~~~~~~
+
+The specification takes the spine at 350 ps at every corner, because the
+statement of work gives one latency for both (Design review, section Spine
+clock at the fast corner, S1, closed). A spine built for 350 ps at SS from
+cells like ours would arrive near 220 ps at FF. The window below is the range
+of spine latency over which every port timed against ``clk_spine`` meets
+setup and hold at that corner, with our tree as built. A later spine
+tightens the setup of the inputs and the hold of the outputs, and an earlier
+spine tightens the setup of the outputs and the hold of the inputs. The top
+must keep the spine's latency inside the window at each corner.
+
+``make spine-window`` measures the window on the final layout of the ECO
+variant, one session per corner. The tables give run 8's window.
+
+SS (0.63 V, 100 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Spine latency (ps)
+     - Binding port
+     - Check
+   * - lowest
+     - 305.8
+     - ``m_axis_rpt_tdata[30]``
+     - setup, +44.2 ps at 350 ps
+   * - highest
+     - 354.3
+     - ``m_axis_rpt_tready``
+     - setup, +4.3 ps at 350 ps
+
+FF (0.77 V, 0 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Spine latency (ps)
+     - Binding port
+     - Check
+   * - lowest
+     - 149.1
+     - ``s_axis_ing_tdata[105]``
+     - hold, +200.9 ps at 350 ps
+   * - highest
+     - 350.2
+     - ``m_axis_rpt_tdata[63]``
+     - hold, +0.2 ps at 350 ps
+
+Static IR drop
+--------------
+
+The statement of work allows at most 3% static drop per rail, and in a
+hierarchy the levels share that 3%, because their drops add. Sign-off solves
+the block's grid alone at the workload power of run 8 (84.1 mW, see Power),
+at the typical supply of 0.7 V, with 2.5 mW added for each ingest RAM and
+1.2 mW for each register file. Our sign-off configuration gives no
+``power.sources``, so sign-off fed each net at its block pins on their
+highest layer. These are the nine M9 straps of the net, each over its whole
+length, which puts an ideal supply on every point of every M9 pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (run 8)
+     - Average drop
+     - Share of 3% used
+     - Share left to the levels above
+   * - ``VDD``
+     - 11.1 mV
+     - 1.65 mV
+     - 1.58%
+     - 1.42% (9.9 mV at 0.7 V)
+   * - ``VSS``
+     - 11.4 mV
+     - 1.68 mV
+     - 1.63%
+     - 1.37% (9.6 mV at 0.7 V)
+
+The top therefore has at most 1.37% of the supply (9.6 mV) for VSS and
+1.42% (9.9 mV) for VDD, from its bumps down to the worst point on our M9
+pins, with all eight instances drawing. Sign-off measures against 0.7 V. At
+the 0.63 V of the SS corner the same drops are 1.76% and 1.81%, which would
+leave 1.24% and 1.19%. The drop is solved at a power that rests on the
+typical-only macro views, so it is an estimate. The power is the TT figure,
+and leakage at SS is several times higher, which we have not measured.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each reset is asynchronous at
+the pin and passes a two-flop synchronizer, and then every register of the
+domain resets synchronously. The clock must therefore run while the reset is
+low. A reset acts two cycles of its clock after the pin falls and ends two
+cycles after it rises (Bradano-PRACH interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles (3.764 ns)
+     - the occasion in process, unsent reports and the report FIFO, the
+       applied configuration, the occasion number, and the core side of
+       both ring handshakes
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles (80 ns)
+     - the register set, STATUS, the lock, and the ring side of both
+       handshakes
+
+The order is free. Both resets may be asserted together, in any order and
+with any overlap, and after both end the block behaves as after power-up.
+A reset of one domain leaves the other running. While a domain is in reset,
+none of its ports accepts a transfer. After a core reset the core runs on
+the default settings until a commit is applied, and it says so in STATUS
+bit 1 and in bit 44 of the end record. The ring master should then commit the
+set again. Inside the block each reset pin is timed only as a path of at most 941 ps
+to its synchronizer, with no hold check, so the top may drive it from any
+clock domain or from none.
+``scan_mode`` high holds both synchronized resets inactive.
+
+Configuration ring
+------------------
+
+The eight instances sit on one daisy chain with the ring master. Each
+``ring_out_data`` and ``ring_out_valid`` of one node drives ``ring_in_data``
+and ``ring_in_valid`` of the next. All nodes share ``ring_clk`` (20 ns,
+asynchronous to ``clk``), and normally ``ring_rst_n`` too. A frame is a
+header word and a data word. A node serves the frame whose done bit is 0
+and whose hop count is 0, and it lowers by one the hop count of every other
+frame that is not done (frames of operation 0 pass unchanged). The master
+therefore addresses an instance by its place in the chain, with hop count 0
+for the first node after the master. The hop
+count has four bits, so up to 16 nodes can be addressed. Each node delays
+every word by exactly two ``ring_clk`` cycles, so eight nodes add 16 cycles
+(320 ns) to a round trip. The ID register (address 0x00) reads 0x5052 in
+every instance. The frame format, the registers and the commit handshake
+are in the Bradano-PRACH interface, section Configuration ring.
+
+The ring pins are together on the east edge (y 118.188 to 126.156 um). The
+ring ports have 9 ns of input and output delay against ``ring_clk``, counted
+from our mean ring clock arrival. That arrival is 129.2 ps at SS and 80.0 ps
+at FF in run 8 (nominal, table in Clocks). With a minimum delay of 0, hold
+from one node to the next depends on the top's ``ring_clk`` skew between the
+two instances.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each of the seven
+synchronizers. The scan flops are stitched by location into 17 chains.
+Chains 0 to 15 hold ``clk`` registers, and chain 16 holds the ``ring_clk``
+registers, so no chain crosses a clock. Every clock gate (111 in run 8)
+takes ``scan_en`` as its test enable. The scan flops have only an
+inverting output, and the table gives each chain's polarity from scan input
+to scan output. Chain
+lengths come from run 8's chain list (``scan_chains.txt`` of the ECO
+variant), and the polarities from ``make scan-sim`` on run 8's final
+netlist, which shifted every chain without a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Polarity
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk``
+     - 564
+     - non-inverting
+     - 22.764
+     - 36.876
+   * - 1
+     - ``clk``
+     - 564
+     - non-inverting
+     - 41.484
+     - 48.588
+   * - 2
+     - ``clk``
+     - 565
+     - inverting
+     - 48.972
+     - 56.076
+   * - 3
+     - ``clk``
+     - 564
+     - non-inverting
+     - 61.452
+     - 63.852
+   * - 4
+     - ``clk``
+     - 564
+     - non-inverting
+     - 69.420
+     - 94.668
+   * - 5
+     - ``clk``
+     - 565
+     - inverting
+     - 96.300
+     - 135.756
+   * - 6
+     - ``clk``
+     - 564
+     - non-inverting
+     - 104.844
+     - 115.116
+   * - 7
+     - ``clk``
+     - 565
+     - inverting
+     - 128.460
+     - 132.780
+   * - 8
+     - ``clk``
+     - 564
+     - non-inverting
+     - 139.020
+     - 140.940
+   * - 9
+     - ``clk``
+     - 564
+     - non-inverting
+     - 145.836
+     - 147.468
+   * - 10
+     - ``clk``
+     - 565
+     - inverting
+     - 152.364
+     - 156.204
+   * - 11
+     - ``clk``
+     - 564
+     - non-inverting
+     - 158.892
+     - 164.844
+   * - 12
+     - ``clk``
+     - 564
+     - non-inverting
+     - 166.572
+     - 171.852
+   * - 13
+     - ``clk``
+     - 565
+     - inverting
+     - 173.196
+     - 179.532
+   * - 14
+     - ``clk``
+     - 564
+     - non-inverting
+     - 182.412
+     - 188.940
+   * - 15
+     - ``clk``
+     - 565
+     - inverting
+     - 197.004
+     - 200.460
+   * - 16
+     - ``ring_clk``
+     - 136
+     - non-inverting
+     - 134.796
+     - 146.700
+
+The chains hold 9,166 flops in all, 9,030 on ``clk`` and 136 on
+``ring_clk``. At 100 MHz the longest chain loads in 565 cycles (5.65 us).
+If the top joins chains across instances, the ring chain should stay on
+chains clocked by ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func`` (mission)
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``ring_clk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+
+Both pins are constants in both SDC modes. The capture state of a test
+(``scan_en`` low with ``scan_mode`` high) has no SDC mode of its own, so
+neither the switching of ``scan_en`` nor capture at speed is timed. The
+tester must let ``scan_en`` settle at every flop and clock gate before the
+next clock edge.
+
+Power
+-----
+
+Sign-off measured 84.1 mW for each instance in run 8 (sign-off ``power``).
+That is the final netlist with extracted parasitics, in mode ``func`` at the
+typical corner (0.7 V, 25 C). Our sign-off configuration sets no workload,
+window or corner for power, so sign-off took its defaults, which are the
+bench run named ``workload`` (``+test=workload``) over its whole length, the
+first mode and the typical corner. The run simulates the final netlist with
+``clk`` at 941 ps and ``ring_clk`` at 20 ns. It has eight roots with a preamble on each, and the
+reports are taken at once. It simulated 142.2 us (11,959 nJ), and its
+occasion took 147,904 cycles from the last ingest beat to the end record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (run 8)
+     - Power (mW)
+   * - macros, of which 17.2 mW are the statement of work's 2.5 mW per
+       ingest RAM and 1.2 mW per register file, added to their typical-view
+       power
+     - 63.8
+   * - clock network
+     - 7.4
+   * - sequential cells
+     - 4.4
+   * - combinational cells
+     - 8.5
+   * - total
+     - 84.1
+   * - of the total, leakage of the standard cells and macros
+     - 1.4
+
+The macro share rests on the typical-only views, so the total is an
+estimate. Eight instances on this workload draw about 673 mW at TT.
+
+Views check
+-----------
+
+``make views-check`` compares the pins of the LEF abstract with the port
+table of the Bradano-PRACH interface (name, direction, width and edge). It
+also compares the arcs of the Liberty models with the port slacks that
+sign-off reports.
+
+The model that ``write_timing_model`` writes has one clock-to-output arc per
+output, from the latest path, so on its own it overstated the outputs' hold
+at the top by 28 to 41 ps at FF and 46 to 96 ps at SS on run 8. That is why
+the views include the hold models, and the check compares output hold
+against them. It counts a difference larger than the clock port's driver
+delay plus 12 ps as a failure (40.8 ps at SS, 28.2 ps at FF), because the
+models leave out the drivers that sign-off puts on the ports, and their
+arcs came out about 12 ps above a plain timing of the same path.
+
+On run 8's database, with the views of the current flow, the check passed
+31 items and failed none. Every interface port is a LEF pin with its
+direction and edge, and VDD and VSS are on M9 only. Setup differs from
+sign-off by at most +29.0 ps (``m_axis_rpt_tready`` at SS, model 33.3 ps,
+sign-off 4.3 ps), input hold by at most +19.8 ps, and output hold by
++8.0 ps at SS and +8.3 ps at FF on every output. The clocks, the two
+asynchronous resets, ``scan_en``, ``scan_mode`` and the 34 scan ports are
+not compared, because no budget of the specification times them in
+``func``.

@@ -59,19 +59,29 @@ reference model, the RTL of every unit at `LANES = 2`, the self-checking
 testbench with mutants and full coverage, the constraints of both modes, the
 flow from RTL to GDS (`make final`) with our own Tcl for the floorplan, pins,
 grid, scan, clock gating and clock tree, the ECO stages (`make eco`, `make
-eco-vt`), the hand-off views (`make views`), and our own checks (`make
-clock-reports`, `make cell-report`, `make scan-sim`, `make xsim`, the ECO's
-routing and port checks), each seen to fail once on a bad input. The design
+eco-vt`), the hand-off views (`make views`) and the integration notes
+(`doc/integration.rst`), and our own checks (`make clock-reports`, `make
+spine-window`, `make views-check`, `make cell-report`, `make scan-sim`,
+`make xsim`, the floorplan check, the ECO's routing and port checks), each
+seen to fail once on a bad input. The design
 is signed off: the whole `signoff run` on run 8's final layout after `make
 eco-vt` ended `SIGNOFF PASS prach`, with nothing pending, and our own
 checks passed on it (`runs/run8_clean.rst`).
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
-50,681 cells (13,719 um2) with the flow of run 4; at 46% starting
-utilization this gives the 209.088 x 151.2 um core (die 213.408 x 155.52 um)
-of `flow/scripts/outline.tcl`. Later RTL changes need a reason from a report,
-a review or a failing test. The synthesis of `3facede`, which keeps the RTL's
-register names, gives 50,938 cells and the same outline.
+50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
+flow. At 46% starting utilization with the 7,022 um2 of macros this gives
+the 209.088 x 151.2 um core (die 213.408 x 155.52 um), which is now fixed in
+`flow/config.mk` and in the locked limits (specification, section
+Floorplan). The floorplan check fails when a synthesis leaves 46% in that
+core by more than half a point (run 8's gives 46.04%). Later RTL changes
+need a reason from a report, a review or a failing test.
+
+The spine clock is taken at 350 ps at every corner (design review S1,
+closed). On run 8 every port meets setup and hold for a spine from 305.8 to
+354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`). The
+floor of 379 ps under the clock balance target is derived in the
+specification (section Clocks, resets and scan) and kept.
 
 Open:
 
@@ -79,13 +89,14 @@ Open:
   head. Run 8 ran it for `ddd09f5` (everything up to the ECO is unchanged
   since); `make eco-vt` and the steps after it then ran on the same build
   folder with the scripts of `462e0eb` and the pending list of `89e9955`.
-- The spine's latency at FF (design review S1) is still an assumption of
-  350 ps at every corner; the report outputs' hold at FF rests on it, with
-  margins of 0.2 to 2 ps on seven outputs after `make eco-vt`.
-- The floor of 379 ps under the clock balance target is a number for this
-  placement's estimates, not derived; a new placement can land the report
-  registers a pad early again.
+- Hold on the report outputs at FF is thin: +0.2 ps at the worst, with
+  seven outputs within 2 ps after `make eco-vt`, so the spine can come at
+  most 0.2 ps later than 350 ps at FF.
 - Setup at SS is +2.5 ps.
+- The Liberty views hold one clock-to-output arc per output, from the
+  latest path. The hold views (`prach_<corner>_min.lib`) lower each output's
+  arcs to its earliest arrival at the 5 fF load of the budget, so at other
+  loads they are an approximation.
 
 ## Use
 
@@ -108,9 +119,12 @@ detailed route at 8.
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
 runs the whole `signoff run` and records its figures in `runs/signoff.csv`, writes the hand-off views
-(`make views`: GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC
-per mode) and runs our own checks: clock insertion and skew over every flop
-and macro clock pin at SS and FF (`make clock-reports`), the SLVT share and
+(`make views`: GDS, LEF abstract, netlists, Liberty for setup and for hold
+and SPEF per corner, SDC per mode) and runs our own checks: the views
+against the interface table and sign-off's port slacks (`make
+views-check`), clock insertion and skew over every flop and macro clock pin
+at SS and FF (`make clock-reports`), the spine latency window of the ports
+at SS and FF (`make spine-window`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
 chain of the final netlist (`make scan-sim`) and the four-state simulation
 (`make xsim`). In run 4 the flow to GDS took 98.6 minutes at 8 threads
