@@ -172,7 +172,11 @@ The report stream is an AXI4-Stream master. A record is held, unchanged, until
 it is taken (``tvalid`` and ``tready`` high in one cycle). The records of an
 occasion are, in order: for each root slot in increasing order, the peak
 records of that root ranked from the largest sum; then one end record with
-``tlast`` high. A root without a peak gives no record.
+``tlast`` high. A root without a peak gives no record. When the engine has
+finished the last root of an occasion, its Doppler estimates included, before
+the sink has taken the records ahead of the end record, the end record is
+already queued behind them, so every cycle with ``tready`` high then takes a
+record until the end record has left.
 
 Peak record
    .. list-table::

@@ -184,6 +184,15 @@ Cases
      - 1
      - two equal noise-free preambles and threshold 4, so that 12 lags pass the
        threshold, sums tie inside the reported eight and across the cut
+   * - ``list_fill``
+     - 1
+     - four noise-free preambles and threshold 16, so that the seven largest
+       sums come first in pass C order and ranks 7 and 8 tie at the cut
+   * - ``stall``
+     - 4
+     - preambles on slots 1 and 3 and threshold 8, so that every root reports
+       eight peaks (33 records) and a stalled sink stops the engine between
+       two roots
 
 The workload runs at threshold 40 instead of the default 80. When all eight
 roots carry a preamble of equal amplitude A, every preamble adds to the floor
@@ -196,8 +205,8 @@ exceeds 2.7 times, a margin of about 1.85 on either side.
 
 A root with a peak costs 48 correlations of 384 cycles (18,432 cycles) and a
 root without one about 26 (9,984 cycles), so the cases other than
-``workload`` (147,456 cycles) and ``defaults`` (96,768) keep to three roots or
-fewer. Each ``case.txt`` gives the total.
+``workload`` (147,456 cycles), ``defaults`` (96,768) and ``stall`` (73,728)
+keep to three roots or fewer. Each ``case.txt`` gives the total.
 
 Saturation in the transform
 ---------------------------

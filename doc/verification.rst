@@ -12,7 +12,7 @@ rules. A run passes when its last line is ``BENCH PASS``.
 The sign-off command builds the bench with Verilator and runs it once for
 each entry of ``bench.plusargs`` in ``design.json``. The same runs catch the
 mutants and give the coverage, so they are kept short: all twelve together
-simulate about 1.8 ms and take about 8 s.
+simulate about 1.9 ms and take about 8 s.
 
 Bench runs
 ----------
@@ -40,10 +40,11 @@ Bench runs
      - no peak, ROOT_COUNT 0 taken as 1, beats with gaps
      - 22 us
    * - ``backpressure +seed=1``
-     - ranking, backlog
+     - ranking, backlog, stall
      - report stalls longer than a root, then a full report FIFO while the
-       last root pushes its records
-     - 133 us
+       last root pushes its records, with the sink then held steady, then an
+       engine stall between two roots
+     - 210 us
    * - ``ingest_error``
      - ingest_error
      - wrong ``tlast`` twice, a commit during collection, a dropped strobe,
@@ -60,8 +61,9 @@ Bench runs
      - 199 us
    * - ``ring_reset``
      - nodetect, ring_config
-     - ring reset during a frame, a pending commit and a commit handshake
-     - 68 us
+     - ring reset during a frame, a pending commit and a commit handshake;
+       both resets with ``scan_mode`` high and then low
+     - 70 us
    * - ``resets_min +seed=1`` and ``+seed=2``
      - nodetect
      - both resets at their minimum length, alone and together, at random
@@ -72,9 +74,10 @@ Bench runs
      - full-scale inputs that saturate the reference and pass B rotations
      - 37 us
    * - ``ranking``
-     - ranking
-     - tied sums inside the eight peaks and across the rank 7 cut
-     - 20 us
+     - ranking, list_fill
+     - tied sums inside the eight peaks and across the rank 7 cut; the list
+       filled in pass C order with a tie at the cut
+     - 40 us
 
 The ``backlog`` case has three roots with eight peaks each, 25 records in all.
 The report sink takes nothing until every root is through, so the FIFO and the
@@ -181,25 +184,131 @@ Mutants
 
 The command draws 30 mutants over all modules and 20 more in control logic,
 and needs 26 and 14 of them caught. The draw stays the same while the
-expressions it came from are unchanged.
+expressions it came from are unchanged, so the figures below all come from
+one draw.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Before the backlog phase
-     - With it
+     - With it (run 8)
+     - With the directed cases
    * - all modules
      - 26 of 30
      - 27 of 30
+     - 30 of 30
    * - control logic
      - 17 of 20 (one proved equivalent)
      - 17 of 20 (one proved equivalent)
+     - 19 of 20 (one proved equivalent)
 
 The backlog phase catches an inverted address bit of the Doppler phase store
-(``phase_row``), which no other run did. The survivors are the peak list's
-insertion in the detector (two), ``scan_mode`` on the ring reset, which
-mission mode never raises, and three in the sequencer and the Doppler update.
+(``phase_row``), which no other run did. Run 8's sign-off left six
+survivors, and each got a case written from the behaviour that the mutant
+breaks. The last column comes from ``signoff run signoff/prach.toml --only
+bench,mutants,coverage`` on the RTL of run 8 with these cases, which also
+kept coverage at 100% of lines and branches. The twelve runs then simulate
+about 1.9 ms, and the command's RTL simulation time is 4.8 s to 5.2 s
+(4.7 s in run 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 32 28
+
+   * - Mutant
+     - Change
+     - Specified behaviour
+     - Caught by
+   * - 1
+     - ``prach_detector.sv:365``, entry 6 of the peak list keeps its free
+       flag when a new sum is written into it
+     - the peaks are the eight largest candidates, equal sums ranked by the
+       lower lag (specification, Peak selection)
+     - ``list_fill`` in run ``ranking``
+   * - 23
+     - ``prach_detector.sv:343``, entry 7 never takes a new sum, only the
+       entry pushed down from entry 6
+     - as for mutant 1
+     - ``list_fill`` in run ``ranking``
+   * - 14
+     - ``prach.sv:62``, ``scan_mode`` no longer holds the ring reset off
+     - ``scan_mode`` high holds both synchronized resets inactive
+       (interface, Scan)
+     - scan phase of run ``ring_reset``
+   * - 91
+     - ``prach_sequencer.sv:343``, the drain counter runs on past 3, so the
+       engine counts as drained in one slot of every four
+     - none in cycles, see below
+     - backlog phase of run ``backpressure``, with the sink held steady
+   * - 101
+     - ``prach_sequencer.sv:235``, ``pending_c_valid`` inverted after a
+       pass B, so every C slot issues a pass C
+     - beyond one root's stall the engine stalls at a slot boundary and no
+       record is lost (specification, Sequencer and throughput)
+     - ``stall`` in run ``backpressure``
+   * - 110
+     - ``prach_doppler.sv:566``, the estimate of peak 0 is written in every
+       cycle in which peak 0 is the context
+     - none, see below
+     - none
+
+The detector puts the lag sums into its list of eight in the order in which
+pass C hands them over: q, q + 64, q + 32 and q + 96 for q = 0, 1 and so on
+(specification, Detector), then lags 128 to 255. In ``list_fill`` the seven
+largest sums are at the first seven lags of that order (0, 64, 32, 96, 1, 65
+and 33), lag 33 below the other six and above every later lag, and ranks 7
+and 8 tie at 5,256 between lags 95 and 97. Four noise-free preambles at lags
+0.5, 64.5, 32.3 and 96 give this pattern. With mutant 1 entry 6 stays free
+after lag 33 is written, so every later sum goes into it and pushes the one
+before into entry 7, also free, and the root reports six peaks. With mutant
+23 lag 95 is never written, because no larger sum comes after it to push it
+down, and the root reports seven. In the other cases larger sums keep
+arriving after the list is full, and each pushes entries 6 and 7 down with
+their flags set, which hides both.
+
+The scan phase writes THRESHOLD and ROOT[3], raises ``scan_mode`` with
+``scan_en`` low, and drives both reset pins low for longer than their minimum
+length. A ring read sent while ``ring_rst_n`` is low must be served, and
+afterwards THRESHOLD and ROOT[3] hold the written values and STATUS still
+shows the configured core. The same resets with ``scan_mode`` low then give
+the reset values and an unconfigured core. With mutant 14 the frame is not
+forwarded.
+
+Mutant 91 only delays the end record, by up to three slots, and only when
+the Doppler tail outlasts the drain, which needs a stalled sink. The
+specification bounds the occasion time only with ``tready`` held high
+(specification, Sequencer and throughput), so no figure of the
+specification told the mutant apart. The bench now holds the design to a
+rule that the interface states (Report stream): the end record is the next record after the last peak
+record (interface, Report stream), nothing is left for it to wait for once
+the engine has drained, so it must be queued before the records ahead of it
+have left. In the backlog phase the engine has drained long before the sink
+starts to take one record every four cycles from a full FIFO, so every cycle
+with ``tready`` high must take a record up to the end record. With mutant 91
+the end record waits for the next drained slot, 292 cycles later in this
+phase, and the stream runs dry before it.
+
+``stall`` has four roots of eight peaks each. The sink takes nothing for
+three root times, so the records of roots 0 and 1 and the first of root 2
+fill the output register and the FIFO, the Doppler tail of root 2 waits for
+room, and the first pass A of the sweep 2 of root 3 waits for that tail. The rotation runs on
+with idle slots until the sink takes again. With mutant 101 each C slot of
+that wait repeats the last pass C, the sweep 1 correlation 23 of root 3,
+whose powers are then added again, and the first record of root 3 shows a
+sum of 0x6F3A instead of 0x4965. Before, no run stalled the engine between
+two roots, because the blocked root of ``backlog`` is its last.
+
+Mutant 110 cannot be told apart at the ports. The estimate of peak 0 is read
+only by the updates of peak 0 and by the load of its record. The updates of
+a peak issue back to back, and the first of them takes the phase without
+reading the estimate, so a write before it is lost. The record of peak 0 is
+loaded in the first cycle of the record phase, because the record register
+is empty then: the flush state before it is left only once the previous
+root's last record has been taken, and a core reset clears the register. The
+extra writes of the mutant therefore fall before the first update of peak 0
+or after its record is loaded. The command's proof did not finish within its
+time, so the mutant stays a survivor.
 
 Assertions and the first reset
 ------------------------------

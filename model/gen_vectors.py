@@ -319,6 +319,47 @@ def backlog():
                          " and each root reports eight peaks, 25 records in all"])
 
 
+def list_fill():
+    # The detector's list is filled in pass C order, q, q + 64, q + 32, q + 96 for q = 0, 1, ...
+    u = 71
+    arrival = [q + offset for q in range(32) for offset in (0, 64, 32, 96)]
+    preambles = [(u, 0.5, 3000, 0), (u, 64.5, 3000, 0), (u, 32.3, 3000, 0), (u, 96, 3000, 0)]
+    rng = random.Random(230)
+    occasion = empty_occasion()
+    for _, lag, amplitude, doppler in preambles:
+        add_preamble(occasion, rng, u, lag, amplitude, doppler)
+    for port in range(model.PORTS):
+        occasion[port] = [occasion[0][0]] * model.BLOCKS
+    samples = quantize(occasion, rng, 0)
+    S = model.accumulate_root([model.correlate(samples[0][0], u)] * 24)
+    threshold = 16
+    floor, limit, peaks = model.select_peaks(S, threshold)
+    first = [S[lag] for lag in arrival[:7]]
+    later = [S[lag] for lag in range(model.LAGS) if lag not in arrival[:7]]
+    assert sorted(lag for lag, _ in peaks[:7]) == sorted(arrival[:7])
+    assert min(first[:6]) > first[6] > max(later)
+    assert len(peaks) == 8 and S[95] == S[97] == peaks[7][1] and peaks[7][0] == 95
+    notes = ["same samples on every port and block, no noise, no Doppler",
+             "the seven largest sums are at the first seven lags that pass C hands the detector (0, 64, 32, 96,"
+             " 1, 65, 33), the seventh of them below the other six and above every later lag",
+             "rank 7 goes to lag 95 over lag 97 with the same sum %d, %d candidates in all"
+             % (S[95], sum(total > limit for total in S))]
+    config = make_config([u], threshold)
+    occasions = [run_occasion(samples, config, 0, True)]
+    description = ["preamble slot 0: u %d, lag %g, amplitude %d LSB per component peak, Doppler %d per block"
+                   % (u, lag, amplitude, doppler) for u, lag, amplitude, doppler in preambles]
+    write_case("list_fill", occasions, config, True, description + ["noise: 0 LSB rms"] + notes)
+
+
+def stall():
+    # Two roots fill the report FIFO and the output register, so the third root's records wait
+    # while the fourth root is ready for its sweep 2
+    roots = [14, 59, 120, 33]
+    standard_case("stall", 110, roots, 8, [[(59, 160, 3000, 700), (33, 45, 3000, -1200)]], 4000,
+                  expect=[[0, 1, 2, 3]],
+                  notes=["threshold 8 puts T at the floor F, so every root reports eight peaks, 33 records in all"])
+
+
 README = """Test vectors
 ============
 
@@ -334,7 +375,8 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README)
-    for case in (workload, two_occasions, nodetect, fullscale, ingest_error, ring_config, defaults, ranking, backlog):
+    for case in (workload, two_occasions, nodetect, fullscale, ingest_error, ring_config, defaults, ranking, backlog,
+                 list_fill, stall):
         case()
 
 

@@ -81,6 +81,7 @@ module prach_tb;
   wire  [15:0]  ring_out_data;
   wire          ring_out_valid;
   wire  [16:0]  scan_out;
+  logic         scan_mode = 1'b0;
 
   prach dut (
     .clk               (clk),
@@ -101,7 +102,7 @@ module prach_tb;
     .ring_out_data     (ring_out_data),
     .ring_out_valid    (ring_out_valid),
     .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_in           (17'd0),
     .scan_out          (scan_out)
   );
@@ -138,25 +139,28 @@ module prach_tb;
 
   // Reset timing as the design sees it. Each reset pin passes two flops,
   // then the registers of the domain reset on the next edge, so at an edge
-  // the registers are reset when sync2 is low, and the outputs sampled at an
-  // edge come from a reset when held is high.
+  // the registers are reset when live is low, and the outputs sampled at an
+  // edge come from a reset when held is high. scan_mode keeps both domains
+  // live whatever the pins do.
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
   logic core_held = 1'b1;
   logic ring_sync1 = 1'b0;
   logic ring_sync2 = 1'b0;
   logic ring_held = 1'b1;
+  wire  core_live = core_sync2 | scan_mode;
+  wire  ring_live = ring_sync2 | scan_mode;
 
   always @(posedge clk) begin
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
-    core_held <= !core_sync2;
+    core_held <= !core_live;
   end
 
   always @(posedge ring_clk) begin
     ring_sync1 <= ring_rst_n;
     ring_sync2 <= ring_sync1;
-    ring_held <= !ring_sync2;
+    ring_held <= !ring_live;
   end
 
   logic   checks_on = 1'b0;
@@ -171,7 +175,7 @@ module prach_tb;
   prach_tb_stream_check #(.NAME("ingest"), .WIDTH(128), .DUT_IS_MASTER(1'b0)) ingest_check (
     .clk           (clk),
     .enable        (checks_on),
-    .exempt        (!rst_n || !core_sync2),
+    .exempt        (!rst_n || !core_live),
     .idle_required (core_held),
     .valid         (s_axis_ing_tvalid),
     .ready         (s_axis_ing_tready),
@@ -183,7 +187,7 @@ module prach_tb;
   prach_tb_stream_check #(.NAME("report"), .WIDTH(64), .DUT_IS_MASTER(1'b1)) report_check (
     .clk           (clk),
     .enable        (checks_on),
-    .exempt        (!core_sync2),
+    .exempt        (!core_live),
     .idle_required (core_held),
     .valid         (m_axis_rpt_tvalid),
     .ready         (m_axis_rpt_tready),
@@ -207,7 +211,7 @@ module prach_tb;
 
   always @(posedge clk) begin
     if (checks_on) begin
-      if (!core_sync2) begin
+      if (!core_live) begin
         strobes_waiting = 0;
         ingest_open = 1'b0;
         ingest_closing = 1'b0;
@@ -286,6 +290,21 @@ module prach_tb;
     end
   end
 
+  // With steady set, every cycle with tready high must take a record until
+  // the end record of the occasion leaves.
+  bit steady = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && steady && !core_held && m_axis_rpt_tready) begin
+      if (!m_axis_rpt_tvalid) begin
+        error("the report stream ran dry before the end record");
+        steady = 1'b0;
+      end else if (m_axis_rpt_tlast) begin
+        steady = 1'b0;
+      end
+    end
+  end
+
   // report sink
   // With ready_spacing set, tready is high for one cycle in every
   // ready_spacing cycles.
@@ -341,8 +360,8 @@ module prach_tb;
         if (ring_out_valid) ring_out_q.push_back(ring_out_data);
       end
     end
-    ring_taken = {ring_taken[0], ring_in_valid && ring_sync2};
-    ring_reset_last = !ring_sync2;
+    ring_taken = {ring_taken[0], ring_in_valid && ring_live};
+    ring_reset_last = !ring_live;
   end
 
   // watchdog
@@ -924,6 +943,14 @@ module prach_tb;
     for (int i = 0; i < case_occasions[0]; i++) run_occasion(0, i, gap_percent);
   endtask
 
+  // The ranking case, then a list filled by its seven largest sums first
+  task automatic test_ranking();
+    test_case("ranking", 20);
+    load_case(1, "list_fill");
+    configure(1);
+    run_occasion(1, 0);
+  endtask
+
   task automatic test_workload();
     test_case("workload");
     $display("FIGURE occasion_cycles %0d", occasion_cycles);
@@ -963,7 +990,10 @@ module prach_tb;
   // without losing any. Then a case of eight records a root runs against a
   // report sink that takes nothing until all three roots are through, so
   // the last root's records meet a full FIFO, and then one record every
-  // few cycles.
+  // few cycles, which must see every record up to the end record without a
+  // gap. Last, two roots of eight records fill the FIFO while a third is
+  // still pushing, so the engine stalls before the sweep 2 of the fourth
+  // root until the sink takes again.
   task automatic test_backpressure();
     string name;
     int    budget;
@@ -972,6 +1002,7 @@ module prach_tb;
     void'($value$plusargs("case=%s", name));
     load_case(0, name);
     load_case(1, "backlog");
+    load_case(2, "stall");
     power_up();
     configure(0);
     timing_on = 1'b0;
@@ -1004,10 +1035,24 @@ module prach_tb;
     run_beats(1, 0, STROBE_ACCEPT);
     wait_cycles(3 * ROOT_CYCLES);
     if (records_taken != taken) error("a record was taken while tready was low");
+    steady = 1'b1;
     ready_spacing = 4;
     wait_reports(budget, "eight records a root against a full FIFO");
+    if (steady) error("the end record never left");
     ready_spacing = 0;
     ready_percent = 100;
+
+    // engine stall in mid-occasion
+    note("engine stalled before a sweep 2 by a full report FIFO");
+    configure(2);
+    ready_percent = 0;
+    taken = records_taken;
+    budget = expect_occasion(2, 0, 1'b0);
+    run_beats(2, 0, STROBE_ACCEPT);
+    wait_cycles(3 * ROOT_CYCLES);
+    if (records_taken != taken) error("a record was taken while tready was low");
+    ready_percent = 100;
+    wait_reports(budget, "four roots of eight records after an engine stall");
   endtask
 
   // The block starts unconfigured and the commit comes while the occasion
@@ -1296,6 +1341,39 @@ module prach_tb;
     check_reset_values(1'b0);
     wait_status(STATUS_LOCKED | STATUS_CONFIGURED, STATUS_CONFIGURED, "commit taken before the ring reset");
     run_occasion(1, 0);
+
+    // scan_mode holds both synchronized resets inactive, so neither domain
+    // resets and the ring keeps serving frames while its pin is low.
+    note("ring and core resets with scan_mode high");
+    ring_write(ADDR_THRESHOLD, 16'h0033);
+    ring_write(ADDR_ROOT + 8'd3, 16'd123);
+    @(negedge ring_clk);
+    scan_mode = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    fork
+      ring_expect(ADDR_THRESHOLD, 16'h0033, "(ring reset pin low with scan_mode high)");
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(8);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    scan_mode = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_expect(ADDR_ROOT + 8'd3, 16'd123, "(kept through a ring reset with scan_mode high)");
+    ring_expect(ADDR_THRESHOLD, 16'h0033, "(kept through a ring reset with scan_mode high)");
+    ring_expect(ADDR_STATUS, STATUS_CONFIGURED, "(core kept its set through a core reset with scan_mode high)");
+
+    // the same resets with scan_mode low
+    ring_reset(4);
+    core_reset(4);
+    check_reset_values(1'b0);
+    wait_status(STATUS_CONFIGURED, 16'h0000, "not configured after a core reset");
   endtask
 
   // random traffic for the reset runs
@@ -1474,7 +1552,7 @@ module prach_tb;
       "ring_reset":    test_ring_reset();
       "resets_min":    test_resets_min();
       "fullscale":     test_case("fullscale");
-      "ranking":       test_case("ranking", 20);
+      "ranking":       test_ranking();
       default:         error($sformatf("no test named %s", test_name));
     endcase
 
