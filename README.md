@@ -34,7 +34,7 @@ on that layout, with the `signoff/pending` of `89e9955` (empty), ended
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
 | Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 8, sign-off `bench`, `gatesim` |
 | RTL to netlist | every register's next state equal | rtl and equiv pass | run 8, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (one proved equivalent, one argued in `doc/verification.rst`) | `signoff run --only bench,mutants,coverage` on `1af7908` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | sign-off `coverage` |
 | Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,328 standard cells placed (47,634 logic cells in sign-off's count) | run 8 |
 | Starting utilization | 46% | 45.83% at the floorplan, 51.50% final | run 8, `make cell-report` |
