@@ -14,10 +14,10 @@ VSS on M9, at the block's M9 straps, and routes nothing else over the block.
 The ports and their function are in the Bradano-PRACH interface, and the
 design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
-figure names the run that gave it. Until the release run replaces them, the
-figures come from run 8 (run record *Run 8: make signoff from a clean
-checkout, the ECO routed in full*). That is the final layout after ``make
-eco-vt``, signed off with ``SIGNOFF PASS prach``.
+figure names the run that gave it. The figures come from run 9, the release
+run of release 1.0 (commit ``4046ebb``, run record *Run 9: release 1.0*),
+signed off with ``SIGNOFF PASS prach``. Its layout repeats run 8's exactly,
+the first that was signed off.
 
 Views
 -----
@@ -94,7 +94,7 @@ GDS copy opens its own OpenROAD session and loads only what it needs.
 The kit has one set of extraction rules, so the two SPEF files hold the same
 parasitics. Our SDC counts port budgets from the clock pin nearest the mean
 arrival of its clock, and that pin is chosen on the layout. In the SDC views
-it is therefore written out as a fixed ``-reference_pin``. In run 8 these
+it is therefore written out as a fixed ``-reference_pin``. In run 9 these
 pins are ``u_doppler.earlier[23][29]_reg/CLK`` (``clk``) and
 ``u_ring.in_data[5]_reg/CLK`` (``ring_clk``) in ``func``, and
 ``u_ingest.tdata_q[123]_reg/CLK`` and ``u_ring.roots[48]_reg/CLK`` in
@@ -114,7 +114,7 @@ those views and are estimates:
 - the setup and hold slack of every path that starts or ends at a macro pin
 - the clock arrival at the 16 macro clock pins, whose pin load comes from
   the typical view
-- the power, where the macros' share is 63.8 of 84.1 mW in run 8
+- the power, where the macros' share is 63.8 of 84.1 mW in run 9
 - the static IR drop, because it is solved at that power
 
 Every ingest and report port is registered at the pin, and
@@ -148,7 +148,7 @@ Signal pins
 The block has 273 signal pins, and each one is a single rectangle on the die
 edge. In the table below, positions are pin centres in um from the die
 origin: y on the west and east edges, x on the north and south edges. They
-are read from the run 8 LEF abstract.
+are read from the run 9 LEF abstract.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ offset, one strap pattern of the top serves all eight instances.
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
-Inside the block, signals and the clock use M2 to M7. Run 8 has no signal
+Inside the block, signals and the clock use M2 to M7. Run 9 has no signal
 wire on M8 or M9, and only 143 um on M7. The block's grid, from
 ``flow/scripts/pdn.tcl``, has the layers below. Every strap is a VDD and VSS
 pair.
@@ -380,9 +380,9 @@ carry the SDC's 5% late derate and are the ones that the limits apply to.
 *Nominal* arrivals are the mean of early and late, which is what the port
 budgets count from. Skew is the latest sink less the earliest.
 
-Run 8, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
-``runs/reports/run8_final_clock_slow.txt`` and
-``run8_final_clock_fast.txt``). Times in ps:
+Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
+``runs/reports/release_1.0_clock_slow.txt`` and
+``release_1.0_clock_fast.txt``). Times in ps:
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,7 @@ and they are not counted over the same sinks and derates as the table (run
 the table above.
 
 The ``clk`` pin presents 13.2 fF at SS and 14.1 fF at FF, and ``ring_clk``
-10.7 fF and 11.7 fF (run 8 Liberty models).
+10.7 fF and 11.7 fF (run 9 Liberty models).
 
 Port timing model
 -----------------
@@ -576,11 +576,13 @@ every mode.
 The Liberty models hold the arcs of these ports with our tree included.
 They give setup and hold to the ``clk`` and ``ring_clk`` pins and
 clock-to-output from them. The top times the paths between instances and
-neighbours with these arcs and its own spine. ``m_axis_rpt_tready`` is the
+neighbours with these arcs and its own spine, reading the models with
+``read_liberty -max`` and the hold models (``prach_slow_min.lib``,
+``prach_fast_min.lib``) with ``read_liberty -min``. ``m_axis_rpt_tready`` is the
 only input that goes through logic before a register. At SS it has
 941 - 470 - 28 = 443 ps inside the block when our tree is at 350 ps, and
 443 - (350 - L) ps for a tree of insertion delay L (Bradano-PRACH
-specification, section Timing budget). The worst setup slack of run 8 at SS
+specification, section Timing budget). The worst setup slack of run 9 at SS
 is +2.5 ps, and the worst hold slack is +0.2 ps, on a report output at FF.
 
 Spine latency window
@@ -597,7 +599,8 @@ spine tightens the setup of the outputs and the hold of the inputs. The top
 must keep the spine's latency inside the window at each corner.
 
 ``make spine-window`` measures the window on the final layout of the ECO
-variant, one session per corner. The tables give run 8's window.
+variant, one session per corner. The tables give run 9's window
+(``runs/reports/release_1.0_spine_window_slow.txt`` and ``_fast.txt``).
 
 SS (0.63 V, 100 C):
 
@@ -640,7 +643,7 @@ Static IR drop
 
 The statement of work allows at most 3% static drop per rail, and in a
 hierarchy the levels share that 3%, because their drops add. Sign-off solves
-the block's grid alone at the workload power of run 8 (84.1 mW, see Power),
+the block's grid alone at the workload power of run 9 (84.1 mW, see Power),
 at the typical supply of 0.7 V, with 2.5 mW added for each ingest RAM and
 1.2 mW for each register file. Our sign-off configuration gives no
 ``power.sources``, so sign-off fed each net at its block pins on their
@@ -651,7 +654,7 @@ length, which puts an ideal supply on every point of every M9 pin.
    :header-rows: 1
 
    * - Rail
-     - Worst drop (run 8)
+     - Worst drop (run 9)
      - Average drop
      - Share of 3% used
      - Share left to the levels above
@@ -734,7 +737,7 @@ are in the Bradano-PRACH interface, section Configuration ring.
 The ring pins are together on the east edge (y 118.188 to 126.156 um). The
 ring ports have 9 ns of input and output delay against ``ring_clk``, counted
 from our mean ring clock arrival. That arrival is 129.2 ps at SS and 80.0 ps
-at FF in run 8 (nominal, table in Clocks). With a minimum delay of 0, hold
+at FF in run 9 (nominal, table in Clocks). With a minimum delay of 0, hold
 from one node to the next depends on the top's ``ring_clk`` skew between the
 two instances.
 
@@ -744,12 +747,12 @@ Scan
 Every flop is a scan flop except the first stage of each of the seven
 synchronizers. The scan flops are stitched by location into 17 chains.
 Chains 0 to 15 hold ``clk`` registers, and chain 16 holds the ``ring_clk``
-registers, so no chain crosses a clock. Every clock gate (111 in run 8)
+registers, so no chain crosses a clock. Every clock gate (111 in run 9)
 takes ``scan_en`` as its test enable. The scan flops have only an
 inverting output, and the table gives each chain's polarity from scan input
 to scan output. Chain
-lengths come from run 8's chain list (``scan_chains.txt`` of the ECO
-variant), and the polarities from ``make scan-sim`` on run 8's final
+lengths come from run 9's chain list (``scan_chains.txt`` of the ECO
+variant), and the polarities from ``make scan-sim`` on run 9's final
 netlist, which shifted every chain without a mismatch.
 
 .. list-table::
@@ -894,7 +897,7 @@ next clock edge.
 Power
 -----
 
-Sign-off measured 84.1 mW for each instance in run 8 (sign-off ``power``).
+Sign-off measured 84.1 mW for each instance in run 9 (sign-off ``power``).
 That is the final netlist with extracted parasitics, in mode ``func`` at the
 typical corner (0.7 V, 25 C). Our sign-off configuration sets no workload,
 window or corner for power, so sign-off took its defaults, which are the
@@ -907,7 +910,7 @@ occasion took 147,904 cycles from the last ingest beat to the end record.
 .. list-table::
    :header-rows: 1
 
-   * - Part (run 8)
+   * - Part (run 9)
      - Power (mW)
    * - macros, of which 17.2 mW are the statement of work's 2.5 mW per
        ingest RAM and 1.2 mW per register file, added to their typical-view
@@ -937,14 +940,14 @@ sign-off reports.
 
 The model that ``write_timing_model`` writes has one clock-to-output arc per
 output, from the latest path, so on its own it overstated the outputs' hold
-at the top by 28 to 41 ps at FF and 46 to 96 ps at SS on run 8. That is why
+at the top by 28 to 41 ps at FF and 46 to 96 ps at SS on run 8's layout. That is why
 the views include the hold models, and the check compares output hold
 against them. It counts a difference larger than the clock port's driver
 delay plus 12 ps as a failure (40.8 ps at SS, 28.2 ps at FF), because the
 models leave out the drivers that sign-off puts on the ports, and their
 arcs came out about 12 ps above a plain timing of the same path.
 
-On run 8's database, with the views of the current flow, the check passed
+In run 9 the check passed
 31 items and failed none. Every interface port is a LEF pin with its
 direction and edge, and VDD and VSS are on M9 only. Setup differs from
 sign-off by at most +29.0 ps (``m_axis_rpt_tready`` at SS, model 33.3 ps,

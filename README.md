@@ -9,47 +9,66 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-![Run 8 final layout](runs/img/run8_final.png)
+## Release 1.0
 
-The picture is run 8's final layout (cells colored by unit): ingest RAMs in
-two staggered pairs in the west, the four transform banks and two
-accumulator RAMs east of them, reports and the ring in the north-east.
+Release 1.0 is commit `4046ebb`. Run 9 (`runs/release_1.0.rst`) built it
+from a clean checkout with an empty build folder in one `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=5` (3 h 4 min): the flow to GDS, the ECO and `make
+eco-vt`, the whole `signoff run --record` in both modes, the views and
+their check, and our own checks, ending `all steps passed`. Sign-off ended
+`SIGNOFF PASS prach`. `signoff run signoff/prach.toml --release` on the same
+layout, run from a second clone of `4046ebb` so that the lock could be
+compared, ended `SIGNOFF PASS prach: 29 passed`. The layout is run 8's
+exactly: every stage log, the clock and cell reports, the views and the
+picture repeat run 8's. To rebuild it, run `make signoff` on a clean
+checkout of `4046ebb` at 8 threads, at which the router repeats. The
+integration notes for the top are in `doc/integration.rst`.
+
+![Release 1.0 final layout](runs/img/release_1.0_final.png)
+
+Run 9's final layout (ECO variant) without fill, decap and tap cells, drawn
+by `make picture-final`. Cells are colored by unit: ingest steel blue,
+transform orange, detector green, Doppler estimator purple, report crimson,
+sequencer brown and ring teal. A synthesized gate takes the color of the
+unit whose cells it drives or is driven by, and the few that reach no unit
+are light grey. Resizer buffers (hold, repair and port buffers) are sand, the
+clock tree (buffers, balance pads, dummy loads and clock gates) is black,
+the two reset synchronizers are dark grey, macros are outlined in dark red
+and pins are blue. The ingest RAMs stand in two staggered pairs in the
+west, the four transform banks and two accumulator RAMs east of them, and
+reports and the ring in the north-east.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (table in `runs/runs.rst`).
-Run 8 (`runs/run8_clean.rst`) is a clean checkout of `ddd09f5` built at 8
-threads from an empty build folder (`make cts`, then `make signoff`) to GDS,
-through the ECO, the whole `signoff run`, the views and our own checks; it reproduced
-run 7's stages exactly. One output then missed hold at FF by 0.06 ps, and
-`make eco-vt` of `462e0eb` (three SLVT cells swapped for LVT on the routed
-database, no wire changed) mended it. The whole `signoff run` in both modes
-on that layout, with the `signoff/pending` of `89e9955` (empty), ended
-`SIGNOFF PASS prach`.
+Figures are from run 9, the release run, unless the last column names
+another (table in `runs/runs.rst`). Run 9 repeated run 8
+(`runs/run8_clean.rst`), whose layout was the first signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +2.5 ps at SS | run 8 with `eco-vt`, sign-off `slack` |
-| Hold, 8 ps uncertainty | no violation | +0.2 ps at the worst (an output at FF), both modes, every corner | run 8 with `eco-vt`, sign-off `slack` |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +2.5 ps at SS | run 9, sign-off `slack` |
+| Hold, 8 ps uncertainty | no violation | +0.2 ps at the worst (an output at FF), both modes, every corner | run 9, sign-off `slack` |
 | Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 8, sign-off `bench`, `gatesim` |
-| RTL to netlist | every register's next state equal | rtl and equiv pass | run 8, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (one proved equivalent, one argued in `doc/verification.rst`) | `signoff run --only bench,mutants,coverage` on `1af7908` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | sign-off `coverage` |
-| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,328 standard cells placed (47,634 logic cells in sign-off's count) | run 8 |
-| Starting utilization | 46% | 45.83% at the floorplan, 51.50% final | run 8, `make cell-report` |
-| Outline | about 1.4:1, long side east-west | 209.088 x 151.2 um core (1.38:1) | run 8 |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 9, sign-off `bench`, `gatesim` |
+| RTL to netlist | every register's next state equal | rtl and equiv pass | run 9, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (one proved equivalent, one argued in `doc/verification.rst`) | run 9, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 9, sign-off `coverage` |
+| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,328 standard cells placed (47,634 logic cells in sign-off's count) | run 9 |
+| Starting utilization | 46% | 45.83% at the floorplan, 51.50% final | run 9, `make cell-report` |
+| Outline | about 1.4:1, long side east-west, fixed at RTL freeze; die at most 33,190 um2 | 209.088 x 151.2 um core (1.38:1), die 213.408 x 155.52 um (33,189 um2) | run 9, sign-off `goals` |
 | Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
-| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 8, `make scan-sim` |
-| Four-state start | no control output unknown after reset | passes | run 8, `make xsim` |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 301.3 to 346.3 ps, FF 186.9 to 224.0 ps, late arrivals with 5% derate | run 8 with `eco-vt`, extracted, `make clock-reports` |
+| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 9, `make scan-sim` |
+| Four-state start | no control output unknown after reset | passes | run 9, `make xsim` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 301.3 to 346.3 ps, FF 186.9 to 224.0 ps, late arrivals with 5% derate | run 9, extracted, `make clock-reports` |
 | Clock skew | at most 80 ps at SS and FF | SS 45.0 ps, FF 37.1 ps | same |
-| Clock sink slew | sign-off's limits | `clocks` passes (16 of 16) | run 8 with `eco-vt`, sign-off |
-| SLVT share | at most 25% of cells | 0.83% of standard cells | run 8 with `eco-vt`, `make cell-report` |
-| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations after the ECO's route, 301,254 um of wire | run 8 |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS; VDD 11.1 mV) | run 8 with `eco-vt`, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 8 with `eco-vt`, sign-off |
-| Power | | 84.1 mW | run 8, sign-off `power` |
+| Clock sink slew | sign-off's limits | `clocks` passes (16 of 16) | run 9, sign-off |
+| SLVT share | at most 25% of cells | 0.83% of standard cells | run 9, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations after the ECO's route, 301,254 um of wire | run 9 |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS; VDD 11.1 mV) | run 9, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 9, sign-off |
+| Power | | 84.1 mW | run 9, sign-off `power` |
+| Spine latency | ports meet setup and hold against the neighbours' spine at 350 ps | window SS 305.8 to 354.3 ps, FF 149.1 to 350.2 ps | run 9, `make spine-window` |
+| Views | LEF pins as the interface table, Liberty arcs as sign-off's port slacks | 31 of 31 items pass, output hold from the hold views within 8.3 ps | run 9, `make views-check` |
 
 ## What is closed and what is open
 
@@ -63,10 +82,10 @@ eco-vt`), the hand-off views (`make views`) and the integration notes
 (`doc/integration.rst`), and our own checks (`make clock-reports`, `make
 spine-window`, `make views-check`, `make cell-report`, `make scan-sim`,
 `make xsim`, the floorplan check, the ECO's routing and port checks), each
-seen to fail once on a bad input. The design
-is signed off: the whole `signoff run` on run 8's final layout after `make
-eco-vt` ended `SIGNOFF PASS prach`, with nothing pending, and our own
-checks passed on it (`runs/run8_clean.rst`).
+seen to fail once on a bad input. The design is signed off and released:
+one uninterrupted `make signoff` of `4046ebb` from a clean checkout (run 9)
+ended `SIGNOFF PASS prach` with nothing pending, `signoff run --release`
+ended `SIGNOFF PASS prach: 29 passed`, and our own checks passed (`runs/release_1.0.rst`).
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
@@ -74,21 +93,17 @@ flow. At 46% starting utilization with the 7,022 um2 of macros this gives
 the 209.088 x 151.2 um core (die 213.408 x 155.52 um), which is now fixed in
 `flow/config.mk` and in the locked limits (specification, section
 Floorplan). The floorplan check fails when a synthesis leaves 46% in that
-core by more than half a point (run 8's gives 46.04%). Later RTL changes
+core by more than half a point (run 9's gives 46.04%). Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The spine clock is taken at 350 ps at every corner (design review S1,
-closed). On run 8 every port meets setup and hold for a spine from 305.8 to
+closed). On run 9 every port meets setup and hold for a spine from 305.8 to
 354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`). The
 floor of 379 ps under the clock balance target is derived in the
 specification (section Clocks, resets and scan) and kept.
 
 Open:
 
-- `make signoff` has not run uninterrupted from a clean checkout of the
-  head. Run 8 ran it for `ddd09f5` (everything up to the ECO is unchanged
-  since); `make eco-vt` and the steps after it then ran on the same build
-  folder with the scripts of `462e0eb` and the pending list of `89e9955`.
 - Hold on the report outputs at FF is thin: +0.2 ps at the worst, with
   seven outputs within 2 ps after `make eco-vt`, so the spine can come at
   most 0.2 ps later than 350 ps at FF.
@@ -97,6 +112,12 @@ Open:
   latest path. The hold views (`prach_<corner>_min.lib`) lower each output's
   arcs to its earliest arrival at the 5 fF load of the budget, so at other
   loads they are an approximation.
+- The SRAM macros have typical timing views only, so slack on macro paths,
+  power and IR drop are estimates, and the kit has no LVS deck (sign-off
+  traces metal to pins).
+- `doc/integration.rst` gives the spine window from run 9. The top still
+  has to confirm that its spine lies inside it at FF, where the window ends
+  0.2 ps above 350 ps.
 
 ## Use
 
@@ -113,8 +134,8 @@ It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`ddd09f5` with an empty HOME it took 14.6 minutes at 6 threads, beside a
-detailed route at 8.
+`4046ebb` with an empty HOME it took 13.3 minutes at 6 threads, beside the
+release run at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
@@ -127,11 +148,11 @@ at SS and FF (`make clock-reports`), the spine latency window of the ports
 at SS and FF (`make spine-window`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
 chain of the final netlist (`make scan-sim`) and the four-state simulation
-(`make xsim`). In run 4 the flow to GDS took 98.6 minutes at 8 threads
-(59 of them detailed routing) and the sign-off run 25 minutes. In run 8, from a
-clean checkout at 8 threads, synthesis to global route took 34 minutes,
-detailed route 64, the ECO about 65 (51.5 of them its detailed route),
-`make eco-vt` with its final report 6, and the sign-off run 21 at `-j 5`. A
+(`make xsim`). In run 9, from a clean checkout at 8 threads, synthesis to
+global route took 26 minutes, detailed route 62.5, the final report 3.5,
+the ECO 57 (most of it its full route), `make eco-vt` with the reports and
+GDS 7, the sign-off run 21 at `-j 5` and the views and our own checks 7:
+3 h 4 min in all. A
 kept `build/` folder redoes only the stages whose inputs changed in content
 (`flow/scripts/stage_stamps.py`); the clock tree settings in
 `flow/clock_tree.mk` are inputs of the tree stage alone.
