@@ -94,7 +94,7 @@ VIEW_FILES = prach.gds prach.lef prach.v prach_pg.v \
 	prach_slow.spef prach_fast.spef \
 	$(foreach mode,$(VIEW_SDCS),prach_$(firstword $(subst :, ,$(mode))).sdc)
 
-.PHONY: views views-gds views-abstract views-slow views-fast views-sdc
+.PHONY: views views-gds views-abstract views-slow views-fast views-corners views-sdc
 
 views-gds:
 	@test -s $(GDS) || { echo "views-gds: $(GDS) is missing"; exit 1; }
@@ -106,6 +106,10 @@ views-abstract:
 
 views-slow views-fast: views-%:
 	$(VIEW_ORFS) RUN_LOG_NAME_STEM=views_$* VIEW_STEP=corner VIEW_CORNER=$* VIEW_SDC=$(abspath $(CLOCK_SDC))
+
+# The two corners are characterized side by side, each in its own session
+views-corners:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j2 -k --output-sync=target views-slow views-fast
 
 views-sdc:
 	@for entry in $(VIEW_SDCS); do \
@@ -119,7 +123,7 @@ views-sdc:
 views:
 	@rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@failed=""; \
-	for step in views-gds views-abstract views-slow views-fast views-sdc; do \
+	for step in views-gds views-abstract views-corners views-sdc; do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step || failed="$$failed $$step"; \
 	done; \
 	for file in $(VIEW_FILES); do \

@@ -52,7 +52,7 @@ signoff-run:
 # From a clean checkout: the flow to GDS, the command, our own checks and the
 # hand-off views.  Every step runs even when an earlier one fails, and make
 # fails at the end if any did.
-SIGNOFF_STEPS ?= signoff-run views views-check clock-final spine-window cell-report scan-sim xsim
+SIGNOFF_STEPS ?= signoff-run views clock-final views-check spine-window cell-report scan-sim xsim
 
 # Views against the interface table and against sign-off's port slacks at each
 # corner (flow/scripts/check_views.py)
@@ -60,7 +60,8 @@ SIGNOFF_OUT ?= build/signoff/prach
 .PHONY: views-check
 views-check:
 	python3 flow/scripts/check_views.py --views $(VIEWS_DIR) --interface doc/interface.rst \
-	  --signoff $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG) --sdc constraints/func.sdc
+	  --signoff $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG) --sdc constraints/func.sdc \
+	  --clock-reports $(REPORT_DIR) --arrivals $(REPORT_DIR)/views --work $(REPORT_DIR)/views_check
 
 # Clock table on the extracted layout (the kit has one set of extraction rules,
 # so both corners read the same SPEF)

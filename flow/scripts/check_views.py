@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -317,23 +318,20 @@ def numbers(text, path):
         raise Unreadable(f"{path}: cannot read table values {text[:40]!r}")
 
 
-def table_at(group, load, path):
+def table_at(group, transition, path):
+    # One-index tables only, looked up by input transition
     values = [value for row in group.complex.get("values", []) for text in row for value in numbers(text, path)]
-    if group.arguments == ["scalar"] or len(values) == 1:
-        if len(values) != 1:
-            raise Unreadable(f"{path}: scalar table with {len(values)} values")
-        return values[0]
     index = [value for row in group.complex.get("index_1", []) for text in row for value in numbers(text, path)]
-    if len(index) != len(values) or len(index) < 2:
-        raise Unreadable(f"{path}: table {group.kind} with {len(index)} indices and {len(values)} values")
+    if group.complex.get("index_2") or len(index) != len(values) or len(index) < 2:
+        raise Unreadable(f"{path}: table {group.kind} is not a table of one index with values")
     at = 1
-    while at < len(index) - 1 and load > index[at]:
+    while at < len(index) - 1 and transition > index[at]:
         at += 1
-    share = (load - index[at - 1]) / (index[at] - index[at - 1])
+    share = (transition - index[at - 1]) / (index[at] - index[at - 1])
     return values[at - 1] + share * (values[at] - values[at - 1])
 
 
-def liberty_model(path, cell_name, loads):
+def liberty_model(path, cell_name):
     library = liberty_parse(path)
     unit = re.fullmatch(r"1(ps|ns)", library.attributes.get("time_unit", "").strip('"'))
     capacitance = library.complex.get("capacitive_load_unit", [[]])[0]
@@ -350,19 +348,17 @@ def liberty_model(path, cell_name, loads):
             name = pin.arguments[0]
             arcs = []
             for timing in pin.children("timing"):
-                arc = {
+                arcs.append({
                     "related": timing.attributes.get("related_pin", "").strip('"'),
                     "type": timing.attributes.get("timing_type", "combinational"),
-                }
-                for table in timing.groups:
-                    if table.kind in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
-                        arc[table.kind] = scale * table_at(table, loads.get(name, 0.0), path)
-                arcs.append(arc)
+                    "tables": {table.kind: table for table in timing.groups},
+                })
             pins[name] = {
                 "direction": pin.attributes.get("direction"),
                 "clock": pin.attributes.get("clock") == "true",
                 "capacitance": float(pin.attributes.get("capacitance", "0")),
                 "arcs": arcs,
+                "scale": scale,
             }
     return pins
 
@@ -436,161 +432,319 @@ def signoff_facts(path):
     return slacks, references
 
 
-def clock_input_delay(path, clock):
-    # Delay of the driving cell that sign-off puts on a clock port, which the model leaves out
-    for line in read(path).splitlines():
+def clock_report(path):
+    # Insertion per clock (latest late and earliest early arrival) and the port budgets' reference pins
+    text = read(path)
+    clocks = {}
+    current = None
+    for line in text.splitlines():
         words = line.split()
-        if words[-3:] == ["^", clock, "(in)"] and len(words) == 8:
-            return 1000.0 * float(words[3])
-    raise Unreadable(f"{path}: no clock path through {clock} (in)")
+        if len(words) >= 9 and words[1] == "late" and words[0] in ("clk", "ring_clk"):
+            current = words[0]
+            clocks[current] = {"late_max": float(words[6])}
+        elif len(words) == 5 and words[0] == "early" and current:
+            clocks[current]["early_min"] = float(words[1])
+    references = {}
+    section = re.search(r"^Reference pins of the port budgets.*?\n(.*?)\n\n", text, re.S | re.M)
+    for line in (section.group(1).splitlines()[1:] if section else []):
+        words = line.split()
+        if len(words) == 5:
+            references[words[0]] = {"pin": words[1], "early": float(words[2]), "late": float(words[3]), "nominal": float(words[4])}
+    if not all("early_min" in clocks.get(clock, {}) for clock in ("clk", "ring_clk")) or set(references) != {"clk", "ring_clk"}:
+        raise Unreadable(f"{path}: no late and early rows or no reference pins of clk and ring_clk")
+    return clocks, references
 
 
-def table(arc, rise, fall, bit):
-    if rise not in arc or fall not in arc:
-        raise Unreadable(f"the {arc['type']} arc of {bit} lacks {rise} or {fall}")
-    return arc[rise], arc[fall]
+def reference_pins(path):
+    # The reference pins that sign-off's SDC chose, with their nominal arrival
+    found = {}
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference" and len(fields) == 4:
+            found[fields[1]] = (fields[2], 1000.0 * float(fields[3]))
+    return found
+
+
+def harness(arguments, corner, bits, entries, clocks, derates, references, loads, libraries, technology):
+    # A netlist with the block as one cell, sign-off's port drivers and loads,
+    # and the block's own derates replaced by 1.0, timed by OpenROAD
+    work = os.path.join(arguments.work, corner)
+    os.makedirs(work, exist_ok=True)
+    buses = {}
+    for bit, port in bits.items():
+        buses.setdefault(port["name"], port)
+    declarations = []
+    connections = []
+    for name, port in sorted(buses.items()):
+        width = f"[{port['width'] - 1}:0] " if port["width"] > 1 else ""
+        declarations.append(f"  {'input' if port['direction'] == 'in' else 'output'} {width}{name};")
+        connections.append(f"    .{name}({name})")
+    with open(os.path.join(work, "harness.v"), "w") as channel:
+        channel.write(f"// Generated by flow/scripts/check_views.py: the {arguments.design} model as one cell\n")
+        channel.write(f"module {arguments.design}_harness ({', '.join(sorted(buses))});\n")
+        channel.write("\n".join(declarations) + "\n")
+        channel.write(f"  {arguments.design} u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+
+    spine = clocks[arguments.spine]
+    lines = [f"# Generated by flow/scripts/check_views.py for the {corner} corner (ps, fF)"]
+    for clock in ("clk", "ring_clk"):
+        lines.append(f"create_clock -name {clock} -period {clocks[clock]['period']} [get_ports {clock}]")
+    lines.append(f"create_clock -name {arguments.spine} -period {spine['period']}")
+    lines.append(f"set_clock_latency -source {spine['latency']} [get_clocks {arguments.spine}]")
+    # The reference pins inside the block, as virtual clocks at their arrivals.
+    # A port delay with a reference pin takes the pin's late arrival on setup
+    # paths and its early arrival on hold paths, at inputs and at outputs alike,
+    # while a virtual clock that captures at an output takes its early latency
+    # for setup and its late latency for hold.  The outputs get clocks of their own.
+    for clock in ("clk", "ring_clk"):
+        for virtual, early, late in ((f"{clock}_mean", "early", "late"), (f"{clock}_mean_out", "late", "early")):
+            lines.append(f"create_clock -name {virtual} -period {clocks[clock]['period']}")
+            lines.append(f"set_clock_latency -source -early {references[clock][early]:.4f} [get_clocks {virtual}]")
+            lines.append(f"set_clock_latency -source -late {references[clock][late]:.4f} [get_clocks {virtual}]")
+    for clock, real in (("clk", "clk"), ("ring_clk", "ring_clk"), (arguments.spine, "clk"), ("clk_mean", "clk"), ("ring_clk_mean", "ring_clk"),
+                        ("clk_mean_out", "clk"), ("ring_clk_mean_out", "ring_clk")):
+        lines.append(f"set_clock_uncertainty -setup {clocks[real]['setup']} [get_clocks {clock}]")
+        lines.append(f"set_clock_uncertainty -hold {clocks[real]['hold']} [get_clocks {clock}]")
+    lines.append("set_propagated_clock [get_clocks {clk ring_clk}]")
+    lines.append(f"set_timing_derate -early -cell_delay -net_delay {derates['early']}")
+    lines.append(f"set_timing_derate -late -cell_delay -net_delay {derates['late']}")
+    lines.append("set_timing_derate -early -cell_delay -cell_check 1.0 [get_cells u_block]")
+    lines.append("set_timing_derate -late -cell_delay -cell_check 1.0 [get_cells u_block]")
+    lines.append(f"set_driving_cell -lib_cell {arguments.driver} -pin Y [all_inputs]")
+    compared = {}
+    for bit, port in bits.items():
+        clock = port["clock"][bit]
+        if clock not in ("clk", "ring_clk"):
+            continue
+        budget = port_budget(entries, bit, clocks[clock]["period"] / 1000.0)
+        key = "input" if port["direction"] == "in" else "output"
+        if key not in budget:
+            raise Unreadable(f"no {key} budget for {bit}")
+        low, high = budget[key]
+        chosen = [f"{clock}_mean" + ("_out" if key == "output" else "")] + ([arguments.spine] if clock == "clk" and budget.get("specification") else [])
+        compared[bit] = {"references": chosen, "direction": key, "clock": clock}
+        command = "set_input_delay" if key == "input" else "set_output_delay"
+        for reference in chosen:
+            lines.append(f"{command} -clock {reference} -max {high:.4f} -add_delay [get_ports {{{bit}}}]")
+            lines.append(f"{command} -clock {reference} -min {low:.4f} -add_delay [get_ports {{{bit}}}]")
+        if key == "output":
+            lines.append(f"set_load {budget.get('load', 0.0)} [get_ports {{{bit}}}]")
+    with open(os.path.join(work, "harness.sdc"), "w") as channel:
+        channel.write("\n".join(lines) + "\n")
+
+    script = (f"# Generated by flow/scripts/check_views.py\nread_lef {technology}\n"
+              f"read_lef {os.path.abspath(os.path.join(arguments.views, arguments.design + '.lef'))}\n"
+              + "".join(f"read_liberty {path}\n" for path in libraries) + f"""read_liberty -max {os.path.abspath(os.path.join(arguments.views, f"{arguments.design}_{corner}.lib"))}
+read_liberty -min {os.path.abspath(os.path.join(arguments.views, f"{arguments.design}_{corner}_min.lib"))}
+read_verilog {os.path.abspath(os.path.join(work, "harness.v"))}
+link_design {arguments.design}_harness
+read_sdc {os.path.abspath(os.path.join(work, "harness.sdc"))}
+suppress_message STA 1010
+foreach port [concat [all_inputs] [all_outputs]] {{
+  set option [expr {{ [sta::port_direction $port] == "input" ? "-from" : "-to" }}]
+  foreach side {{max min}} {{
+    foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {{
+      if {{ [$end is_unconstrained] }} continue
+      set reference [expr {{ $option == "-from" ? [get_name [get_property $end startpoint_clock]] : [get_name [$end target_clk]] }}]
+      puts [format "slack\\t%s\\t%s\\t%s\\t%.4f" [get_full_name $port] $side $reference [expr {{ 1e12 * [$end slack] }}]]
+    }}
+  }}
+}}
+foreach clock {{clk ring_clk}} {{
+  set pin [get_pins u_block/$clock]
+  puts [format "driver\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+          [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
+}}
+foreach load {{{' '.join(str(load) for load in loads)}}} {{
+  set_load $load [all_outputs]
+  foreach port [all_outputs] {{
+    foreach transition {{rise fall}} {{
+      set late ""
+      set early ""
+      foreach end [find_timing_paths -path_delay min_max -${{transition}}_to $port -group_path_count 100 -endpoint_path_count 1] {{
+        set arrival [expr {{ 1e12 * [$end data_arrival_time] }}]
+        if {{ [$end min_max] == "max" && ($late == "" || $arrival > $late) }} {{ set late $arrival }}
+        if {{ [$end min_max] == "min" && ($early == "" || $arrival < $early) }} {{ set early $arrival }}
+      }}
+      if {{ $late != "" }} {{
+        puts [format "arrival\\t%s\\t%s\\t%s\\t%.4f\\t%.4f" [get_full_name $port] $load $transition $late $early]
+      }}
+    }}
+  }}
+}}
+puts "harness: done"
+""")
+    with open(os.path.join(work, "harness.tcl"), "w") as channel:
+        channel.write(script)
+    log = os.path.join(work, "harness.log")
+    with open(log, "w") as channel:
+        status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(work, "harness.tcl")],
+                                stdout=channel, stderr=subprocess.STDOUT, cwd=work).returncode
+    text = read(log)
+    if status != 0 or "harness: done" not in text or re.search(r"^\[ERROR|^Error", text, re.M):
+        raise Unreadable(f"{log}: the harness did not run to its end (exit {status})")
+    slacks = {}
+    arrivals = {}
+    drivers = {}
+    for line in text.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) == 5:
+            slacks.setdefault((fields[1], fields[2], fields[3]), []).append(float(fields[4]))
+        elif fields[0] == "arrival" and len(fields) == 6:
+            arrivals[(fields[1], float(fields[2]), fields[3])] = (float(fields[4]), float(fields[5]))
+        elif fields[0] == "driver" and len(fields) == 6:
+            drivers[fields[1]] = {"late": (float(fields[2]), float(fields[4])), "early": (float(fields[3]), float(fields[5]))}
+    if set(drivers) != {"clk", "ring_clk"}:
+        raise Unreadable(f"{log}: no driver arrival at the model's clock pins")
+    return compared, slacks, arrivals, drivers
+
+
+def flat_arrivals(path):
+    found = {}
+    libraries = []
+    technology = None
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] == "library" and len(fields) == 2:
+            libraries.append(fields[1])
+        elif fields[0] == "technology" and len(fields) == 2:
+            technology = fields[1]
+        elif fields[0] == "arrival":
+            if len(fields) != 6:
+                raise Unreadable(f"{path}: cannot read {line!r}")
+            found[(fields[1], float(fields[2]), fields[3])] = (float(fields[4]), float(fields[5]))
+    if not found:
+        raise Unreadable(f"{path}: no arrival lines")
+    if not libraries or not technology:
+        raise Unreadable(f"{path}: no cell libraries or technology LEF of the corner")
+    return found, libraries, technology
 
 
 def compare(report, arguments, ports, entries, clocks, derates):
-    spine = clocks[arguments.spine]
-    late, early = derates["late"], derates["early"]
     bits = {bit: port for port in ports for bit in port["bits"]}
-    for corner, signoff_corner in CORNERS.items():
-        loads = {}
-        for bit, port in bits.items():
-            if port["direction"] == "out":
-                loads[bit] = port_budget(entries, bit, 1.0).get("load", 0.0)
-        model = liberty_model(os.path.join(arguments.views, f"{arguments.design}_{corner}.lib"), arguments.design, loads)
-        # Output hold is read from the hold view, which the top loads with read_liberty -min
-        hold_model = liberty_model(os.path.join(arguments.views, f"{arguments.design}_{corner}_min.lib"), arguments.design, loads)
+    for corner in arguments.corners:
+        signoff_corner = CORNERS[corner]
+        model = liberty_model(os.path.join(arguments.views, f"{arguments.design}_{corner}.lib"), arguments.design)
+        hold_model = liberty_model(os.path.join(arguments.views, f"{arguments.design}_{corner}_min.lib"), arguments.design)
         timing_dir = os.path.join(arguments.signoff, "timing", MODE, signoff_corner)
-        slacks, references = signoff_facts(os.path.join(timing_dir, "sta.tsv"))
-        drivers = {clock: clock_input_delay(os.path.join(timing_dir, "setup.rpt"), clock) for clock in ("clk", "ring_clk")}
+        slacks, _ = signoff_facts(os.path.join(timing_dir, "sta.tsv"))
+        insertion, references = clock_report(os.path.join(arguments.clock_reports, f"clock_{corner}.txt"))
 
-        # Arcs a timing model needs
-        lacking = [bit for bit in bits if bit not in model]
-        report.line(not lacking, f"lib/{corner}/pins", f"{len(bits)} port bits, {len(lacking)} without a pin" + (f" ({', '.join(lacking[:8])})" if lacking else ""))
-        wrong = []
-        for bit, port in bits.items():
-            pin = model.get(bit)
-            clock = port["clock"][bit]
-            if not pin:
-                continue
-            kinds = {(arc["type"], arc["related"]) for arc in pin["arcs"]}
-            if clock == "" and not pin["clock"]:
-                wrong.append(f"{bit} not a clock pin")
-            elif clock in clocks and port["direction"] == "in":
-                wrong += [f"{bit} no {kind} from {clock}" for kind in ("setup_rising", "hold_rising") if (kind, clock) not in kinds]
-            elif clock in clocks:
-                if ("rising_edge", clock) not in kinds:
-                    wrong.append(f"{bit} no clock-to-output from {clock}")
-            if any(related not in ("", clock) for _, related in kinds) and clock in clocks:
-                wrong.append(f"{bit} has an arc from another clock")
-        report.line(not wrong, f"lib/{corner}/arcs", f"{len(wrong)} missing or misdirected arcs" + (f" ({'; '.join(wrong[:8])})" if wrong else ""))
+        # Arcs a timing model needs, in both views
+        for label, pins in (("", model), ("min/", hold_model)):
+            lacking = [bit for bit in bits if bit not in pins]
+            report.line(not lacking, f"lib/{corner}/{label}pins", f"{len(bits)} port bits, {len(lacking)} without a pin" + (f" ({', '.join(lacking[:8])})" if lacking else ""))
+            wrong = []
+            for bit, port in bits.items():
+                pin = pins.get(bit)
+                clock = port["clock"][bit]
+                if not pin:
+                    continue
+                kinds = {(arc["type"], arc["related"]) for arc in pin["arcs"]}
+                if clock == "" and not pin["clock"]:
+                    wrong.append(f"{bit} not a clock pin")
+                elif clock in clocks and port["direction"] == "in":
+                    wrong += [f"{bit} no {kind} from {clock}" for kind in ("setup_rising", "hold_rising") if (kind, clock) not in kinds]
+                elif clock in clocks:
+                    if ("rising_edge", clock) not in kinds:
+                        wrong.append(f"{bit} no clock-to-output from {clock}")
+                if any(related not in ("", clock) for _, related in kinds) and clock in clocks:
+                    wrong.append(f"{bit} has an arc from another clock")
+            report.line(not wrong, f"lib/{corner}/{label}arcs", f"{len(wrong)} missing or misdirected arcs" + (f" ({'; '.join(wrong[:8])})" if wrong else ""))
 
-        # Clock tree latency of the model, for the derates on input arcs
-        tree = {}
-        for name in ("clk", "ring_clk"):
-            arcs = {arc["type"]: arc.get("cell_rise") for arc in model.get(name, {}).get("arcs", [])}
-            if None in arcs.values() or not {"min_clock_tree_path", "max_clock_tree_path"} <= arcs.keys():
-                raise Unreadable(f"{arguments.views}: {name} of the {corner} model has no clock tree path")
-            tree[name] = (arcs["min_clock_tree_path"] + arcs["max_clock_tree_path"]) / 2
+        # Reference pins: the clock report's must be sign-off's
+        chosen = reference_pins(os.path.join(timing_dir, "sta.tsv"))
+        for clock, entry in references.items():
+            pin, nominal = chosen.get(clock, ("", float("nan")))
+            ok = pin == entry["pin"] and abs(nominal - entry["nominal"]) <= 0.05
+            report.line(ok, f"compare/{corner}/reference/{clock}", f"{entry['pin']} early {entry['early']:.2f} late {entry['late']:.2f} ps, "
+                        f"nominal {entry['nominal']:.2f} against sign-off's {pin} {nominal:.2f} ps")
 
+        # Harness against sign-off, port by port
+        flat, libraries, technology = flat_arrivals(os.path.join(arguments.arrivals, f"{arguments.design}_{corner}_arrivals.txt"))
+        loads = sorted({load for _, load, _ in flat})
+        compared, harness_slacks, harness_arrivals, harness_drivers = harness(arguments, corner, bits, entries, clocks, derates, references, loads, libraries, technology)
+
+        # Clock tree path attributes against the clock report: with the top's driver
+        # in front, as the harness times it, they must give the latest late and the
+        # earliest early arrival at the clock's sinks
         for clock in ("clk", "ring_clk"):
-            if clock not in references:
-                raise Unreadable(f"{timing_dir}/sta.tsv: no mean-arrival reference of {clock}")
-        if references["clk"] >= spine["latency"]:
-            raise Unreadable(f"{timing_dir}: clk's mean arrival {references['clk']:.1f} ps is not before the spine's {spine['latency']:.0f} ps, so its entries cannot be told apart")
+            driver = harness_drivers[clock]
+            for pins, label in ((model, ""), (hold_model, "min/")):
+                arcs = {arc["type"]: arc for arc in pins.get(clock, {}).get("arcs", [])}
+                for kind, side, measured in (("max_clock_tree_path", "late", insertion[clock]["late_max"]),
+                                             ("min_clock_tree_path", "early", insertion[clock]["early_min"])):
+                    if kind not in arcs or "cell_rise" not in arcs[kind]["tables"]:
+                        raise Unreadable(f"{arguments.views}: {clock} of the {corner} {label or 'setup '}view has no {kind} cell_rise")
+                    delay, slew = driver[side]
+                    value = pins[clock]["scale"] * table_at(arcs[kind]["tables"]["cell_rise"], slew, arguments.views)
+                    wanted = measured - delay
+                    report.line(abs(value - wanted) <= 1.0, f"lib/{corner}/{label}{clock}/{kind}",
+                                f"{value:.1f} ps at {slew:.1f} ps slew; clock report {measured:.1f} less the harness driver's {delay:.1f} = {wanted:.1f} ps "
+                                f"({value - wanted:+.1f}, bound 1 ps; rise edge, the fall table is not compared)")
 
         differences = []
-        skipped = {}
-        for bit, port in bits.items():
-            clock = port["clock"][bit]
-            budget = port_budget(entries, bit, clocks.get(clock, {}).get("period", 0.0) / 1000.0)
-            key = "input" if port["direction"] == "in" else "output"
-            if clock not in ("clk", "ring_clk"):
-                skipped.setdefault(f"no clocked budget (clock column '{clock or 'none'}')", []).append(bit)
-                continue
-            if not budget.get("specification"):
-                skipped.setdefault("budget is the project's own, not the specification's (scan is timed against the specification in shift)", []).append(bit)
-                continue
-            if key not in budget:
-                raise Unreadable(f"no {key} budget for {bit}")
-            low, high = budget[key]
-            # Times count from the block's clock pin, where the model starts.  Sign-off counts
-            # from the clock's source, ahead of the port's driving cell.
-            if clock == "clk":
-                outside = spine["latency"] - drivers[clock]
-                period, setup_margin, hold_margin = spine["period"], spine["setup"], spine["hold"]
-            else:
-                outside = references[clock] - drivers[clock]
-                period, setup_margin, hold_margin = clocks[clock]["period"], clocks[clock]["setup"], clocks[clock]["hold"]
-            arcs = {arc["type"]: arc for arc in model[bit]["arcs"]}
-            needed = {"input": ("setup_rising", "hold_rising"), "output": ("rising_edge",)}[key]
-            if any(kind not in arcs for kind in needed):
-                continue
-            latency = tree[clock]
-            checks = []
-            if key == "input":
-                setup = max(table(arcs["setup_rising"], "rise_constraint", "fall_constraint", bit))
-                hold = max(table(arcs["hold_rising"], "rise_constraint", "fall_constraint", bit))
-                setup_derated = late * (setup + latency) - early * latency
-                hold_derated = late * latency - early * (latency - hold)
-                checks.append(("setup", period - setup_margin - (outside + high) - setup_derated, "setup"))
-                # Sign-off lists each endpoint's worst hold, which for a clk input is the
-                # launch at clk's mean arrival, earlier than the spine's.
-                reference = references[clock] - drivers[clock]
-                checks.append(("hold", reference + low - clocks[clock]["hold"] - hold_derated, "hold"))
-            else:
-                edges = table(arcs["rising_edge"], "cell_rise", "cell_fall", bit)
-                checks.append(("setup", period + outside - setup_margin - high - late * max(edges), "output setup"))
-                hold_arcs = [arc for arc in hold_model.get(bit, {}).get("arcs", []) if arc["type"] == "rising_edge" and arc["related"] == clock]
-                if len(hold_arcs) != 1:
-                    raise Unreadable(f"{arguments.views}: {bit} has {len(hold_arcs)} clock-to-output arcs from {clock} in the {corner} hold view")
-                hold_edges = table(hold_arcs[0], "cell_rise", "cell_fall", bit)
-                checks.append(("hold", early * min(hold_edges) - (outside + hold_margin - low), "output hold"))
-            for side, implied, role in checks:
-                found = slacks.get((bit, role))
+        for bit, facts in compared.items():
+            for side, role in (("max", "setup"), ("min", "hold")):
+                signoff_role = role if facts["direction"] == "input" else f"output {role}"
+                found = slacks.get((bit, signoff_role))
                 if not found:
-                    raise Unreadable(f"{timing_dir}/sta.tsv: no {role} slack for {bit}")
-                if key == "output" and clock == "clk" and len(found) != 2:
-                    raise Unreadable(f"{timing_dir}/sta.tsv: {len(found)} {role} slacks for {bit}, not one for clk and one for {arguments.spine}")
-                # The spine's entry of an output is the later capture for setup and the
-                # later hold requirement, because clk's mean arrival comes before it.
-                signoff = (max if role == "output setup" else min)(found)
-                differences.append((implied - signoff, side, bit, implied, signoff))
-        for reason, names in skipped.items():
-            report.note(f"compare/{corner}", f"not compared, {reason}: {len(names)} ({', '.join(names[:4])}{', ...' if len(names) > 4 else ''})")
-
-        # Tolerance
-        # The model leaves out the driving cell that sign-off puts on every input, so
-        # a data input arrives that much later at sign-off.  That delay is bounded by
-        # the clock port's own driver, which carries more load than any data input.
-        # The model's clock-to-output also came out about 12 ps above a plain timing
-        # of the same path at SS, and its lumped arcs take the derates only as a whole.
-        tolerance = drivers["clk"] + 12.0
-        heaviest = max((model[bit]["capacitance"], bit) for bit, port in bits.items()
-                       if port["direction"] == "in" and port["clock"][bit] in ("clk", "ring_clk"))
-        report.line(heaviest[0] <= model["clk"]["capacitance"], f"compare/{corner}/tolerance",
-                    f"{tolerance:.1f} ps, the clock port's driver ({drivers['clk']:.1f} ps into {model['clk']['capacitance']:.1f} fF) "
-                    f"and 12 ps; heaviest data input {heaviest[1]} {heaviest[0]:.1f} fF")
-        for side in ("setup", "hold"):
-            for group in ("clk in", "clk out", "ring_clk in", "ring_clk out"):
-                chosen = [entry for entry in differences if entry[1] == side and f"{bits[entry[2]]['clock'][entry[2]]} {bits[entry[2]]['direction']}" == group]
-                if not chosen:
+                    raise Unreadable(f"{timing_dir}/sta.tsv: no {signoff_role} slack for {bit}")
+                if facts["direction"] == "input":
+                    # Sign-off lists each endpoint's worst path, so an input's entry is its worst reference
+                    mine = [value for reference in facts["references"] for value in harness_slacks.get((bit, side, reference), [])]
+                    if not mine:
+                        raise Unreadable(f"harness: no {role} slack for {bit}")
+                    differences.append((min(mine) - min(found), role, bit, "worst", min(mine), min(found)))
                     continue
-                chosen.sort(key=lambda entry: entry[0])
-                outside_tolerance = [entry for entry in chosen if abs(entry[0]) > tolerance]
-                for difference, _, bit, implied, signoff in outside_tolerance:
-                    print(f"FAIL compare/{corner}/{side}/{bit}: model {implied:.1f} ps, sign-off {signoff:.1f} ps, difference {difference:+.1f} ps")
-                low, high = chosen[0], chosen[-1]
-                report.line(not outside_tolerance, f"compare/{corner}/{side}/{group.replace(' ', '_')}",
-                            f"{len(chosen)} ports, {len(outside_tolerance)} beyond {tolerance:.1f} ps; model minus sign-off "
-                            f"{low[0]:+.1f} ({low[2]}) to {high[0]:+.1f} ps ({high[2]})")
-        for side in ("setup", "hold"):
-            chosen = [entry for entry in differences if entry[1] == side]
-            largest = max(chosen, key=lambda entry: abs(entry[0]))
-            print(f"WORST {corner} {side}: {largest[0]:+.1f} ps at {largest[2]} (model {largest[3]:.1f}, sign-off {largest[4]:.1f})")
+                if len(found) != len(facts["references"]):
+                    raise Unreadable(f"{timing_dir}/sta.tsv: {len(found)} {signoff_role} slacks for {bit}, not one for each of {facts['references']}")
+                # The spine is the later reference, so its output entry has the larger setup and the smaller hold slack
+                ordered = sorted(found, reverse=(role == "setup"))
+                for reference, signoff in zip([arguments.spine, "clk_mean_out"] if len(found) == 2 else facts["references"], ordered):
+                    mine = harness_slacks.get((bit, side, reference), [])
+                    if not mine:
+                        raise Unreadable(f"harness: no {role} slack for {bit} against {reference}")
+                    differences.append((min(mine) - signoff, role, bit, reference, min(mine), signoff))
+
+        for role in ("setup", "hold"):
+            for group in ("clk in", "clk out", "ring_clk in", "ring_clk out"):
+                chosen_entries = [entry for entry in differences if entry[1] == role and f"{bits[entry[2]]['clock'][entry[2]]} {bits[entry[2]]['direction']}" == group]
+                if not chosen_entries:
+                    continue
+                chosen_entries.sort(key=lambda entry: entry[0])
+                optimistic = [entry for entry in chosen_entries if entry[0] > arguments.optimism]
+                pessimistic = [entry for entry in chosen_entries if entry[0] < -arguments.pessimism]
+                for difference, _, bit, reference, mine, signoff in optimistic + pessimistic:
+                    print(f"FAIL compare/{corner}/{role}/{bit}: harness {mine:.1f} ps, sign-off {signoff:.1f} ps against {reference}, difference {difference:+.1f} ps")
+                low, high = chosen_entries[0], chosen_entries[-1]
+                report.line(not optimistic and not pessimistic, f"compare/{corner}/{role}/{group.replace(' ', '_')}",
+                            f"{len(chosen_entries)} slacks, harness minus sign-off {low[0]:+.1f} ({low[2]}, {low[3]}) to {high[0]:+.1f} ps ({high[2]}, {high[3]}); "
+                            f"bounds +{arguments.optimism:.1f} optimistic, -{arguments.pessimism:.1f} pessimistic")
+        # Output arrivals at the ends and middle of the load index: the setup view's
+        # latest may not come before the flat layout's, nor the hold view's earliest after it
+        for load in loads:
+            late_gaps = []
+            early_gaps = []
+            for key, (late, early) in flat.items():
+                if key[1] != load:
+                    continue
+                if key not in harness_arrivals:
+                    raise Unreadable(f"harness: no arrival at {key[0]} ({key[2]}) with {load} fF")
+                mine_late, mine_early = harness_arrivals[key]
+                late_gaps.append((late - mine_late, key[0], key[2]))
+                early_gaps.append((mine_early - early, key[0], key[2]))
+            worst_late = max(late_gaps)
+            worst_early = max(early_gaps)
+            report.line(worst_late[0] <= arguments.optimism and worst_early[0] <= arguments.optimism, f"compare/{corner}/arrival/{load:g}fF",
+                        f"{len(late_gaps)} output edges; the setup view's latest is at most {worst_late[0]:+.1f} ps early ({worst_late[1]} {worst_late[2]}), "
+                        f"the hold view's earliest at most {worst_early[0]:+.1f} ps late ({worst_early[1]} {worst_early[2]}); "
+                        f"spread {min(late_gaps)[0]:+.1f} and {min(early_gaps)[0]:+.1f} ps the other way")
+
+        for role in ("setup", "hold"):
+            chosen_entries = [entry for entry in differences if entry[1] == role]
+            largest = max(chosen_entries, key=lambda entry: entry[0])
+            print(f"WORST {corner} {role}: {largest[0]:+.1f} ps at {largest[2]} against {largest[3]} (harness {largest[4]:.1f}, sign-off {largest[5]:.1f})")
 
 
 def main():
@@ -602,6 +756,12 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--design", default="prach")
     parser.add_argument("--spine", default="clk_spine")
+    parser.add_argument("--clock-reports", default="build/reports", help="clock_slow.txt and clock_fast.txt of make clock-final")
+    parser.add_argument("--arrivals", default="build/reports/views", help="the flat output arrivals that make views writes")
+    parser.add_argument("--work", default="build/reports/views_check", help="harness netlist, SDC, script and log")
+    parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=list(CORNERS))
+    parser.add_argument("--optimism", type=float, default=2.0, help="ps by which the harness may show more slack than sign-off")
+    parser.add_argument("--pessimism", type=float, default=3.0, help="ps by which the harness may show less slack than sign-off")
     arguments = parser.parse_args()
     report = Report()
 
@@ -609,6 +769,10 @@ def main():
         ports = interface_ports(arguments.interface)
         entries, limits = budgets(arguments.config)
         clocks, derates = sdc_clocks(arguments.sdc)
+        driver = re.search(r"^set_driving_cell -lib_cell (\S+) -pin Y \[all_inputs\]", read(arguments.sdc), re.M)
+        if not driver:
+            raise Unreadable(f"{arguments.sdc}: no set_driving_cell -lib_cell ... -pin Y [all_inputs]")
+        arguments.driver = driver.group(1)
         spine = clocks.get(arguments.spine, {})
         if not {"period", "latency", "setup", "hold"} <= spine.keys() or not {"early", "late"} <= derates.keys():
             raise Unreadable(f"{arguments.sdc}: no period, source latency and uncertainties of {arguments.spine}, or no OCV derates")

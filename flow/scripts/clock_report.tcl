@@ -21,29 +21,7 @@ read_db $odb_file
 set parasitics [read_timing $sdc_file [expr { $spef == "" ? {} : [list "" $spef] }]]
 set block [ord::get_db_block]
 
-# Sinks: flop clock pins, then the macros' clock pins by their Liberty views
-set sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if { [[$inst getMaster] getType] != "BLOCK" } {
-    lappend sinks [list $pin flop]
-  }
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] != "BLOCK" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-    if { [llength $lib_pin] == 1 && [get_property $lib_pin is_clock] } {
-      if { [$iterm getNet] == "NULL" } {
-        error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-      }
-      lappend sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] macro]
-    }
-  }
-}
+set sinks [clock_sink_pins $block]
 
 # Arrivals of the rising edge; late is what setup sees, nominal is the mean of early and late
 set unclocked {}
@@ -94,9 +72,9 @@ lappend lines "Constraints  [file normalize $sdc_file], clocks propagated"
 lappend lines "Parasitics   $parasitics"
 lappend lines "Limits       insertion delay $latency_limit ps, skew $skew_limit ps, on late arrivals"
 lappend lines ""
-lappend lines "Late arrivals carry the SDC's 5% late derate. Nominal arrivals are the mean of"
-lappend lines "early and late, as the port budgets count them. Skew is the latest arrival less"
-lappend lines "the earliest. Times in ps."
+lappend lines "Late and early arrivals carry the SDC's 5% derates. Nominal arrivals are the"
+lappend lines "mean of early and late, as the port budgets count them. Skew is the latest"
+lappend lines "arrival less the earliest. Times in ps."
 lappend lines ""
 set format "%-9s %-8s %9s %10s %7s %7s %7s %6s  %s"
 lappend lines [format $format Clock Arrival "Flop pins" "Macro pins" Min Mean Max Skew Result]
@@ -104,12 +82,14 @@ lappend lines [format $format ----- ------- --------- ---------- --- ---- --- --
 foreach clock [lsort [dict keys $data]] {
   set entries [dict get $data $clock]
   set late {}
+  set early {}
   set nominal {}
   set flops 0
   set macro_pins 0
   foreach entry $entries {
     lassign $entry late_time early_time kind
     lappend late $late_time
+    lappend early $early_time
     lappend nominal [expr { ($late_time + $early_time) / 2 }]
     if { $kind == "macro" } {
       incr macro_pins
@@ -130,9 +110,11 @@ foreach clock [lsort [dict keys $data]] {
   }
   lappend lines [format $format $clock late $flops $macro_pins \
     [format %.1f $minimum] [format %.1f $mean] [format %.1f $maximum] [format %.1f $skew] $result]
-  lassign [statistics $nominal] minimum mean maximum
-  lappend lines [format $format "" nominal "" "" \
-    [format %.1f $minimum] [format %.1f $mean] [format %.1f $maximum] [format %.1f [expr { $maximum - $minimum }]] ""]
+  foreach {row values} [list early $early nominal $nominal] {
+    lassign [statistics $values] minimum mean maximum
+    lappend lines [format $format "" $row "" "" \
+      [format %.1f $minimum] [format %.1f $mean] [format %.1f $maximum] [format %.1f [expr { $maximum - $minimum }]] ""]
+  }
 }
 foreach clock {clk ring_clk} {
   if { ![dict exists $data $clock] } {
@@ -144,6 +126,25 @@ if { [llength $unclocked] } {
 }
 if { [llength $several] } {
   lappend failures "[llength $several] sinks see more than one clock: [lrange $several 0 9]"
+}
+
+# Port budgets' reference pins, as the mode SDC chooses them
+if { [llength [info commands at_mean_arrival]] } {
+  lappend lines ""
+  lappend lines "Reference pins of the port budgets (rising edge, ps)"
+  lappend lines [format "  %-9s %-48s %7s %7s %7s" Clock Pin Early Late Nominal]
+  foreach clock [lsort [dict keys $data]] {
+    set reference [at_mean_arrival $clock]
+    set at [lsearch -exact $reference -reference_pin]
+    if { $at < 0 } {
+      lappend failures "the mode SDC gives $clock no reference pin"
+      continue
+    }
+    set pin [lindex $reference [expr { $at + 1 }]]
+    set late [to_ps [get_property $pin arrival_max_rise]]
+    set early [to_ps [get_property $pin arrival_min_rise]]
+    lappend lines [format "  %-9s %-48s %7.2f %7.2f %7.2f" $clock [get_full_name $pin] $early $late [expr { ($early + $late) / 2 }]]
+  }
 }
 
 # Worst pins of each clock, by late arrival

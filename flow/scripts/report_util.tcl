@@ -89,3 +89,30 @@ proc stamp_file { path comment } {
   puts -nonewline $channel $body
   close $channel
 }
+
+# Clock sinks as {pin kind}: flop clock pins, then the macros' clock pins by their Liberty views
+proc clock_sink_pins { block } {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      lappend sinks [list $pin flop]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+      if { [llength $lib_pin] == 1 && [get_property $lib_pin is_clock] } {
+        if { [$iterm getNet] == "NULL" } {
+          error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        lappend sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] macro]
+      }
+    }
+  }
+  return $sinks
+}
