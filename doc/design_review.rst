@@ -3,23 +3,30 @@ Design review
 
 The plan was reviewed twice before design work by readers who had only the
 statement of work and the plan. They worked concrete cases through it and
-reported only faults they could show. Each row gives the failing case, the
-fix now in the specification, and the test or run that covers it. Bench runs
-are the ``+test=`` runs of ``tb/prach_tb.sv``; model checks are those of
+reported only faults they could show. Each row gives the failing case as it
+was found, the fix now in the specification, the test or run that covers it,
+and its state on release 1.0 (run 9, commit ``4046ebb``). Bench runs are the
+``+test=`` runs of ``tb/prach_tb.sv``; model checks are those of
 ``python3 model/prach_model.py --check``.
+
+Run 9's sign-off ran all twelve bench runs on the RTL, with its assertions
+on, and on the synthesized and the final netlist, and every run passed. The
+model checks are not part of ``make signoff``. They run in CI, and all nine
+pass on ``4046ebb``.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 8 26 24 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - Pass A read word m+32 for every m, so for m = 3 to 15 it took words
        0 to 12 of the next block (never-written words for block 5), and lane
@@ -28,9 +35,10 @@ First review
      - serious
      - Word m+32 is read only for m <= 2, and every input with k >= 139 is
        zero at the corner turn, data and coefficient.
-     - model check of the read range; assertion in ``prach_transform`` that
-       pass A never reads past word 34; every bench run compares against
-       vectors whose blocks differ
+     - model check ``reads``, the assertion in ``prach_transform`` that pass
+       A never reads past word 34, and every bench run, since each compares
+       against vectors whose blocks differ
+     - Closed, passes on run 9
    * - R2
      - Ingest reopened only when sweep 2 read the last block of the last
        root, which a dropped sweep 2 never does, so an occasion without a
@@ -39,6 +47,7 @@ First review
      - Ingest reopens once the last pass A read of the occasion is issued,
        from sweep 2 or from sweep 1 when sweep 2 is dropped.
      - run ``two_occasions``
+     - Closed, passes on run 9
    * - R3
      - With a commit toggle, ring writes made after a commit but before the
        occasion boundary were loaded as committed, a write in the load cycle
@@ -49,6 +58,7 @@ First review
        refused until the acknowledge falls; status by a second four-phase
        handshake with sticky bits.
      - run ``ring``
+     - Closed, passes on run 9
    * - R4
      - With a toggle, a ring reset after one commit looked like a commit of
        the defaults, after two commits like none, and a core reset reloaded
@@ -57,15 +67,19 @@ First review
      - The handshake of R3. A request that falls with a ring reset is
        ignored, a request pending when a core reset ends is served, and the
        core runs unconfigured on defaults after its reset.
-     - runs ``core_reset``, ``ring_reset`` and ``resets_min``
+     - runs ``core_reset``, ``ring_reset`` and ``resets_min`` (seeds 1
+       and 2)
+     - Closed, passes on run 9
    * - R5
      - The core was sized on the cell area after repair, so 225 x 160 um gave
        40% to 43% at the start instead of 46%.
      - serious
      - Core area = (synthesized scan netlist cell area + 7,022 um2 of
-       macros) / 0.46 at 1.4:1.
-     - floorplan script; the CI floorplan check prints the starting
-       utilization
+       macros) / 0.46 at 1.4:1. The outline was sized so at RTL freeze and
+       has been fixed since at 209.088 x 151.2 um.
+     - the CI floorplan check, which gives 46.04% on run 9 (46 +/- 0.5%
+       allowed)
+     - Closed
    * - R6
      - Two ingest RAM pairs stacked need 172 um of height against a core of
        about 150 um, so the west zone spilled over half the width and could
@@ -73,17 +87,21 @@ First review
      - serious
      - The pairs stand side by side and staggered, south pair at the west
        end and north pair next to it, with the reference and rotators in the
-       pockets and the banks from about x = 120 um.
-     - placement picture and density map in ``runs/``; CI check of macro
-       positions and orientations
+       pockets and the banks from x = 130 um.
+     - the CI check of macro positions and orientations, which passes on
+       run 9's placed database, and run 9's layout picture in ``runs/img/``
+     - Closed
    * - R7
      - A hand-built trunk with about a hundred inferred clock gates gave
        84 ps of skew on ASAP7, over the 80 ps limit.
      - serious
      - The tree builder builds the whole tree, clock wires are estimated on
-       M5, and the macro clock pins hang on the register tree.
-     - flow clock tree settings; our own insertion and skew measurement over
-       every flop and macro pin at SS and FF in the first full pass
+       M5, and the macro clock pins hang on the register tree, each behind a
+       buffer of its own since run 7.
+     - our clock report on run 9's extracted layout (``make clock-final``),
+       301.3 to 346.3 ps at SS (skew 45.0 ps) and 186.9 to 224.0 ps at FF
+       (skew 37.1 ps) over the 9,034 flop and 16 macro clock pins of ``clk``
+     - Closed, within 350 ps and 80 ps
    * - R8
      - Rotating 30000 + j30000 at reference phase 17 gives I = 42422, and
        (32767 - (-32768)) / 2 rounds to 32768, both outside 16 bits.
@@ -91,62 +109,79 @@ First review
      - Saturation to [-32767, 32767] at every rounding point, in the model
        and the RTL.
      - run ``fullscale``
+     - Closed, passes on run 9
    * - R9
      - The accumulator can never saturate: 24 terms of at most 2^19 reach
        12,582,912.
      - minor
      - The saturating adder stays and its branch is excluded from coverage
        with this derivation; a full-scale run replaces a saturation run.
-     - coverage exclusion; run ``fullscale``
+     - sign-off coverage on run 9, where the exclusion matches its two
+       points and lines and branches are at 100%, and run ``fullscale``
+     - Closed
    * - R10
      - Each word holds both frames, which doubled the wires into the lane
        permutation.
      - minor
      - The frame select stands beside each bank's read pins.
-     - transform RTL; placed timing of the bank-to-lane paths
+     - sign-off setup at SS on run 9. The lane registers keep at least
+       +357.2 ps, and no timing exception touches the bank paths.
+     - Closed
    * - R11
      - ``m_axis_rpt_tready`` cannot be registered at the pin, since a
        registered master must use it in the same cycle.
      - minor
-     - The path is stated, 443 ps available, about 170 ps needed.
-     - port timing in sign-off
+     - The path is stated. It has 443 - (350 - L) ps for an insertion
+       delay L of our tree (second review, S1) and needs about 170 ps.
+     - sign-off port timing on run 9, +4.3 ps of setup at SS against the
+       spine clock (to ``u_report.count[4]_reg``)
+     - Closed
    * - R12
      - ``est + (phase >>> 2) - (est >>> 2)`` differs from the required update
        in a quarter of cases.
      - minor
      - The difference is formed before the shift, and the model fixes the
        function.
-     - model check of the counter-example; every bench run with a preamble
+     - model check ``doppler``, which holds the counter-example, and every
+       bench run with a preamble
+     - Closed, passes on run 9
    * - R13
      - A fixed 16-root workload cannot hold at ``LANES = 2``.
      - minor
      - The workload uses ``ROOTS_MAX`` roots.
-     - run ``workload``
+     - run ``workload``, 147,904 cycles an occasion on run 9 against the
+       limit of 159,375
+     - Closed
    * - R14
      - Insertion delay and skew as sign-off goals would count registers
        only, not macro clock pins.
      - not adopted
      - Our own script measures every flop and macro pin at both corners.
-     - own clock measurement script
+     - our clock report on run 9 (R7)
+     - Closed, not adopted
    * - R15
      - A cell count of 50,000 as a limit.
      - not adopted
      - The count is an estimate; the ceiling stays at twice it, and
        ``LANES`` is set from the first synthesis.
-     - synthesis record in ``runs/``
+     - synthesis record (*First synthesis and the lane count*). Run 9 has
+       47,634 cells by sign-off's count (50,928 synthesized), against a
+       ceiling of 100,000.
+     - Closed, not adopted
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 8 26 24 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - S1
      - Port delays counted from our own clock arrival ignore the neighbours'
        350 ps spine latency. With our tree at 250 ps the real
@@ -154,7 +189,9 @@ Second review
      - serious
      - Every ingest and report port is also constrained against a virtual
        clock that carries the spine latency, so both references are timed.
-     - the functional SDC; sign-off timing
+     - ``clk_spine`` in the functional SDC, and sign-off timing on run 9,
+       where every port meets setup and hold against both clocks
+     - Closed
    * - S2
      - The delayed writes of pass A(n) overlap the reads of pass C(n-1) in
        the same banks, and a read of the word being written has no defined
@@ -163,7 +200,9 @@ Second review
      - Latency at most 32 cycles, and pass C reads addresses 0 to 31 first
        while pass A writes 32 to 63. The register file model returns X on a
        collision.
-     - model check over the schedule; the register file model in every run
+     - model check ``schedule``, and the register file model, which returns
+       X on a collision in every bench run
+     - Closed, passes on run 9
    * - S3
      - A strobe that arrives while ingest is stalled by report backpressure
        was either dropped or kept, depending on the reading, and a dropped
@@ -173,6 +212,7 @@ Second review
        deep while the block is not ready, and a second one sets the
        overrun flag.
      - runs ``backpressure`` and ``ingest_error``
+     - Closed, passes on run 9
    * - S4
      - With occasions overlapping, "next occasion boundary" could mean the
        strobe or the start of processing, and the two readings apply a
@@ -181,6 +221,7 @@ Second review
      - The boundary is the start of an occasion's processing, and the root
        slot and index travel with each root's results.
      - run ``ring``
+     - Closed, passes on run 9
    * - S5
      - A reset of the sending domain clears a request and its data on one
        edge while the receiver's synchronizer still shows the request high,
@@ -189,6 +230,7 @@ Second review
      - The receiver captures two cycles after the rise and uses the data only
        if the request is still high four cycles after the capture.
      - runs ``ring_reset`` and ``resets_min``
+     - Closed, passes on run 9
 
 Review of the two-lane change
 -----------------------------
@@ -203,13 +245,14 @@ worked through exhaustively and held.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 8 26 24 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - T1
      - The text released the ingest RAMs after the last pass A of sweep 1
        when sweep 2 is dropped. With one root and no peak, A(24) and A(25)
@@ -218,26 +261,30 @@ worked through exhaustively and held.
      - serious (text)
      - The specification and interface now release after the last sweep-2
        pass A, or once the drop is decided. The RTL already did this.
-     - runs ``two_occasions`` and ``nodetect``; the ingest assertion
+     - runs ``two_occasions`` and ``nodetect``, and the ingest assertion
        against reads outside a held occasion
+     - Closed, passes on run 9
    * - T2
      - Four passes of sweep 2, not two, are issued before the peaks are
        known.
      - minor
      - The specification lists A(n+1), B(n+1), A(n+2) and C(n+1).
      - run ``two_occasions``
+     - Closed, passes on run 9
    * - T3
      - Lane numbering of four lanes was left in the corner-turn and
        recursion text.
      - minor
      - The text says word position.
      - model check ``reads``
+     - Closed, passes in CI
    * - T4
      - The read-during-write rule did not mention pass B reading and writing
        the same banks in its own slot.
      - minor
      - Stated: the two meet only within one group, at a latency below 2.
      - model check ``schedule``
+     - Closed, passes in CI
 
 Review of the clock-structure change
 -------------------------------------
@@ -251,15 +298,22 @@ reader who had no part in the change worked it through on the replayed clock
 tree database of the clock insertion record (SS and TT Liberty, parasitics
 estimated from placement, before timing repair).
 
+Run 3 took the change in full and was stopped after its tree stage. The gate
+sizing and the feeds from early tree nets were then taken out again (C1).
+The flattened gating, the removal of the delay buffers and the balance stayed,
+and release 1.0 has them (83 gates moved to one level, 122 gates of
+``ICGx1`` after the split of run 7).
+
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 8 26 24 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - C1
      - ``clock_taps.tcl`` hangs three gates straight on level-1 nets of the
        register tree, with no buffer at the gate. At TT the slew at
@@ -276,8 +330,11 @@ estimated from placement, before timing repair).
        insertion delay*). Before they return, every tapped gate gets a
        buffer of its own at the gate, or a net whose slew at the nearest pin
        is over the limit is refused.
-     - sign-off clocks check on the final layout; a replay of the tree stage
-       that lists the TT slew of every gate, flop and macro clock pin
+     - sign-off ``clocks`` check on run 9 for the flop and macro clock
+       pins. It does not count the gates' CLK pins, which a timing query on
+       run 9's final layout and sign-off parasitics puts at 18.0 ps at most
+       at TT and 23.8 ps at SS (``_87544__split1``).
+     - Closed, no taps in the flow
    * - C2
      - Seven flops on one leaf (``u_transform.tag[5..12]_reg``, net
        ``clknet_1_0__leaf__45818_``) have 61.9 to 63.7 ps of clock-pin slew
@@ -286,9 +343,17 @@ estimated from placement, before timing repair).
        run 2 (20 flops up to 94.4 ps and 9 macro pins up to 109.5 ps at TT,
        now 35.8 ps at the worst macro pin).
      - minor
-     - Open. Split or re-drive that leaf. The balance pads by arrival only
-       and never by slew.
-     - sign-off clocks check; the same replay listing
+     - Nothing was changed for this leaf. The excess showed only in the
+       replay, on placement estimates before repair. On routed layouts with
+       extracted parasitics the same flops stayed under the limit (38.1 ps
+       at TT in run 2's sign-off). On run 9 they hang on
+       ``clknet_1_0__leaf__45824_`` (14 loads, driven by a ``BUFx16f``), and
+       the ECO found no clock net over its 65 ps at SS. The balance still
+       pads by arrival only and never by slew.
+     - sign-off ``clocks`` check on run 9, worst clock pin 58.6 ps at TT
+       and none of 9,173 over 60 ps
+     - Closed. The leaf's worst is 48.8 ps at TT on run 9
+       (``u_transform.tag[9]_reg``), against 60 ps.
    * - C3
      - The AND of the two enables adds 26.8 ps to the enable of every moved
        gate, and the gates' clock pins now come early. For ``_87512_`` the
@@ -299,12 +364,14 @@ estimated from placement, before timing repair).
        stopped before timing repair, so whether repair closes these paths is
        not known.
      - minor
-     - Timing repair after the balance (``cts_post.tcl``) must close the
-       gating checks; with run 2's tree it did at the tree and global route
-       stages. If it cannot, the engine enable should be
-       merged into each gate's enable logic before mapping, so that the AND
-       is not the last stage.
-     - setup and gating slack at SS in the full run
+     - Timing repair after the balance (``cts_post.tcl``) and at the later
+       stages closes the gating checks, so the enable logic was left as it
+       is. On run 9, 99 of the 122 gates still take their enable from the
+       AND.
+     - sign-off setup at SS on run 9, where the worst of the 122 gate
+       enables keeps +16.4 ps (``_87489_``, from
+       ``u_detector.pick_sum[0]_reg``)
+     - Closed
 
 The rest held. In every mode the flattened gating gives the same pulses. Both
 latches are open while their clock is low and close on its rising edge, so in
@@ -348,13 +415,14 @@ assumes a neighbour that is 130 ps slower than the cells allow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 36 22
+   :widths: 4 24 8 30 20 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - S1
      - Every output launched by our tree must reach the port after 358 ps at
        FF. Run 4's tree launches the report outputs at about 210 ps at FF
@@ -373,6 +441,7 @@ assumes a neighbour that is 130 ps slower than the cells allow.
        of our tree (balance floor of 379 ps, derived in the specification),
        and hold buffers carry the outputs past 358 ps at FF; the worst holds
        by +0.2 ps.
-     - sign-off timing against ``clk_spine`` at SS and FF; ``make
+     - sign-off timing against ``clk_spine`` at SS and FF, and ``make
        spine-window``, which checks each bound by timing at it and 1 ps
-       beyond
+       beyond. Both pass on run 9 with run 8's figures.
+     - Closed

@@ -49,9 +49,10 @@ GDS copy opens its own OpenROAD session and loads only what it needs.
    * - Liberty
      - ``prach_slow.lib``
      - SS (0.63 V, 100 C), mode ``func``
-     - ``write_timing_model`` in a session with only the SS Liberty and the
-       macros' typical views, reading the SS SPEF below and ``func.sdc``
-       without its ``set_driving_cell`` lines
+     - characterized on the final layout in a session with only the SS
+       Liberty and the macros' typical views, the SS SPEF below and
+       ``func.sdc`` (see Timing views below); clock-to-output at the latest
+       arrival
    * - Liberty
      - ``prach_fast.lib``
      - FF (0.77 V, 0 C), mode ``func``
@@ -59,11 +60,10 @@ GDS copy opens its own OpenROAD session and loads only what it needs.
    * - Liberty for hold
      - ``prach_slow_min.lib``, ``prach_fast_min.lib``
      - SS and FF, mode ``func``
-     - written in the same session as the corner's model: a copy of the
-       model whose clock-to-output tables are lowered, output by output, so
-       that at the port's 5 fF load they give the earliest arrival at the
-       port, timed without derates. Read them with ``read_liberty -min``
-       and the models above with ``-max``
+     - written in the same session as the corner's model, with
+       clock-to-output at the earliest arrival and the smallest pin
+       capacitance. Read them with ``read_liberty -min`` and the models
+       above with ``-max``
    * - Netlist
      - ``prach.v``
      - none
@@ -99,8 +99,45 @@ pins are ``u_doppler.earlier[23][29]_reg/CLK`` (``clk``) and
 ``u_ring.in_data[5]_reg/CLK`` (``ring_clk``) in ``func``, and
 ``u_ingest.tdata_q[123]_reg/CLK`` and ``u_ring.roots[48]_reg/CLK`` in
 ``shift``. The views need no file from outside ``build/views`` and the kit.
-The Liberty models leave out the driving cell of the clock ports. If it were
-kept, its delay would be counted into every arc.
+Timing views
+~~~~~~~~~~~~
+
+The Liberty models are characterized on the extracted layout, one corner a
+session, with the clocks, case analysis, exceptions and derates of
+``func.sdc``. Each clocked port is timed from time zero at its pin: the
+setup and hold margin that a data edge at an input needs against the clock
+edge at the clock pin, the latest and earliest clock-to-output of each
+output, and the insertion delay of each clock. The tables run over a clock
+pin slew of 20, 50 and 100 ps, a data pin slew of 5 to 80 ps and an output
+load of 1 to 20 fF. The input pins carry the capacitance of the whole port
+net, wire and gates.
+
+An ideal ramp at a pin is not what a driver gives. Into the long wire of the
+``clk`` pin, the SDC's ``BUFx4_ASAP7_75t_L`` puts the sinks about 14 ps
+later at SS than a ramp of the same slew at the pin does. Each table is
+therefore shifted by one figure. With that driver on every input and 5 fF
+on every output, the same times are taken from the ports' sources, and the
+shift makes a timer that computes the driver into the pin capacitance, as
+for any Liberty pin, give exactly those times. Run 10's shifts lie between
+-5.8 and +4.2 ps at SS and between -4.5 and +3.1 ps at FF. Away from that driver and load the tables follow the
+ramp characterization.
+
+The models carry the block's own on-chip variation (5% early and late on
+cells and nets, 10% on the typical-only macros). The top must therefore put
+a derate of 1.0 on the block instance and keep its own derates on its cells
+and nets:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay -cell_check 1.0 [get_cells u_prach]
+   set_timing_derate -late -cell_delay -cell_check 1.0 [get_cells u_prach]
+
+The top's clock uncertainty applies at our pins, as it does at any register
+of its own. The setup and hold views hold the same setup and hold
+constraints and clock tree paths, and differ only in clock-to-output and
+pin capacitance. ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode``
+have pins without arcs: the resets enter two-flop synchronizers (see Resets)
+and the scan controls are static in ``func``.
 
 The kit has no layout for the two SRAM macros, so ``prach.gds`` places the
 ten macro instances as references to ``fakeram_256x128`` (4) and
@@ -377,12 +414,16 @@ with extracted parasitics and ``func.sdc`` (for example ``make clock-reports
 SPEF=build/views/prach_slow.spef``). It writes
 ``build/reports/clock_slow.txt`` and ``clock_fast.txt``. *Late* arrivals
 carry the SDC's 5% late derate and are the ones that the limits apply to.
-*Nominal* arrivals are the mean of early and late, which is what the port
-budgets count from. Skew is the latest sink less the earliest.
+*Early* arrivals carry the 5% early derate. *Nominal* arrivals are the mean
+of early and late, which is what the port budgets count from. Skew is the
+latest sink less the earliest. The report also names the reference pin of
+each clock's port budgets with its early and late arrival.
 
 Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
 ``runs/reports/release_1.0_clock_slow.txt`` and
-``release_1.0_clock_fast.txt``). Times in ps:
+``release_1.0_clock_fast.txt``). The early rows come from the same layout
+in run 10, whose clock report adds them (``runs/reports/run10_clock_slow.txt``
+and ``run10_clock_fast.txt``). Times in ps:
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +447,14 @@ Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
    * - ``clk``
      -
      - SS
+     - early
+     - 254.0
+     - 275.3
+     - 295.3
+     - 41.3
+   * - ``clk``
+     -
+     - SS
      - nominal
      - 277.6
      - 301.4
@@ -419,6 +468,14 @@ Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
      - 204.8
      - 224.0
      - 37.1
+   * - ``clk``
+     -
+     - FF
+     - early
+     - 158.6
+     - 173.1
+     - 187.4
+     - 28.9
    * - ``clk``
      -
      - FF
@@ -438,6 +495,14 @@ Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
    * - ``ring_clk``
      -
      - SS
+     - early
+     - 113.9
+     - 118.2
+     - 131.7
+     - 17.9
+   * - ``ring_clk``
+     -
+     - SS
      - nominal
      - 124.2
      - 129.2
@@ -451,6 +516,14 @@ Run 9, final layout after ``make eco-vt``, ``make clock-reports`` (copies in
      - 86.6
      - 92.4
      - 10.1
+   * - ``ring_clk``
+     -
+     - FF
+     - early
+     - 70.0
+     - 73.4
+     - 78.7
+     - 8.7
    * - ``ring_clk``
      -
      - FF
@@ -469,13 +542,54 @@ inside the range (316.7 to 344.3 ps late at SS, 191.9 to 218.4 ps at FF), so
 the typical-only macro views do not set any figure of the table.
 
 The Liberty models also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` for both clocks. OpenSTA's model writer sets them,
-and they are not counted over the same sinks and derates as the table (run
-8, ``clk``: 245.5 to 333.0 ps at SS, 158.6 to 216.0 ps at FF). Budget with
-the table above.
+``max_clock_tree_path`` for both clocks, for a top's clock tree tool that
+balances our pins. They count over the same sinks as the table, from the
+block's pin, as tables over the slew at the pin. ``max_clock_tree_path`` is
+the latest late arrival and ``min_clock_tree_path`` the earliest early
+arrival, both with the SDC's derates. Added to the delay that the top's
+timer computes for its driver into our pin capacitance, they give the
+table's late maximum and early minimum. ``make views-check`` compares
+them with the clock report and fails beyond 1 ps. Run 10, with the SDC's
+driver into the pin capacitance (ps):
 
-The ``clk`` pin presents 13.2 fF at SS and 14.1 fF at FF, and ``ring_clk``
-10.7 fF and 11.7 fF (run 9 Liberty models).
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Driver, early and late
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+     - Table, early minimum and late maximum
+   * - ``clk``
+     - SS
+     - 17.3, 20.8
+     - 236.8
+     - 325.5
+     - 254.0, 346.3
+   * - ``clk``
+     - FF
+     - 8.8, 10.5
+     - 149.8
+     - 213.5
+     - 158.6, 224.0
+   * - ``ring_clk``
+     - SS
+     - 14.0, 17.3
+     - 99.9
+     - 139.1
+     - 113.9, 156.5
+   * - ``ring_clk``
+     - FF
+     - 7.3, 8.9
+     - 62.8
+     - 83.4
+     - 70.0, 92.4
+
+The ``clk`` pin presents 13.2 fF at SS and 14.1 fF at FF in the setup
+views, and 11.9 fF and 12.8 fF in the hold views. ``ring_clk`` presents
+10.7 fF and 11.7 fF, and 9.5 fF and 10.4 fF (run 10 Liberty models). These
+are the whole pin nets, wire and gates.
 
 Port timing model
 -----------------
@@ -578,7 +692,8 @@ They give setup and hold to the ``clk`` and ``ring_clk`` pins and
 clock-to-output from them. The top times the paths between instances and
 neighbours with these arcs and its own spine, reading the models with
 ``read_liberty -max`` and the hold models (``prach_slow_min.lib``,
-``prach_fast_min.lib``) with ``read_liberty -min``. ``m_axis_rpt_tready`` is the
+``prach_fast_min.lib``) with ``read_liberty -min``, and with a derate of 1.0
+on the block instance (see Timing views). ``m_axis_rpt_tready`` is the
 only input that goes through logic before a register. At SS it has
 941 - 470 - 28 = 443 ps inside the block when our tree is at 350 ps, and
 443 - (350 - L) ps for a tree of insertion delay L (Bradano-PRACH
@@ -935,24 +1050,58 @@ Views check
 
 ``make views-check`` compares the pins of the LEF abstract with the port
 table of the Bradano-PRACH interface (name, direction, width and edge). It
-also compares the arcs of the Liberty models with the port slacks that
-sign-off reports.
+then times the Liberty models the way a top uses them and compares the
+result with sign-off, port by port.
 
-The model that ``write_timing_model`` writes has one clock-to-output arc per
-output, from the latest path, so on its own it overstated the outputs' hold
-at the top by 28 to 41 ps at FF and 46 to 96 ps at SS on run 8's layout. That is why
-the views include the hold models, and the check compares output hold
-against them. It counts a difference larger than the clock port's driver
-delay plus 12 ps as a failure (40.8 ps at SS, 28.2 ps at FF), because the
-models leave out the drivers that sign-off puts on the ports, and their
-arcs came out about 12 ps above a plain timing of the same path.
+The harness is a netlist that holds the block as one cell, read by
+OpenROAD with the LEF abstract, the corner's setup view (``read_liberty
+-max``) and hold view (``-min``). Every input gets the SDC's driving cell
+(``BUFx4_ASAP7_75t_L``), every output the budget's 5 fF, and the clock
+ports are propagated through their drivers. The SDC derates stay on the
+harness and the block instance takes 1.0, as Timing views above asks of the
+top. The spine is the 350 ps virtual clock of ``func.sdc``. The reference
+pins that our SDC chooses inside the block become virtual clocks at those
+pins' early and late arrivals, taken from the clock report and held to
+sign-off's choice of pin and nominal arrival. Each clocked port then gets
+the budgets of the specification (the project's own 40% for the scan
+ports) against the same references as in ``func.sdc``, and its setup and
+hold slack is compared with sign-off's at the same corner and reference.
+Output slacks are compared for each reference. For an input, sign-off
+lists only the worst reference, which is our mean arrival for hold and the
+spine for setup, and the harness is compared with that.
 
-In run 9 the check passed
-31 items and failed none. Every interface port is a LEF pin with its
-direction and edge, and VDD and VSS are on M9 only. Setup differs from
-sign-off by at most +29.0 ps (``m_axis_rpt_tready`` at SS, model 33.3 ps,
-sign-off 4.3 ps), input hold by at most +19.8 ps, and output hold by
-+8.0 ps at SS and +8.3 ps at FF on every output. The clocks, the two
-asynchronous resets, ``scan_en``, ``scan_mode`` and the 34 scan ports are
-not compared, because no budget of the specification times them in
-``func``.
+The check fails where the harness shows more than 2 ps more slack than
+sign-off, or more than 3 ps less. The 3 ps of pessimism come from how
+sign-off lists slack. The model takes each input's worst register, while
+sign-off lists a register under an input only when that input starts the
+register's own worst path. ``s_axis_ing_tvalid`` reaches
+``u_ingest.tready_q_reg`` with 121.0 ps of hold slack at SS, but that
+register's worst hold path starts elsewhere, so sign-off's figure for the
+input is 123.2 ps from ``u_ingest.tvalid_q_reg``. The harness also times
+every output at the ends and middle of the load index (1, 5 and 20 fF)
+and compares its latest and earliest arrival with the flat layout timed at
+that load in the characterization session. It compares the clock tree
+paths with the clock report, as in Clocks above, within 1 ps.
+
+In run 10 the check passed 59 items and failed none. Every ingest, report
+and ring port agrees with sign-off within 0.1 ps at SS and FF, except the
+hold of ``s_axis_ing_tvalid`` (2.2 ps less slack at SS, 1.3 ps at FF, the
+listing above) and of ``m_axis_rpt_tready`` at FF (0.5 ps less, the same
+cause). The 32 scan ports of ``clk`` show 0.6 ps more setup slack than sign-off,
+because the harness takes their budget as 40% of the period (376.4 ps)
+while ``func.sdc`` rounds it up to 377 ps. The output arrivals
+agree within 0.1 ps at 1, 5 and 20 fF at both corners, so the hold views
+hold over the whole load index of 1 to 20 fF. The check failed, as it
+should, on a copy of the models whose delay and constraint tables were all
+lowered by 3 ps (37 items, every setup group by +3.0 to +3.6 ps).
+``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode`` have no arcs and are
+not compared.
+
+The views of release 1.0 came from OpenSTA's ``write_timing_model``, which
+left out the derates, counted its arcs from an ideal ramp at the pins and
+gave outputs one clock-to-output arc from the latest path. Against
+sign-off those models promised up to 29.0 ps more setup slack at SS
+(``m_axis_rpt_tready``), up to 19.8 ps more input hold slack and 8.3 ps
+more output hold slack at FF (run 9, ``runs/reports/release_1.0_views_check.txt``),
+and their clock tree paths (245.5 to 333.0 ps at SS) did not match the
+clock table.

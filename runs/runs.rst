@@ -170,8 +170,19 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC; ``SIGNOFF PASS``
      - 66,328 standard cells
      - 9,094
+   * - run 10, timing views on run 9's layout
+     - ``a061b3a`` on run 9's database
+     - ``make views``, ``make clock-reports``, ``make views-check``
+     - as run 9
+     - as run 9
+     - as run 9
+     - as run 9
+     - as run 9; views check 59 of 59
+     - as run 9
+     - as run 9
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
-``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``.
+``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
+``run10_views.rst``.

@@ -68,7 +68,7 @@ another (table in `runs/runs.rst`). Run 9 repeated run 8
 | DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 9, sign-off |
 | Power | | 84.1 mW | run 9, sign-off `power` |
 | Spine latency | ports meet setup and hold against the neighbours' spine at 350 ps | window SS 305.8 to 354.3 ps, FF 149.1 to 350.2 ps | run 9, `make spine-window` |
-| Views | LEF pins as the interface table, Liberty arcs as sign-off's port slacks | 31 of 31 items pass, output hold from the hold views within 8.3 ps | run 9, `make views-check` |
+| Views | LEF pins as the interface table; Liberty models timed in a harness within 2 ps of sign-off's port slacks on the optimistic side; clock tree paths within 1 ps of the clock table | 59 of 59 items pass: at most 0.6 ps more slack than sign-off (scan budget rounding), at most 2.2 ps less; clock tree paths within 0.1 ps | run 10 (views of `a061b3a` on run 9's layout), `make views-check` |
 
 ## What is closed and what is open
 
@@ -108,10 +108,14 @@ Open:
   seven outputs within 2 ps after `make eco-vt`, so the spine can come at
   most 0.2 ps later than 350 ps at FF.
 - Setup at SS is +2.5 ps.
-- The Liberty views hold one clock-to-output arc per output, from the
-  latest path. The hold views (`prach_<corner>_min.lib`) lower each output's
-  arcs to its earliest arrival at the 5 fF load of the budget, so at other
-  loads they are an approximation.
+- Release 1.0.1 is not cut yet. The new timing views (run 10) were made
+  and checked on run 9's layout, but no uninterrupted `make signoff` of the
+  commit that holds them has run, so neither has `signoff run --release`
+  on it.
+- The timing views are exact for the specification's port driver
+  (`BUFx4_ASAP7_75t_L`) and 5 fF load. Away from them the tables follow a
+  characterization with ideal ramps at the pins, which no check compares
+  with sign-off. The fall tables of the clock tree paths are not compared.
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
@@ -142,8 +146,8 @@ release run at 8.
 runs the whole `signoff run` and records its figures in `runs/signoff.csv`, writes the hand-off views
 (`make views`: GDS, LEF abstract, netlists, Liberty for setup and for hold
 and SPEF per corner, SDC per mode) and runs our own checks: the views
-against the interface table and sign-off's port slacks (`make
-views-check`), clock insertion and skew over every flop and macro clock pin
+against the interface table, and the Liberty models timed in a harness
+against sign-off's port slacks (`make views-check`), clock insertion and skew over every flop and macro clock pin
 at SS and FF (`make clock-reports`), the spine latency window of the ports
 at SS and FF (`make spine-window`), the SLVT share and
 utilization (`make cell-report`), the scan shift simulation through every
@@ -152,7 +156,8 @@ chain of the final netlist (`make scan-sim`) and the four-state simulation
 global route took 26 minutes, detailed route 62.5, the final report 3.5,
 the ECO 57 (most of it its full route), `make eco-vt` with the reports and
 GDS 7, the sign-off run 21 at `-j 5` and the views and our own checks 7:
-3 h 4 min in all. A
+3 h 4 min in all. The views of run 10 characterize the two corners side by
+side, which takes about 10 minutes instead of 3. A
 kept `build/` folder redoes only the stages whose inputs changed in content
 (`flow/scripts/stage_stamps.py`); the clock tree settings in
 `flow/clock_tree.mk` are inputs of the tree stage alone.
