@@ -99,45 +99,6 @@ pins are ``u_doppler.earlier[23][29]_reg/CLK`` (``clk``) and
 ``u_ring.in_data[5]_reg/CLK`` (``ring_clk``) in ``func``, and
 ``u_ingest.tdata_q[123]_reg/CLK`` and ``u_ring.roots[48]_reg/CLK`` in
 ``shift``. The views need no file from outside ``build/views`` and the kit.
-Timing views
-~~~~~~~~~~~~
-
-The Liberty models are characterized on the extracted layout, one corner a
-session, with the clocks, case analysis, exceptions and derates of
-``func.sdc``. Each clocked port is timed from time zero at its pin: the
-setup and hold margin that a data edge at an input needs against the clock
-edge at the clock pin, the latest and earliest clock-to-output of each
-output, and the insertion delay of each clock. The tables run over a clock
-pin slew of 20, 50 and 100 ps, a data pin slew of 5 to 80 ps and an output
-load of 1 to 20 fF. The input pins carry the capacitance of the whole port
-net, wire and gates.
-
-An ideal ramp at a pin is not what a driver gives. Into the long wire of the
-``clk`` pin, the SDC's ``BUFx4_ASAP7_75t_L`` puts the sinks about 14 ps
-later at SS than a ramp of the same slew at the pin does. Each table is
-therefore shifted by one figure. With that driver on every input and 5 fF
-on every output, the same times are taken from the ports' sources, and the
-shift makes a timer that computes the driver into the pin capacitance, as
-for any Liberty pin, give exactly those times. Run 10's shifts lie between
--5.8 and +4.2 ps at SS and between -4.5 and +3.1 ps at FF. Away from that driver and load the tables follow the
-ramp characterization.
-
-The models carry the block's own on-chip variation (5% early and late on
-cells and nets, 10% on the typical-only macros). The top must therefore put
-a derate of 1.0 on the block instance and keep its own derates on its cells
-and nets:
-
-.. code-block:: tcl
-
-   set_timing_derate -early -cell_delay -cell_check 1.0 [get_cells u_prach]
-   set_timing_derate -late -cell_delay -cell_check 1.0 [get_cells u_prach]
-
-The top's clock uncertainty applies at our pins, as it does at any register
-of its own. The setup and hold views hold the same setup and hold
-constraints and clock tree paths, and differ only in clock-to-output and
-pin capacitance. ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode``
-have pins without arcs: the resets enter two-flop synchronizers (see Resets)
-and the scan controls are static in ``func``.
 
 The kit has no layout for the two SRAM macros, so ``prach.gds`` places the
 ten macro instances as references to ``fakeram_256x128`` (4) and
@@ -158,6 +119,46 @@ Every ingest and report port is registered at the pin, and
 ``m_axis_rpt_tready`` reaches only the enables of registers. No arc of the
 Liberty models passes through a macro, so the typical-only views do not make
 the port arcs estimates.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty models are characterized on the extracted layout, one corner a
+session, with the clocks, case analysis, exceptions and derates of
+``func.sdc``. Each clocked port is timed from time zero at its pin: the
+setup and hold margin that a data edge at an input needs against the clock
+edge at the clock pin, the latest and earliest clock-to-output of each
+output, and the insertion delay of each clock. The tables run over a clock
+pin slew of 20, 50 and 100 ps, a data pin slew of 5 to 80 ps and an output
+load of 1 to 20 fF. The input pins carry the capacitance of the whole port
+net, wire and gates.
+
+An ideal ramp at a pin is not what a driver gives. Into the long wire of the
+``clk`` pin, the SDC's ``BUFx4_ASAP7_75t_L`` puts the sinks about 14 ps
+later at SS than a ramp of the same slew at the pin does. Each table is
+therefore shifted by one figure. With that driver on every input and 5 fF
+on every output, the same times are taken from the ports' sources, and the
+shift makes a timer that computes the driver into the pin capacitance, as
+for any Liberty pin, give exactly those times. Run 10's shifts lie between
+-5.8 and +4.2 ps at SS and between -4.5 and +3.1 ps at FF. Away from that
+driver and load the tables follow the ramp characterization.
+
+The models carry the block's own on-chip variation (5% early and late on
+cells and nets, 10% on the typical-only macros). The top must therefore put
+a derate of 1.0 on the block instance and keep its own derates on its cells
+and nets:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay -cell_check 1.0 [get_cells u_prach]
+   set_timing_derate -late -cell_delay -cell_check 1.0 [get_cells u_prach]
+
+The top's clock uncertainty applies at our pins, as it does at any register
+of its own. The setup and hold views hold the same setup and hold
+constraints and clock tree paths, and differ only in clock-to-output and
+pin capacitance. ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode``
+have pins without arcs: the resets enter two-flop synchronizers (see Resets)
+and the scan controls are static in ``func``.
 
 Outline and pins
 ----------------
