@@ -468,7 +468,7 @@ def reference_pins(path):
 def harness(arguments, corner, bits, entries, clocks, derates, references, loads, libraries, technology):
     # A netlist with the block as one cell, sign-off's port drivers and loads,
     # and the block's own derates replaced by 1.0, timed by OpenROAD
-    work = os.path.join(arguments.work, corner)
+    work = os.path.abspath(os.path.join(arguments.work, corner))
     os.makedirs(work, exist_ok=True)
     buses = {}
     for bit, port in bits.items():
