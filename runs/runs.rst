@@ -180,9 +180,21 @@ Area is the standard-cell area without macros.
      - as run 9; views check 59 of 59
      - as run 9
      - as run 9
+   * - run 11, release 1.0.1 attempt
+     - ``56abdcd``, clean checkout beside the lock, one ``make signoff``
+     - GDS, ECO, ``make eco-vt``, whole ``signoff run`` and ``--release``;
+       ``make views-check`` failed (relative script path, fixed in
+       ``1e9e167``)
+     - +2.5 at SS, sign-off
+     - 0
+     - +0.2, sign-off (worst of both modes)
+     - 0 (13.0%)
+     - 0 router violations, 0 DRC; ``SIGNOFF PASS``
+     - 66,328 standard cells
+     - 9,094
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
-``run10_views.rst``.
+``run10_views.rst``, ``run11_release_attempt.rst``.

@@ -108,10 +108,13 @@ Open:
   seven outputs within 2 ps after `make eco-vt`, so the spine can come at
   most 0.2 ps later than 350 ps at FF.
 - Setup at SS is +2.5 ps.
-- Release 1.0.1 is not cut yet. The new timing views (run 10) were made
-  and checked on run 9's layout, but no uninterrupted `make signoff` of the
-  commit that holds them has run, so neither has `signoff run --release`
-  on it.
+- Release 1.0.1 is not cut yet. `make signoff` of `56abdcd` from a clean
+  checkout (run 11, `runs/run11_release_attempt.rst`) repeated run 9's
+  layout and passed sign-off (`SIGNOFF PASS prach: 28 passed` with the lock
+  compared, and 29 under `--release`), but failed its own views check on a
+  relative script path. `1e9e167` fixes it, and the fixed check gives 59 of
+  59 on that build. The release needs one uninterrupted `make signoff` of a
+  commit that holds the fix.
 - The timing views are exact for the specification's port driver
   (`BUFx4_ASAP7_75t_L`) and 5 fF load. Away from them the tables follow a
   characterization with ideal ramps at the pins, which no check compares
