@@ -141,22 +141,5 @@ foreach {label totals} [list [file rootname [file tail $floorplan_file]] $floorp
     [format %.1f [expr { $width * $height }]] [format %.1f $used] [format %.2f%% $percent]]
 }
 
-lappend lines ""
-if { [llength $failures] } {
-  lappend lines "Result: FAIL"
-  foreach failure $failures {
-    lappend lines "  $failure"
-  }
-} else {
-  lappend lines "Result: PASS"
-}
-
-file mkdir [file dirname $output]
-set channel [open $output w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
-
-if { [llength $failures] } {
-  exit 1
-}
+lappend lines {*}[result_lines $failures]
+finish_report $output $lines $failures

@@ -166,22 +166,38 @@ foreach clock [lsort [dict keys $data]] {
   }
 }
 
-lappend lines ""
-if { [llength $failures] } {
-  lappend lines "Result: FAIL"
-  foreach failure $failures {
-    lappend lines "  $failure"
+# Clock gates' CLK pins, which sign-off's clock-pin slew check does not count
+# (design review, clock structure, C1): the largest late slews, rise or fall
+set gate_slews {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match ICG* $master] } {
+    continue
   }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if { [llength $pin] != 1 } {
+    lappend failures "clock gate [$inst getName] has no CLK pin"
+    continue
+  }
+  set rise [to_ps [get_property $pin slew_max_rise]]
+  set fall [to_ps [get_property $pin slew_max_fall]]
+  if { ![string is double -strict $rise] || ![string is double -strict $fall] } {
+    lappend failures "clock gate [$inst getName] has no slew at CLK"
+    continue
+  }
+  lappend gate_slews [list [expr { max($rise, $fall) }] [$inst getName] $master]
+}
+if { [llength $gate_slews] == 0 } {
+  lappend failures "no clock gate was found"
 } else {
-  lappend lines "Result: PASS"
+  set gate_slews [lsort -real -decreasing -index 0 $gate_slews]
+  lappend lines ""
+  lappend lines "Clock gate clock pins with the largest slew, of [llength $gate_slews] gates (late, ps)"
+  foreach entry [lrange $gate_slews 0 [expr { $worst_count - 1 }]] {
+    lassign $entry slew name master
+    lappend lines [format "  %7.1f  %-60s %s" $slew $name/CLK $master]
+  }
 }
 
-file mkdir [file dirname $output]
-set channel [open $output w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
-
-if { [llength $failures] } {
-  exit 1
-}
+lappend lines {*}[result_lines $failures]
+finish_report $output $lines $failures

@@ -80,6 +80,32 @@ proc to_ps { value } {
 }
 
 # Prepend the generated-file line, in the file format's own comment syntax
+# The result lines of a report: PASS with its figure, or FAIL and each failure
+proc result_lines { failures {pass "Result: PASS"} } {
+  set lines [list ""]
+  if { [llength $failures] } {
+    lappend lines "Result: FAIL"
+    foreach failure $failures {
+      lappend lines "  $failure"
+    }
+  } else {
+    lappend lines $pass
+  }
+  return $lines
+}
+
+# Write a report's lines to its file and the log, and exit 1 when any check failed
+proc finish_report { output lines failures } {
+  file mkdir [file dirname $output]
+  set channel [open $output w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  if { [llength $failures] } {
+    exit 1
+  }
+}
+
 proc stamp_file { path comment } {
   set channel [open $path r]
   set body [read $channel]

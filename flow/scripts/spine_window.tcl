@@ -186,24 +186,7 @@ foreach confirmation $confirmations {
     [expr { $expected == "met" ? ">= 0" : "< 0" }] [expr { $agrees ? "agrees" : "FAIL" }] $path]
 }
 
-lappend lines ""
-if { [llength $failures] } {
-  lappend lines "Result: FAIL"
-  foreach failure $failures {
-    lappend lines "  $failure"
-  }
-} else {
-  lappend lines [format "Result: PASS, window %s to %s ps" \
-    [expr { $lower == "" ? "-" : [format %.1f [lindex $lower 0]] }] \
-    [expr { $upper == "" ? "-" : [format %.1f [lindex $upper 0]] }]]
-}
-
-file mkdir [file dirname $output]
-set channel [open $output w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
-
-if { [llength $failures] } {
-  exit 1
-}
+lappend lines {*}[result_lines $failures [format "Result: PASS, window %s to %s ps" \
+  [expr { $lower == "" ? "-" : [format %.1f [lindex $lower 0]] }] \
+  [expr { $upper == "" ? "-" : [format %.1f [lindex $upper 0]] }]]]
+finish_report $output $lines $failures
