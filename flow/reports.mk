@@ -9,6 +9,8 @@ CORNER         ?= slow
 CLOCK_LATENCY_MAX_PS ?= 350
 CLOCK_SKEW_MAX_PS    ?= 80
 CLOCK_SDC            ?= constraints/func.sdc
+# The hand-off SDC of the same mode, whose reference pins the report compares
+CLOCK_VIEW_SDC       ?=
 
 SLVT_SHARE_MAX_PCT ?= 25
 FLOORPLAN_ODB      ?= $(RESULTS)/2_floorplan.odb
@@ -40,6 +42,7 @@ clock-report:
 	$(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CORNER) \
 	  CLOCK_CORNER=$(CORNER) \
 	  CLOCK_SDC=$(abspath $(CLOCK_SDC)) \
+	  CLOCK_VIEW_SDC=$(if $(CLOCK_VIEW_SDC),$(abspath $(CLOCK_VIEW_SDC)),none) \
 	  CLOCK_LATENCY_MAX_PS=$(CLOCK_LATENCY_MAX_PS) \
 	  CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
 	  CLOCK_REPORT=$(abspath $(REPORT_DIR))/clock_$(CORNER).txt

@@ -67,7 +67,7 @@ views-check:
 # so both corners read the same SPEF)
 .PHONY: clock-final
 clock-final:
-	$(MAKE) --no-print-directory clock-reports SPEF=$(VIEWS_DIR)/prach_slow.spef
+	$(MAKE) --no-print-directory clock-reports SPEF=$(VIEWS_DIR)/prach_slow.spef CLOCK_VIEW_SDC=$(VIEWS_DIR)/prach_func.sdc
 signoff: eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

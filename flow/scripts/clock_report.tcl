@@ -147,6 +147,40 @@ if { [llength [info commands at_mean_arrival]] } {
   }
 }
 
+# The hand-off mode SDC fixes one reference pin a clock, chosen with both
+# corners loaded, where the SDC above chooses at this corner alone: the
+# difference of their arrivals is the shift of a budget timed with the
+# hand-off SDC (integration notes, Views)
+set view_sdc [report_setting CLOCK_VIEW_SDC none]
+if { $view_sdc != "none" } {
+  require_file $view_sdc "hand-off SDC"
+  set channel [open $view_sdc r]
+  set text [read $channel]
+  close $channel
+  set view_pins {}
+  foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict lappend view_pins $clock $pin
+  }
+  lappend lines ""
+  lappend lines "Reference pins of the hand-off SDC [file tail $view_sdc] (rising edge, ps; difference from the pin above)"
+  lappend lines [format "  %-9s %-48s %7s %7s %7s %7s" Clock Pin Early Late dEarly dLate]
+  foreach clock {clk ring_clk} {
+    set pins [lsort -unique [expr { [dict exists $view_pins $clock] ? [dict get $view_pins $clock] : {} }]]
+    if { [llength $pins] != 1 } {
+      lappend failures "the hand-off SDC gives $clock [llength $pins] reference pins, not one"
+      continue
+    }
+    set pin [get_pins [lindex $pins 0]]
+    set late [to_ps [get_property $pin arrival_max_rise]]
+    set early [to_ps [get_property $pin arrival_min_rise]]
+    set reference [at_mean_arrival $clock]
+    set own [lindex $reference [expr { [lsearch -exact $reference -reference_pin] + 1 }]]
+    lappend lines [format "  %-9s %-48s %7.2f %7.2f %+7.2f %+7.2f" $clock [get_full_name $pin] $early $late \
+      [expr { $early - [to_ps [get_property $own arrival_min_rise]] }] \
+      [expr { $late - [to_ps [get_property $own arrival_max_rise]] }]]
+  }
+}
+
 # Worst pins of each clock, by late arrival
 foreach clock [lsort [dict keys $data]] {
   set entries [lsort -real -index 0 [dict get $data $clock]]
