@@ -444,6 +444,14 @@ def clock_report(path):
             clocks[current] = {"late_max": float(words[6])}
         elif len(words) == 5 and words[0] == "early" and current:
             clocks[current]["early_min"] = float(words[1])
+    section = re.search(r"^Falling edge at the same pins.*?\n(.*?)\n\n", text, re.S | re.M)
+    for line in (section.group(1).splitlines()[1:] if section else []):
+        words = line.split()
+        if len(words) == 3 and words[0] in clocks:
+            clocks[words[0]]["fall_late_max"] = float(words[1])
+            clocks[words[0]]["fall_early_min"] = float(words[2])
+    if not all("fall_late_max" in clocks.get(clock, {}) for clock in ("clk", "ring_clk")):
+        raise Unreadable(f"{path}: no falling edge rows of clk and ring_clk")
     references = {}
     section = re.search(r"^Reference pins of the port budgets.*?\n(.*?)\n\n", text, re.S | re.M)
     for line in (section.group(1).splitlines()[1:] if section else []):
@@ -565,8 +573,11 @@ foreach driver {{{' '.join(arguments.drivers)}}} {{
 set_driving_cell -lib_cell {arguments.driver} -pin Y [all_inputs]
 foreach clock {{clk ring_clk}} {{
   set pin [get_pins u_block/$clock]
+  set edge [expr {{ [get_property [get_clocks $clock] period] / 2 }}]
   puts [format "driver\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
           [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
+  puts [format "fdriver\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $clock [expr {{ [get_property $pin arrival_max_fall] - $edge }}] \
+          [expr {{ [get_property $pin arrival_min_fall] - $edge }}] [get_property $pin slew_max_fall] [get_property $pin slew_min_fall]]
 }}
 foreach load {{{' '.join(str(load) for load in loads)}}} {{
   set_load $load [all_outputs]
@@ -609,8 +620,10 @@ puts "harness: done"
         elif fields[0] == "arrival" and len(fields) == 6:
             arrivals[(fields[1], float(fields[2]), fields[3])] = (float(fields[4]), float(fields[5]))
         elif fields[0] == "driver" and len(fields) == 6:
-            drivers[fields[1]] = {"late": (float(fields[2]), float(fields[4])), "early": (float(fields[3]), float(fields[5]))}
-    if set(drivers) != {"clk", "ring_clk"}:
+            drivers.setdefault(fields[1], {}).update({"late": (float(fields[2]), float(fields[4])), "early": (float(fields[3]), float(fields[5]))})
+        elif fields[0] == "fdriver" and len(fields) == 6:
+            drivers.setdefault(fields[1], {}).update({"fall_late": (float(fields[2]), float(fields[4])), "fall_early": (float(fields[3]), float(fields[5]))})
+    if set(drivers) != {"clk", "ring_clk"} or not all(len(entry) == 4 for entry in drivers.values()):
         raise Unreadable(f"{log}: no driver arrival at the model's clock pins")
     return compared, slacks, arrivals, drivers, driven
 
@@ -738,16 +751,19 @@ def compare(report, arguments, ports, entries, clocks, derates):
             driver = harness_drivers[clock]
             for pins, label in ((model, ""), (hold_model, "min/")):
                 arcs = {arc["type"]: arc for arc in pins.get(clock, {}).get("arcs", [])}
-                for kind, side, measured in (("max_clock_tree_path", "late", insertion[clock]["late_max"]),
-                                             ("min_clock_tree_path", "early", insertion[clock]["early_min"])):
-                    if kind not in arcs or "cell_rise" not in arcs[kind]["tables"]:
-                        raise Unreadable(f"{arguments.views}: {clock} of the {corner} {label or 'setup '}view has no {kind} cell_rise")
+                for kind, side, table, measured in (("max_clock_tree_path", "late", "cell_rise", insertion[clock]["late_max"]),
+                                                    ("min_clock_tree_path", "early", "cell_rise", insertion[clock]["early_min"]),
+                                                    ("max_clock_tree_path", "fall_late", "cell_fall", insertion[clock]["fall_late_max"]),
+                                                    ("min_clock_tree_path", "fall_early", "cell_fall", insertion[clock]["fall_early_min"])):
+                    if kind not in arcs or table not in arcs[kind]["tables"]:
+                        raise Unreadable(f"{arguments.views}: {clock} of the {corner} {label or 'setup '}view has no {kind} {table}")
                     delay, slew = driver[side]
-                    value = pins[clock]["scale"] * table_at(arcs[kind]["tables"]["cell_rise"], slew, arguments.views)
+                    value = pins[clock]["scale"] * table_at(arcs[kind]["tables"][table], slew, arguments.views)
                     wanted = measured - delay
-                    report.line(abs(value - wanted) <= 1.0, f"lib/{corner}/{label}{clock}/{kind}",
+                    edge = "fall" if table == "cell_fall" else "rise"
+                    report.line(abs(value - wanted) <= 1.0, f"lib/{corner}/{label}{clock}/{kind}" + ("/fall" if edge == "fall" else ""),
                                 f"{value:.1f} ps at {slew:.1f} ps slew; clock report {measured:.1f} less the harness driver's {delay:.1f} = {wanted:.1f} ps "
-                                f"({value - wanted:+.1f}, bound 1 ps; rise edge, the fall table is not compared)")
+                                f"({value - wanted:+.1f}, bound 1 ps; {edge} edge)")
 
         differences = []
         for bit, facts in compared.items():

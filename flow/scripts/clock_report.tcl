@@ -27,6 +27,7 @@ set sinks [clock_sink_pins $block]
 set unclocked {}
 set several {}
 set data {}
+set falling {}
 foreach sink $sinks {
   lassign $sink pin kind
   set name [get_full_name $pin]
@@ -50,6 +51,10 @@ foreach sink $sinks {
   }
   set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
   dict lappend data [lindex $clocks 0] [list $late $early $kind $name [$master getName]]
+  # The falling edge, counted from the clock's falling edge at its port
+  set edge [expr { [to_ps [get_property [get_clocks [lindex $clocks 0]] period]] / 2 }]
+  dict lappend falling [lindex $clocks 0] [list [expr { [to_ps [get_property $pin arrival_max_fall]] - $edge }] \
+                                             [expr { [to_ps [get_property $pin arrival_min_fall]] - $edge }]]
 }
 
 proc statistics { values } {
@@ -126,6 +131,20 @@ if { [llength $unclocked] } {
 }
 if { [llength $several] } {
   lappend failures "[llength $several] sinks see more than one clock: [lrange $several 0 9]"
+}
+
+# Falling edge: the hand-off views' clock tree paths have a fall table too
+lappend lines ""
+lappend lines "Falling edge at the same pins, after the falling edge at the clock port (ps)"
+lappend lines [format "  %-9s %12s %14s" Clock "Latest late" "Earliest early"]
+foreach clock [lsort [dict keys $falling]] {
+  set late {}
+  set early {}
+  foreach entry [dict get $falling $clock] {
+    lappend late [lindex $entry 0]
+    lappend early [lindex $entry 1]
+  }
+  lappend lines [format "  %-9s %12.1f %14.1f" $clock [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
 }
 
 # Port budgets' reference pins, as the mode SDC chooses them
