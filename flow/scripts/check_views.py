@@ -473,6 +473,21 @@ def reference_pins(path):
     return found
 
 
+def run_openroad(work, name, script, what):
+    # Write NAME.tcl in WORK, run it there with one thread, and return its log;
+    # a run that fails, reports an error or does not print "NAME: done" is unreadable
+    with open(os.path.join(work, f"{name}.tcl"), "w") as channel:
+        channel.write(script)
+    log = os.path.join(work, f"{name}.log")
+    with open(log, "w") as channel:
+        status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(work, f"{name}.tcl")],
+                                stdout=channel, stderr=subprocess.STDOUT, cwd=work).returncode
+    text = read(log)
+    if status != 0 or f"{name}: done" not in text or re.search(r"^\[ERROR|^Error", text, re.M):
+        raise Unreadable(f"{log}: {what} did not run to its end (exit {status})")
+    return text
+
+
 def harness(arguments, corner, bits, entries, clocks, derates, references, loads, libraries, technology):
     # A netlist with the block as one cell, sign-off's port drivers and loads,
     # and the block's own derates replaced by 1.0, timed by OpenROAD
@@ -598,15 +613,7 @@ foreach load {{{' '.join(str(load) for load in loads)}}} {{
 }}
 puts "harness: done"
 """)
-    with open(os.path.join(work, "harness.tcl"), "w") as channel:
-        channel.write(script)
-    log = os.path.join(work, "harness.log")
-    with open(log, "w") as channel:
-        status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(work, "harness.tcl")],
-                                stdout=channel, stderr=subprocess.STDOUT, cwd=work).returncode
-    text = read(log)
-    if status != 0 or "harness: done" not in text or re.search(r"^\[ERROR|^Error", text, re.M):
-        raise Unreadable(f"{log}: the harness did not run to its end (exit {status})")
+    text = run_openroad(work, "harness", script, "the harness")
     slacks = {}
     arrivals = {}
     drivers = {}
@@ -658,15 +665,7 @@ foreach driver {{{' '.join(arguments.drivers)}}} {{
 }}
 puts "flat: done"
 """)
-    with open(os.path.join(work, "flat.tcl"), "w") as channel:
-        channel.write(script)
-    log = os.path.join(work, "flat.log")
-    with open(log, "w") as channel:
-        status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(work, "flat.tcl")],
-                                stdout=channel, stderr=subprocess.STDOUT, cwd=work).returncode
-    text = read(log)
-    if status != 0 or "flat: done" not in text or re.search(r"^\[ERROR|^Error", text, re.M):
-        raise Unreadable(f"{log}: the flat timing did not run to its end (exit {status})")
+    text = run_openroad(work, "flat", script, "the flat timing")
     found = {}
     for line in text.splitlines():
         fields = line.split("\t")
