@@ -5,7 +5,8 @@ The plan was reviewed twice before design work by readers who had only the
 statement of work and the plan. They worked concrete cases through it and
 reported only faults they could show. Each row gives the failing case as it
 was found, the fix now in the specification, the test or run that covers it,
-and its state on release 1.0 (run 9, commit ``4046ebb``). Bench runs are the
+and its state on release 1.0 (run 9, commit ``4046ebb``), which holds
+for release 1.0.1 (run 12, commit ``d86643a``) with the same layout. Bench runs are the
 ``+test=`` runs of ``tb/prach_tb.sv``; model checks are those of
 ``python3 model/prach_model.py --check``.
 
@@ -331,9 +332,10 @@ and release 1.0 has them (83 gates moved to one level, 122 gates of
        buffer of its own at the gate, or a net whose slew at the nearest pin
        is over the limit is refused.
      - sign-off ``clocks`` check on run 9 for the flop and macro clock
-       pins. It does not count the gates' CLK pins, which a timing query on
-       run 9's final layout and sign-off parasitics puts at 18.0 ps at most
-       at TT and 23.8 ps at SS (``_87544__split1``).
+       pins. It does not count the gates' CLK pins, which the clock report
+       (``make clock-final``) lists: 23.8 ps at SS and 15.3 ps at FF at the
+       worst (``_87544__split1``) in run 13. A one-off timing query on run
+       9's layout gave 18.0 ps at TT; no script repeats that corner.
      - Closed, no taps in the flow
    * - C2
      - Seven flops on one leaf (``u_transform.tag[5..12]_reg``, net
@@ -423,7 +425,7 @@ assumes a neighbour that is 130 ps slower than the cells allow.
      - Fix
      - Covered by
      - State
-   * - S1
+   * - F1
      - Every output launched by our tree must reach the port after 358 ps at
        FF. Run 4's tree launches the report outputs at about 210 ps at FF
        and met that only with chains of hold buffers, and missed it by

@@ -14,10 +14,13 @@ VSS on M9, at the block's M9 straps, and routes nothing else over the block.
 The ports and their function are in the Bradano-PRACH interface, and the
 design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
-figure names the run that gave it. The figures come from run 9, the release
-run of release 1.0 (commit ``4046ebb``, run record *Run 9: release 1.0*),
-signed off with ``SIGNOFF PASS prach``. Its layout repeats run 8's exactly,
-the first that was signed off.
+figure names the run that gave it. The current release is 1.0.1 (commit
+``d86643a``, run 12, run record *Run 12: release 1.0.1*), signed off with
+``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit
+``4046ebb``, run 9), which repeats run 8's, the first that was signed off,
+so figures of the layout are given from run 9 and hold for run 12 too.
+Figures of the views come from run 12, and those of the checks added after
+the release from run 13 (run record *Run 13*), on run 12's layout.
 
 Views
 -----
@@ -98,7 +101,16 @@ it is therefore written out as a fixed ``-reference_pin``. In run 9 these
 pins are ``u_doppler.earlier[23][29]_reg/CLK`` (``clk``) and
 ``u_ring.in_data[5]_reg/CLK`` (``ring_clk``) in ``func``, and
 ``u_ingest.tdata_q[123]_reg/CLK`` and ``u_ring.roots[48]_reg/CLK`` in
-``shift``. The views need no file from outside ``build/views`` and the kit.
+``shift``. The SDC step loads both corners, while sign-off and our reports
+load one corner a session and choose that corner's own pin, for example
+``u_transform.lane_sample[0][31]_reg/CLK`` for ``clk`` at SS. The clock
+report lists both pins with the difference of their arrivals (``make
+clock-final``). In run 13 the fixed pin of ``clk`` arrives 0.33 ps
+earlier (early) and 0.30 ps later (late) than sign-off's at SS, 0.57 ps
+earlier and 0.71 ps later at FF, and that of ``ring_clk`` within 0.6 ps. A
+budget timed with the SDC views moves by those amounts against sign-off's.
+The spine budgets of the ingest and report ports do not depend on these
+pins. The views need no file from outside ``build/views`` and the kit.
 
 The kit has no layout for the two SRAM macros, so ``prach.gds`` places the
 ten macro instances as references to ``fakeram_256x128`` (4) and
@@ -139,7 +151,7 @@ later at SS than a ramp of the same slew at the pin does. Each table is
 therefore shifted by one figure. With that driver on every input and 5 fF
 on every output, the same times are taken from the ports' sources, and the
 shift makes a timer that computes the driver into the pin capacitance, as
-for any Liberty pin, give exactly those times. Run 10's shifts lie between
+for any Liberty pin, give exactly those times. Run 12's shifts lie between
 -5.8 and +4.2 ps at SS and between -4.5 and +3.1 ps at FF. Away from that
 driver and load the tables follow the ramp characterization.
 
@@ -550,7 +562,7 @@ the latest late arrival and ``min_clock_tree_path`` the earliest early
 arrival, both with the SDC's derates. Added to the delay that the top's
 timer computes for its driver into our pin capacitance, they give the
 table's late maximum and early minimum. ``make views-check`` compares
-them with the clock report and fails beyond 1 ps. Run 10, with the SDC's
+them with the clock report and fails beyond 1 ps. Run 12, with the SDC's
 driver into the pin capacitance (ps):
 
 .. list-table::
@@ -587,9 +599,16 @@ driver into the pin capacitance (ps):
      - 83.4
      - 70.0, 92.4
 
+The table gives the rising edge (``cell_rise``). The fall tables
+(``cell_fall``) hold the falling edge at the same sinks, counted from the
+falling edge at the pin; the clock report lists it beside the table, and the
+check compares it the same way. In run 13 ``clk`` at SS has 248.5 and
+352.8 ps, which with the driver's 15.5 and 18.6 ps give the report's 264.0
+and 371.4 ps, and all 16 fall items agree within 0.1 ps.
+
 The ``clk`` pin presents 13.2 fF at SS and 14.1 fF at FF in the setup
 views, and 11.9 fF and 12.8 fF in the hold views. ``ring_clk`` presents
-10.7 fF and 11.7 fF, and 9.5 fF and 10.4 fF (run 10 Liberty models). These
+10.7 fF and 11.7 fF, and 9.5 fF and 10.4 fF (run 12 Liberty models). These
 are the whole pin nets, wire and gates.
 
 Port timing model
@@ -706,7 +725,7 @@ Spine latency window
 
 The specification takes the spine at 350 ps at every corner, because the
 statement of work gives one latency for both (Design review, section Spine
-clock at the fast corner, S1, closed). A spine built for 350 ps at SS from
+clock at the fast corner, F1, closed). A spine built for 350 ps at SS from
 cells like ours would arrive near 220 ps at FF. The window below is the range
 of spine latency over which every port timed against ``clk_spine`` meets
 setup and hold at that corner, with our tree as built. A later spine
@@ -1084,7 +1103,8 @@ and compares its latest and earliest arrival with the flat layout timed at
 that load in the characterization session. It compares the clock tree
 paths with the clock report, as in Clocks above, within 1 ps.
 
-In run 10 the check passed 59 items and failed none. Every ingest, report
+In run 12, the release run of 1.0.1, the check passed 59 items and failed
+none, line for line as in run 10 (``runs/reports/release_1.0.1_views_check.txt``). Every ingest, report
 and ring port agrees with sign-off within 0.1 ps at SS and FF, except the
 hold of ``s_axis_ing_tvalid`` (2.2 ps less slack at SS, 1.3 ps at FF, the
 listing above) and of ``m_axis_rpt_tready`` at FF (0.5 ps less, the same
@@ -1094,9 +1114,30 @@ while ``func.sdc`` rounds it up to 377 ps. The output arrivals
 agree within 0.1 ps at 1, 5 and 20 fF at both corners, so the hold views
 hold over the whole load index of 1 to 20 fF. The check failed, as it
 should, on a copy of the models whose delay and constraint tables were all
-lowered by 3 ps (37 items, every setup group by +3.0 to +3.6 ps).
+lowered by 3 ps (37 items, every setup group by +3.0 to +3.6 ps, in run 10).
 ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode`` have no arcs and are
 not compared.
+
+The tables are exact for the SDC's driver by their shift, and away from it
+they follow the ramp characterization. The check therefore also times the
+data inputs with other drivers: ``BUFx4_ASAP7_75t_L`` as the baseline,
+``BUFx2_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L``, the clock ports keeping
+the SDC's driver. Each is put on the harness and on the flat hand-off
+netlist (``prach.v`` with the corner's SPEF, the cell LEFs and libraries of
+the characterization and ``func.sdc``, one corner loaded), and each input's
+worst setup and hold slack of the two are compared with the same bounds.
+The check also compares the fall tables of the clock tree paths (Clocks
+above). Both were added after release 1.0.1. In run 13, on run 12's layout,
+the check passed 87 items and failed none
+(``runs/reports/run13_views_check.txt``). Harness less flat lies within
+-0.4 to +0.7 ps at SS and -0.8 to +1.3 ps at FF for every driver; the
+largest away from the SDC's driver is ``m_axis_rpt_tready`` with
+``BUFx12f_ASAP7_75t_L`` at FF (+1.3 ps setup, -0.8 ps hold), and the +0.6 to
++0.7 ps on the scan inputs is the budget rounding above. With the SDC's
+driver the flat netlist gives the hold of ``s_axis_ing_tvalid`` exactly as
+the harness does, as the cause of the 2.2 ps against sign-off above predicts.
+On the models lowered by 3 ps all six driver items at SS failed (+2.6 to
++3.7 ps). No driver weaker than ``BUFx2_ASAP7_75t_L`` was tried.
 
 The views of release 1.0 came from OpenSTA's ``write_timing_model``, which
 left out the derates, counted its arcs from an ideal ramp at the pins and

@@ -154,7 +154,7 @@ What this run leaves open:
   are unchanged in content since ``ddd09f5``.
 - Hold at FF on the report outputs is +0.2 ps at the worst (seven outputs
   within 2 ps, five of them with no SLVT cell on their paths), against the
-  spine's latency assumed at 350 ps (design review S1). The ECO's hold
+  spine's latency assumed at 350 ps (design review F1). The ECO's hold
   repair judges them on the parasitics before its own route, which it then
   replaces; the 5 ps margin was not enough for one output.
 - Setup at SS is +2.5 ps.

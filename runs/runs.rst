@@ -192,9 +192,31 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC; ``SIGNOFF PASS``
      - 66,328 standard cells
      - 9,094
+   * - run 12, release 1.0.1
+     - ``d86643a``, clean checkout beside the lock, one ``make signoff``
+     - GDS, ECO, ``make eco-vt``, whole ``signoff run``, views check 59 of
+       59, ``--release``
+     - +2.5 at SS, sign-off
+     - 0
+     - +0.2, sign-off (worst of both modes)
+     - 0 (13.0%)
+     - 0 router violations, 0 DRC; ``SIGNOFF PASS``
+     - 66,328 standard cells
+     - 9,094
+   * - run 13, added checks on run 12's layout
+     - ``84151b6`` on run 12's database
+     - ``make views``, ``make clock-final``, ``make views-check``
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12; views check 87 of 87
+     - as run 12
+     - as run 12
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
-``run10_views.rst``, ``run11_release_attempt.rst``.
+``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
+``run13_checks.rst``.

@@ -9,24 +9,37 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `4046ebb`. Run 9 (`runs/release_1.0.rst`) built it
-from a clean checkout with an empty build folder in one `make signoff
-NUM_CORES=8 SIGNOFF_JOBS=5` (3 h 4 min): the flow to GDS, the ECO and `make
-eco-vt`, the whole `signoff run --record` in both modes, the views and
-their check, and our own checks, ending `all steps passed`. Sign-off ended
-`SIGNOFF PASS prach`. `signoff run signoff/prach.toml --release` on the same
-layout, run from a second clone of `4046ebb` so that the lock could be
-compared, ended `SIGNOFF PASS prach: 29 passed`. The layout is run 8's
-exactly: every stage log, the clock and cell reports, the views and the
-picture repeat run 8's. To rebuild it, run `make signoff` on a clean
-checkout of `4046ebb` at 8 threads, at which the router repeats. The
-integration notes for the top are in `doc/integration.rst`.
+Release 1.0.1 is commit `d86643a`. Run 12 (`runs/release_1.0.1.rst`) built
+it from a clean checkout beside the lock, with an empty build folder, in one
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=5` (3 h 6 min): the flow to GDS, the
+ECO and `make eco-vt`, the whole `signoff run --record` in both modes
+(`SIGNOFF PASS prach: 28 passed`, lock compared), the views and their check
+(59 of 59), and our own checks, ending `all steps passed`. `signoff run
+signoff/prach.toml --release` from the same clone then ended `SIGNOFF PASS
+prach: 29 passed`. Against release 1.0 it brings timing views that agree
+with sign-off (within 0.6 ps more slack at any port, and clock tree paths
+within 0.1 ps of the clock table), their harness check, and the design
+review table brought up to date. The layout is release 1.0's exactly: every
+stage log, sign-off's figures, the views and the picture repeat run 9's. To
+rebuild it, run `make signoff` on a clean checkout of `d86643a` at 8
+threads, at which the router repeats. The integration notes for the top are
+in `doc/integration.rst`.
 
-![Release 1.0 final layout](runs/img/release_1.0_final.png)
+Release 1.0 is commit `4046ebb` (run 9, `runs/release_1.0.rst`), with the
+same layout and the earlier timing views.
 
-Run 9's final layout (ECO variant) without fill, decap and tap cells, drawn
+Commits after `d86643a` add checks and leave the layout scripts alone: the
+views check times the inputs with two more drivers against the flat
+netlist and compares the fall tables of the clock tree paths, and the clock
+report compares the SDC views' reference pins with sign-off's and lists
+the clock gates' clock pin slews. Run 13 (`runs/run13_checks.rst`) ran them
+on run 12's layout: 87 of 87 items pass.
+
+![Release 1.0.1 final layout](runs/img/release_1.0_final.png)
+
+The final layout (ECO variant) of run 12, identical byte for byte to run 9's picture, without fill, decap and tap cells, drawn
 by `make picture-final`. Cells are colored by unit: ingest steel blue,
 transform orange, detector green, Doppler estimator purple, report crimson,
 sequencer brown and ring teal. A synthesized gate takes the color of the
@@ -40,9 +53,12 @@ reports and the ring in the north-east.
 
 ## Targets and results
 
-Figures are from run 9, the release run, unless the last column names
-another (table in `runs/runs.rst`). Run 9 repeated run 8
-(`runs/run8_clean.rst`), whose layout was the first signed off.
+Figures are from run 9, the release run of 1.0 (commit `4046ebb`), unless
+the last column names another (table in `runs/runs.rst`). Run 12, the
+release run of 1.0.1 (commit `d86643a`), repeated run 9's layout and every
+one of sign-off's figures, and run 13 is commit `84151b6` on that layout.
+Run 9 repeated run 8 (`runs/run8_clean.rst`), whose layout was the first
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,7 +84,8 @@ another (table in `runs/runs.rst`). Run 9 repeated run 8
 | DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 9, sign-off |
 | Power | | 84.1 mW | run 9, sign-off `power` |
 | Spine latency | ports meet setup and hold against the neighbours' spine at 350 ps | window SS 305.8 to 354.3 ps, FF 149.1 to 350.2 ps | run 9, `make spine-window` |
-| Views | LEF pins as the interface table; Liberty models timed in a harness within 2 ps of sign-off's port slacks on the optimistic side; clock tree paths within 1 ps of the clock table | 59 of 59 items pass: at most 0.6 ps more slack than sign-off (scan budget rounding), at most 2.2 ps less; clock tree paths within 0.1 ps | run 10 (views of `a061b3a` on run 9's layout), `make views-check` |
+| Views | LEF pins as the interface table; Liberty models timed in a harness within 2 ps of sign-off's port slacks on the optimistic side; clock tree paths within 1 ps of the clock table | 59 of 59 items pass: at most 0.6 ps more slack than sign-off (scan budget rounding), at most 2.2 ps less; clock tree paths within 0.1 ps | run 12, `make views-check` in `make signoff` |
+| Views, other drivers and fall edge | added after the release, same bounds | 87 of 87 items pass: inputs with BUFx2 and BUFx12f within -0.8 to +1.3 ps of the flat netlist; fall tables of the clock tree paths within 0.1 ps | run 13 (`84151b6` on run 12's layout) |
 
 ## What is closed and what is open
 
@@ -83,9 +100,11 @@ eco-vt`), the hand-off views (`make views`) and the integration notes
 spine-window`, `make views-check`, `make cell-report`, `make scan-sim`,
 `make xsim`, the floorplan check, the ECO's routing and port checks), each
 seen to fail once on a bad input. The design is signed off and released:
-one uninterrupted `make signoff` of `4046ebb` from a clean checkout (run 9)
-ended `SIGNOFF PASS prach` with nothing pending, `signoff run --release`
-ended `SIGNOFF PASS prach: 29 passed`, and our own checks passed (`runs/release_1.0.rst`).
+one uninterrupted `make signoff` of `d86643a` from a clean checkout beside
+the lock (run 12) ended `SIGNOFF PASS prach` with nothing pending, `signoff
+run --release` ended `SIGNOFF PASS prach: 29 passed`, and our own checks
+passed, the views check among them (`runs/release_1.0.1.rst`). Release 1.0
+(`4046ebb`, run 9) did the same with the earlier views.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
@@ -96,7 +115,7 @@ Floorplan). The floorplan check fails when a synthesis leaves 46% in that
 core by more than half a point (run 9's gives 46.04%). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The spine clock is taken at 350 ps at every corner (design review S1,
+The spine clock is taken at 350 ps at every corner (design review F1,
 closed). On run 9 every port meets setup and hold for a spine from 305.8 to
 354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`). The
 floor of 379 ps under the clock balance target is derived in the
@@ -108,17 +127,18 @@ Open:
   seven outputs within 2 ps after `make eco-vt`, so the spine can come at
   most 0.2 ps later than 350 ps at FF.
 - Setup at SS is +2.5 ps.
-- Release 1.0.1 is not cut yet. `make signoff` of `56abdcd` from a clean
-  checkout (run 11, `runs/run11_release_attempt.rst`) repeated run 9's
-  layout and passed sign-off (`SIGNOFF PASS prach: 28 passed` with the lock
-  compared, and 29 under `--release`), but failed its own views check on a
-  relative script path. `1e9e167` fixes it, and the fixed check gives 59 of
-  59 on that build. The release needs one uninterrupted `make signoff` of a
-  commit that holds the fix.
 - The timing views are exact for the specification's port driver
   (`BUFx4_ASAP7_75t_L`) and 5 fF load. Away from them the tables follow a
-  characterization with ideal ramps at the pins, which no check compares
-  with sign-off. The fall tables of the clock tree paths are not compared.
+  characterization with ideal ramps at the pins. Run 13 compares them with
+  the flat netlist for `BUFx2` and `BUFx12f` drivers (within -0.8 to
+  +1.3 ps) and loads of 1 to 20 fF; weaker drivers and other loads are not
+  compared, and these comparisons are not part of release 1.0.1's run.
+- The SDC views fix one reference pin a clock, chosen with both corners
+  loaded, where sign-off picks one a corner; a budget timed with them
+  moves by up to 0.71 ps against sign-off's (run 13 clock reports).
+- The clock gates' clock pin slews (23.8 ps at SS at the worst, run 13) are
+  reported but held to no limit, and sign-off's clock-pin check does not
+  count them.
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
@@ -141,7 +161,7 @@ It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`4046ebb` with an empty HOME it took 13.3 minutes at 6 threads, beside the
+`8f23ad9` with an empty HOME it took 16.5 minutes at 6 threads, beside the
 release run at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
@@ -159,8 +179,9 @@ chain of the final netlist (`make scan-sim`) and the four-state simulation
 global route took 26 minutes, detailed route 62.5, the final report 3.5,
 the ECO 57 (most of it its full route), `make eco-vt` with the reports and
 GDS 7, the sign-off run 21 at `-j 5` and the views and our own checks 7:
-3 h 4 min in all. The views of run 10 characterize the two corners side by
-side, which takes about 10 minutes instead of 3. A
+3 h 4 min in all. Since run 10 the views characterize the two corners side
+by side, which takes about 10 minutes instead of 3; run 12 took 3 h 6 min
+in all, 15 of them for the views and our own checks. A
 kept `build/` folder redoes only the stages whose inputs changed in content
 (`flow/scripts/stage_stamps.py`); the clock tree settings in
 `flow/clock_tree.mk` are inputs of the tree stage alone.
