@@ -22,7 +22,8 @@ prach: 29 passed`. Against release 1.0 it brings timing views that agree
 with sign-off (within 0.6 ps more slack at any port, and clock tree paths
 within 0.1 ps of the clock table), their harness check, and the design
 review table brought up to date. The layout is release 1.0's exactly: every
-stage log, sign-off's figures, the views and the picture repeat run 9's. To
+stage log, sign-off's figures and the picture repeat run 9's, and the views
+repeat those that the same scripts write on run 9's layout. To
 rebuild it, run `make signoff` on a clean checkout of `d86643a` at 8
 threads, at which the router repeats. The integration notes for the top are
 in `doc/integration.rst`.
