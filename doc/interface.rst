@@ -288,6 +288,11 @@ Registers
         - 4:0
         - 0
         - read, write 1 to clear bits 4:2
+      * - 0x04
+        - THRESHOLD_MIN (release 1.1)
+        - 7:0
+        - 0
+        - read, write
       * - 0x10 + s
         - ROOT[s], s = 0..7
         - 7:0
@@ -297,7 +302,12 @@ Registers
 Unused bits read as 0. Other addresses read as 0 and ignore writes, without
 the refused bit. ROOT_COUNT values of 0 are taken as 1 and values above 8 as
 8, while the register reads back as written. THRESHOLD is in units of 1/8 of
-the noise floor. A root index is taken modulo 139.
+the noise floor, and THRESHOLD_MIN in units of 256 of the lag sum (see the
+Specification, section Peak selection). A root index is taken modulo 139.
+
+THRESHOLD_MIN was added in release 1.1. In release 1.0.1, address 0x04 was an
+unused address, so it read as 0 and ignored writes without the refused bit.
+With THRESHOLD_MIN at 0, every report equals that of release 1.0.1.
 
 STATUS
    .. list-table::
@@ -323,8 +333,8 @@ its configured level again, which it does within a few ring cycles.
 
 Commit
    A commit locks the register set and raises a request into the ``clk``
-   domain. While the set is locked, writes to ROOT_COUNT, THRESHOLD and ROOT
-   and further commits are refused: they change nothing, the frame leaves with
+   domain. While the set is locked, writes to ROOT_COUNT, THRESHOLD,
+   THRESHOLD_MIN and ROOT and further commits are refused: they change nothing, the frame leaves with
    the refused bit, and STATUS bit 2 is set. Reads and writes to STATUS are
    served. The core loads the set at the next occasion boundary, which is
    the start of an occasion's processing (its first pass A). The core loads a

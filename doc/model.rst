@@ -12,6 +12,10 @@ an occasion with the applied configuration and returns the report records in
 the order the report stream sends them. It needs Python 3.11 and nothing
 outside the standard library.
 
+Release 1.1 adds THRESHOLD_MIN to the configuration (``threshold_min``), and
+``select_peaks`` then also requires ``S[n] > 256 * threshold_min``. A
+configuration without it runs at 0 and gives the records of release 1.0.1.
+
 The model computes each correlation once per root. Sweep 2 of the hardware
 recomputes the same values, so the peak values for the Doppler estimator are
 taken from the sweep 1 results.
@@ -106,6 +110,13 @@ Generators
 ``python3 model/gen_vectors.py`` writes the test vectors under
 ``tests/cases/<case>/`` in about three seconds. All random data come from fixed
 seeds, so the output is the same on every run.
+
+Release 1.0.1 is frozen, so ``tests/cases`` holds only its cases.
+``--release 1.1`` writes the cases of release 1.1 as well, and ``--out FOLDER``
+writes into another folder. The new cases reach the ECO's copy of the sources
+through ``eco/threshold_min/tb.patch``, so after ``make eco-source`` the
+folder ``build/eco/threshold_min/tests/cases`` is byte for byte what
+``python3 model/gen_vectors.py --release 1.1 --out FOLDER`` writes.
 
 Vector formats
 --------------
@@ -202,6 +213,35 @@ sigma = 4,000. That is too close to the factor of 10 of threshold 80.
 Threshold 40 (five times the floor) lies in the middle: the weakest peak of the
 case is 9.2 times its floor and no lag more than one away from a preamble lag
 exceeds 2.7 times, a margin of about 1.85 on either side.
+
+.. list-table:: Cases of release 1.1
+   :header-rows: 1
+
+   * - Case
+     - Roots
+     - Contents
+   * - ``quiet``
+     - 1
+     - two weak preambles and 20 LSB rms noise, with lag sums of 1 to 49 that
+       add up to 132, so F and T are 0 and THRESHOLD_MIN 0 reports the five
+       nonzero sums
+   * - ``quiet_minimum``
+     - 1
+     - the beats of ``quiet`` with THRESHOLD_MIN 1, so no lag is a candidate
+   * - ``straddle_low_threshold``
+     - 1
+     - three noise-free preambles, with one block each tuned so that
+       S[120] = 6,400 (256 x 25) and S[200] = 6,401, at THRESHOLD_MIN 25 and
+       threshold 16 (T = 1,156). Lag 200 is reported and lag 120 is not. The
+       largest sum, 68,640, lies above 2^16 while its low 16 bits do not
+       exceed 6,400
+   * - ``straddle_high_threshold``
+     - 1
+     - the beats of ``straddle_low_threshold`` at threshold 128
+       (T = 9,248), so T removes both lags
+
+In both straddle cases at most three lags lie above lag 200, so either lag
+would enter the list of eight if a compare let it through.
 
 A root with a peak costs 48 correlations of 384 cycles (18,432 cycles) and a
 root without one about 26 (9,984 cycles), so the cases other than

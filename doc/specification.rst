@@ -333,7 +333,12 @@ Noise floor and threshold
    of 1/8.
 
 Peak selection
-   A lag is a candidate when ``S[n] > T``. The peaks are the candidates with
+   A lag is a candidate when ``S[n] > T`` and ``S[n] > 256 * THRESHOLD_MIN``,
+   both compared over all 24 bits of S. With THRESHOLD_MIN at 1, a lag with
+   S = 256 is not a candidate and one with S = 257 is. The second compare was
+   added in release 1.1 and gives a quiet beam (F = 0, so T = 0) an absolute
+   floor, and with THRESHOLD_MIN at its reset value of 0 it changes nothing,
+   because S is never negative. The peaks are the candidates with
    the largest S, at most eight, ranked from the largest; equal sums rank the
    lower lag first. The list is ready within 256 cycles of the last pass C
    output of the root's 24th correlation, which is before the first output of

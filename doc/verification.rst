@@ -352,3 +352,70 @@ lock,design,bench,mutants,coverage``. Coverage alone is
 ``signoff run signoff/prach.toml --only coverage``, and
 ``coverage/uncovered.txt`` in its output folder lists what no run reached.
 ``python3 model/gen_vectors.py`` writes every case again.
+
+Release 1.1
+-----------
+
+Release 1.1 adds THRESHOLD_MIN. The testbench of release 1.0.1 stays as it
+is, and the release 1.1 bench is that bench with the patch in
+``eco/threshold_min/``, which ``make eco-source`` applies to a copy under
+``build/eco/threshold_min/``. The patch also brings four cases, which
+``python3 model/gen_vectors.py --release 1.1`` writes again. The new checks
+join existing runs, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 12
+
+   * - Run
+     - Cases added
+     - What it adds
+     - Simulated
+   * - ``nodetect``
+     - quiet, quiet_minimum
+     - a quiet occasion (F = 0, T = 0) that reports the model's five
+       peaks at THRESHOLD_MIN 0 and none at 1
+     - 52 us
+   * - ``ranking``
+     - straddle_low_threshold, straddle_high_threshold
+     - THRESHOLD_MIN 25 with lags at S = 6,400 and 6,401, with T first below
+       and then above the floor
+     - 78 us
+   * - ``ring +seed=1``
+     -
+     - the unused-address probe moves from 0x04 to 0x05. 0x04 gets its reset
+       value, read-back, a write for another node, a write refused while
+       locked, a commit during collection that applies to that occasion and
+       one during processing that applies only to the next
+     - 99 us
+   * - ``core_reset``
+     -
+     - THRESHOLD_MIN 64 committed before a core reset. The occasion after
+       the reset runs on the defaults while the ring still reads 64
+     - 199 us
+   * - ``ring_reset``
+     - quiet_minimum
+     - a ring reset clears 0x04 and a read follows in the first frame. A
+       ring reset during a ``quiet_minimum`` occasion leaves the applied
+       value in place
+     - 81 us
+
+``signoff run signoff/prach_eco.toml --only lock,design,bench,mutants,coverage``
+passed every check on the patched RTL, with 16 of 16 bench items, 100% of
+lines (1,278 of 1,278) and of branches (593 of 593), 30 of 30 mutants over
+all modules and 19 of 20 in control logic. The one survivor is mutant 110 in
+``prach_doppler.sv``, the same one as on release 1.0.1 (see Mutants).
+
+On the RTL of release 1.0.1 the patched bench fails in the ring, nodetect,
+ranking, core_reset and ring_reset runs. Four checks cannot fail there,
+because release 1.0.1 has no register to apply: the high-threshold straddle
+case, the applied value returning to 0 after a core reset, the ring reset
+clearing 0x04, and a commit during processing waiting for the next occasion.
+Each of them failed on a faulty implementation of the register written for
+that purpose.
+
+Not covered: a commit that lands exactly at the occasion boundary, where
+either outcome is allowed, and a write of 0x04 in the random traffic of
+``resets_min``, so the reset value read there is 0 without a value written
+before it. The four-state reset simulation (``tb/prach_xsim_tb.sv``) is not
+patched and runs on the patched RTL as it is.

@@ -20,7 +20,7 @@ WORDS = 35
 BEATS = BLOCKS * SUBCARRIERS
 ZERO = (0, 0)
 
-DEFAULT_CONFIG = dict(root_count=ROOTS_MAX, threshold=80, roots=[slot + 1 for slot in range(ROOTS_MAX)])
+DEFAULT_CONFIG = dict(root_count=ROOTS_MAX, threshold=80, threshold_min=0, roots=[slot + 1 for slot in range(ROOTS_MAX)])
 
 # Saturation events by point, for the full-scale vectors
 saturations = Counter()
@@ -320,10 +320,10 @@ def accumulate_root(correlations):
     return S
 
 
-def select_peaks(S, threshold):
+def select_peaks(S, threshold, threshold_min=0):
     floor = sum(S) >> 8
     limit = (floor * threshold) >> 3
-    candidates = [(lag, total) for lag, total in enumerate(S) if total > limit]
+    candidates = [(lag, total) for lag, total in enumerate(S) if total > limit and total > 256 * threshold_min]
     candidates.sort(key=lambda item: (-item[1], item[0]))
     return floor, limit, candidates[:PEAKS]
 
@@ -410,7 +410,7 @@ def process_occasion(beats, config=None, occasion_number=0, configured=True, str
         root = config["roots"][slot] & 0xFF
         values = [[correlate(samples[port][block], root) for port in range(PORTS)] for block in range(BLOCKS)]
         S = accumulate_root([values[block][port] for block in range(BLOCKS) for port in range(PORTS)])
-        _, _, peaks = select_peaks(S, config["threshold"] & 0xFF)
+        _, _, peaks = select_peaks(S, config["threshold"] & 0xFF, config.get("threshold_min", 0) & 0xFF)
         if peaks:
             detected += 1
 
