@@ -447,3 +447,79 @@ assumes a neighbour that is 130 ps slower than the cells allow.
        spine-window``, which checks each bound by timing at it and 1 ps
        beyond. Both pass on run 9 with run 8's figures.
      - Closed
+
+Release 1.1: minimum threshold by ECO
+-------------------------------------
+
+The plan of release 1.1 (a ring register THRESHOLD_MIN under the threshold,
+made as an ECO on release 1.0.1's database) was reviewed like the rest of the
+plan, by a reader who had the statement of work, the plan's section and the
+built design, and who worked cases through the change. The RTL and bench
+changes live in ``eco/threshold_min/``, and ``signoff/prach_eco.toml`` signs
+the change off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 30 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - A compare of S[23:8] alone cannot apply the rule. With M = 1, S = 256
+       and S = 257 both give S[23:8] = 1, so one is judged wrongly, and with
+       ``>`` at M = 0 a lag with S = 5 in a quiet occasion stops being a
+       peak.
+     - serious
+     - The detector compares all 24 bits of S with ``{M, 8'h00}``
+       (specification, section Peak selection).
+     - the ``ranking`` run (lags at S = 6,400 and 6,401 with M = 25, T below
+       and above the floor) and the ``nodetect`` run (a quiet occasion at
+       M = 0 and 1)
+     - Closed
+   * - E2
+     - Address 0x04 is the bench's unused-address probe. Release 1.1 returns
+       0x00FF after a write of 0xFFFF, the ring run fails, and the later
+       commit carries a floor of 65,280 into the rest of the run. The
+       interface changes too, since 0x04 writes were ignored without the
+       refused bit.
+     - serious
+     - The interface document marks 0x04 as a register from release 1.1,
+       refused while locked. The bench patch moves the probe to 0x05 and
+       adds 0x04 to the register checks.
+     - the ``ring`` run of the patched bench, which fails on the RTL of
+       release 1.0.1 with 13 errors
+     - Closed
+   * - E3
+     - Routing only the touched nets is not what this router does. Runs 6
+       and 7 stopped with DRT-1231 on pins of untouched cells, and the
+       router moves neighbours and clock trunks even with FIXED wires and
+       dont_touch, while the base holds +2.5 ps of setup and +0.2 ps of hold.
+     - serious
+     - The touched nets are routed in a scratch session from the DEF with
+       every other net held as special wires, and the wiring is spliced
+       back. If that is not clean, every signal and clock net is routed
+       again from guides, as in the closure ECO, and the attempt is
+       recorded. The spine window, clock reports and views are measured
+       again on the ECO's database.
+     - the ECO's sign-off with its ``[frozen]`` table and goals, and our own
+       checks on its database
+     - See the release 1.1 record
+   * - E4
+     - The bench is at sign-off's twelve runs, so new runs would fail the
+       bench check.
+     - minor
+     - The new cases join the no-detection, ranking, ring and reset runs.
+     - ``signoff run signoff/prach_eco.toml --only bench``: 16 of 16 items
+       in the twelve runs
+     - Closed
+
+Checked and found sound by reading: the applied value cannot change while the
+detector selects peaks, since loads wait while the core is active. Resets of
+either domain reuse the existing capture and apply logic. The crossing
+constraints are per clock, so the new paths are timed. The kept items of the
+``[frozen]`` table do not judge added clock sinks or scan order. Sixteen more
+flops on one ``clk`` chain of about 564 stay within the chain balance.

@@ -42,11 +42,12 @@ check:
 
 # The whole sign-off on the final layout
 # The command's status is 0 for an open item as well: only SIGNOFF PASS passes.
+SIGNOFF_LOG ?= $(WORK)/signoff-run.log
 signoff-run:
 	@mkdir -p $(WORK)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record >$(WORK)/signoff-run.log 2>&1; \
-	  status=$$?; cat $(WORK)/signoff-run.log; \
-	  grep -q '^SIGNOFF PASS' $(WORK)/signoff-run.log || { echo "signoff-run: not SIGNOFF PASS"; exit 1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_LOG) 2>&1; \
+	  status=$$?; cat $(SIGNOFF_LOG); \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "signoff-run: not SIGNOFF PASS"; exit 1; }; \
 	  exit $$status
 
 # From a clean checkout: the flow to GDS, the command, our own checks and the
@@ -73,6 +74,12 @@ signoff: eco
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "=== release 1.1: eco-threshold-min"; \
+	$(MAKE) --no-print-directory eco-threshold-min || failed="$$failed eco-threshold-min"; \
+	for step in $(TMIN_SIGNOFF_STEPS); do \
+	  echo "=== release 1.1: $$step"; \
+	  $(MAKE) --no-print-directory $$step $(TMIN_CHECK_VARS) || failed="$$failed 1.1:$$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all steps passed"

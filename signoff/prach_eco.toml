@@ -1,5 +1,5 @@
 # Sign-off configuration of release 1.1, the THRESHOLD_MIN ECO on release 1.0.1
-include = "signoff/prach.limits.toml"
+include = ["signoff/prach.limits.toml", "signoff/prach_eco_frozen.toml"]
 design = "eco/threshold_min/design.json"
 
 # another build: signoff run signoff/prach_eco.toml -D results=FOLDER -D start=FOLDER
@@ -12,18 +12,23 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# The ECO leaves every cell of release 1.0.1 in place. Its new cells take the
-# sites of fill cells, which it removes, and its new flops hang on existing
-# leaf buffers of the clock trees.
-[frozen]
-start = "$start/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "to be derived by the ECO plan"
+# The [frozen] table, with the gates that the ECO removed, is written from the
+# ECO's own list by flow/scripts/eco_frozen_list.py (make eco-frozen-list).
 
+# Goals of the ECO (doc/eco_threshold_min.rst, section What changes): no cell
+# of release 1.0.1 moves, the cones add 724 gates and 24 flops, and the full
+# route from guides takes every signal and clock net
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 748
+
+[[goal]]
+figure = "nets_rerouted"
+max = 66895
 
 # Modes
 [[mode]]
