@@ -214,9 +214,21 @@ Area is the standard-cell area without macros.
      - as run 12
      - as run 12
 
+   * - run 14, release 1.1 ECO (first try)
+     - working tree before ``ca06222`` (a connection fault, since fixed), on run 12's database
+     - ECO placed and routed from new guides, ``signoff run`` of
+       ``prach_eco.toml``; equiv and gatesim failed on the fault
+     - -47.2 at SS, sign-off
+     - -154.7 (9 endpoints)
+     - -21.6 at FF, sign-off (113 endpoints)
+     - 0
+     - 0 router violations, 0 DRC
+     - 748 added, 515 removed, 0 moved
+     - 9,126
+
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
-``run13_checks.rst``.
+``run13_checks.rst``, ``run14_eco_threshold_min.rst``.

@@ -38,6 +38,30 @@ report compares the SDC views' reference pins with sign-off's and lists
 the clock gates' clock pin slews. Run 13 (`runs/run13_checks.rst`) ran them
 on run 12's layout: 87 of 87 items pass.
 
+## Release 1.1, in progress
+
+Release 1.1 adds the ring register `THRESHOLD_MIN` (0x04), an absolute floor
+under the detection threshold (`doc/interface.rst`, section Registers, and
+`doc/specification.rst`, section Peak selection). Release 1.0.1 is frozen,
+so the change is an ECO on its final database (`doc/eco_threshold_min.rst`):
+the RTL and bench changes are patches in `eco/threshold_min/` that `make
+eco-source` applies to a copy under `build/`, and `make eco-threshold-min`
+synthesizes the patched RTL, copies the cones of the 24 new and 19 changed
+registers into release 1.0.1's database (724 gates, 473 gates swept, no
+existing cell moved), and routes it. `signoff/prach_eco.toml` signs it off
+with the same limits, a `[frozen]` table and goals of its own, and `make
+signoff` runs it and our own checks on the ECO's database after those of
+release 1.0.1.
+
+State (run 14, `runs/run14_eco_threshold_min.rst`): the patched bench passes
+16 of 16 items with full coverage and 30 of 30 and 19 of 20 mutants, and CI
+runs it. Sign-off's equivalence check passes on the ECO's placed database.
+The route of the touched nets alone with every other wire held is not clean
+on this database, so the ECO routes every net again from its guides; the
+first such route, on a script with a connection fault since fixed, was
+clean but missed setup by 47.2 ps and hold at FF by 21.6 ps on 113
+endpoints. Release 1.1 is not signed off.
+
 ![Release 1.0.1 final layout](runs/img/release_1.0_final.png)
 
 The final layout (ECO variant) of run 12, identical byte for byte to run 9's picture, without fill, decap and tap cells, drawn
@@ -143,6 +167,11 @@ Open:
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
+- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: its routed
+  database has not yet met setup and hold (run 14), our own checks have
+  not run on it, and the integration notes still describe release 1.0.1.
+  Its bench does not write 0x04 in the random traffic of `resets_min`, and
+  does not test a commit that lands exactly at the occasion boundary.
 - `doc/integration.rst` gives the spine window from run 9. The top still
   has to confirm that its spine lies inside it at FF, where the window ends
   0.2 ps above 350 ps.
@@ -159,7 +188,10 @@ The test command, which continuous integration runs through `.ci/run`:
     make ci
 
 It runs the model's checks, `signoff run signoff/prach.toml --only
-lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
+lock,design,bench,mutants,coverage`, the release 1.1 patches and bench
+(`make ci-eco`: the patches apply, their generated cases equal the model's,
+and `signoff run signoff/prach_eco.toml --only lock,design,bench` passes),
+the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
 `8f23ad9` with an empty HOME it took 16.5 minutes at 6 threads, beside the
@@ -208,6 +240,15 @@ the SLVT cells on each path within 2 ps of hold at FF for LVT cells of the
 same shape, so no wire changes. `make signoff` fails unless the command
 prints `SIGNOFF PASS` (it returns 0 for open items too).
 
+After the steps of release 1.0.1, `make signoff` runs the release 1.1 ECO
+(`make eco-threshold-min`: `eco-synth`, `eco-cones`, `eco-apply`,
+`eco-finish`, `eco-tmin-vt`) into the variant
+`build/flow-run/results/asap7/prach/threshold_min`, then `signoff run
+signoff/prach_eco.toml --record` and our own checks on that database, with
+the views in `build/views_1_1`. `make eco-route-held` routes the touched
+nets alone with every other wire held, and `make eco-repair` is the second
+pass of repair and route for misses that the Vt swaps leave.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make picture`, `make check-floorplan`, `make signoff-early`.
 The flow builds under `build/flow-run`.
@@ -221,5 +262,6 @@ The flow builds under `build/flow-run`.
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | ORFS configuration, our Tcl for synthesis, floorplan, pins, grid, scan, clock gating and tree, reports, views and simulations |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (release 1.0.1 and the release 1.1 ECO) and the locked limits |
+| `eco/` | the release 1.1 patches of the RTL and the bench, and the ECO's list of changed registers |
 | `runs/` | run table, records and pictures |
