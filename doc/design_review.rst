@@ -507,7 +507,9 @@ the change off.
        again on the ECO's database.
      - the ECO's sign-off with its ``[frozen]`` table and goals, and our own
        checks on its database
-     - See the release 1.1 record
+     - Open: the held route is not clean (run 14), and the full route from
+       kept guides left release 1.0.1's paths as they were but missed setup
+       and hold on new logic
    * - E4
      - The bench is at sign-off's twelve runs, so new runs would fail the
        bench check.

@@ -46,8 +46,11 @@ script's list, then:
    scan enable of the nearest scan flop, and stitches the new registers of
    each domain into the chain link nearest to them (chain 16 for
    ``ring_clk``, chain 10 for ``clk``);
-5. sizes the new gates for setup on placement estimates, with every existing
-   cell and net dont_touch, and legalizes again;
+5. gives each register, gate or port that feeds three or more new pins a
+   buffer of its own (118), sizes the new gates for setup on placement
+   estimates with every existing cell and net dont_touch, puts up to four
+   hold buffers in front of each data and scan pin of the new flops that
+   holds less than 10 ps, and legalizes again;
 6. lists every net that gained or lost a pin, and takes their wires away;
 7. routes every signal and clock net again from its guides, as the closure
    ECO does. The global router's state is taken before the first edit, so
@@ -88,6 +91,11 @@ What changes
      - 724
      - the cones of the new and changed registers up to kept nets; 8 x 60 to
        92 of them form the detector's compares
+   * - buffers added
+     - 118
+     - one for each register, gate or port that feeds three or more new
+       pins, and hold buffers before new flops (none on placement
+       estimates)
    * - gates removed
      - 473
      - the old cones' gates and their repair buffers left without loads
@@ -99,8 +107,9 @@ What changes
      - the nets that the held route would route
 
 Sign-off counts neither fill cells nor the sites they take. Its goals follow
-from this table: ``cells_moved`` 0, ``cells_added`` the 748 new cells (and
-the hold buffers of ``make eco-repair`` when it runs), and ``nets_rerouted``
+from this table: ``cells_moved`` 0, ``cells_added`` the 866 new cells and at
+most four hold buffers for each of the 48 data and scan pins of the new
+flops (1,058 in all), and ``nets_rerouted``
 at most every signal and clock net, since the full route takes them all
 (66,895; sign-off counted 36,367 whose wires changed on run 14's first try).
 
@@ -118,6 +127,13 @@ the applied copy, through the 24-bit compares, into ``above[i]`` within one
 941 ps cycle of ``clk``. The cone copies the limit compare too, because its
 structure in the patched synthesis differs from release 1.0.1's.
 
-On placement estimates after sizing, the new paths have at least +12 ps of
-setup at SS (``above[1]``) and +3.8 ps of hold (``cfg_threshold_min[1]``).
-Sign-off judges them on the extracted layout.
+On run 14's second try the compares missed setup at SS by up to 77.8 ps,
+because they hung on flops and gates of release 1.0.1 that also drive their
+own loads, and the applied copies drove their compare pins across the die
+(slew up to 386 ps). A scan link from a captured copy, clocked behind the
+capture gate, into an applied copy missed hold at FF by 19.1 ps. Every path
+of release 1.0.1 kept its timing, since the untouched nets keep their
+guides. The script now gives each source of three or more new loads a
+buffer of its own and puts hold buffers in front of the new flops, which
+holds +64 ps of setup or more on placement estimates. Sign-off on the
+routed layout decides.

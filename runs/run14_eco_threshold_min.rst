@@ -112,11 +112,83 @@ misses are on paths of release 1.0.1 that the ECO did not touch: the full
 route moved their wires and the clock wires, and the margins of run 12's
 hold repair did not cover it.
 
-Next
-----
+Second try: full route from guides
+----------------------------------
 
-The ECO's make target now sizes the new gates with a 60 ps setup margin,
-and after the full route it repairs setup on the new gates and hold with
-buffers on the extracted layout (``flow/scripts/eco_threshold_min_repair.tcl``),
-routes everything again and ends with the Vt swaps of ``make eco-vt``. That
-sequence has not run yet.
+The fixed script takes the global router's state before its first edit and
+routes every signal and clock net again with ``global_route
+-end_incremental``, so the 65,501 untouched nets keep their guides, as in
+the closure ECO (commit ``ca06222``, ``make eco-apply``). The router went
+17,522, 1,834, 1,140, ..., 3, 3, 0 violations in 56 minutes at 8 threads,
+every port reached; ``make eco-finish`` placed 1,074 fill cells in the open
+sites and ``make eco-tmin-vt`` found no SLVT cell to swap. ``signoff run
+signoff/prach_eco.toml`` on that database (16 minutes at ``-j 7``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 92 pins over; worst tmin86065/B2 0.3858 ns (at most 0.32), tmin66034/A 0.3858 ns (at most 0.32)
+   FAIL  slack        31 of 36 items passed
+           fail setup/func/SS: -0.077806 ns (at least 0), u_detector.product[9]_reg/QN to u_detector.above[7]_reg/D; 8 of 19849 endpoints miss, by 0.1846 ns in all
+           fail hold/func/FF: -0.019101 ns (at least 0), u_ring.u_config.captured_threshold_min[4]_reg/QN to u_ring.u_config.cfg_threshold_min[0]_reg/SI; 1 of 19757 endpoints miss, by 0.0191 ns in all
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL prach_eco (not signed off): 27 passed; failed: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (run 12)
+     - First try (new guides)
+     - Second try (guides kept)
+   * - setup at SS
+     - +2.5 ps
+     - -47.2 ps, 9 endpoints
+     - -77.8 ps, 8 endpoints, all ``above[i]``
+   * - hold at FF
+     - +0.2 ps
+     - -21.6 ps, 113 endpoints
+     - -19.1 ps, 1 endpoint (a new scan link)
+   * - slew at SS
+     - met
+     - 39 pins over
+     - 92 pins over, all at new gates
+   * - cells added, removed, moved
+     -
+     - 748, 515, 0
+     - 748, 473, 0
+   * - nets rerouted (sign-off's count)
+     -
+     - 36,367
+     - 24,464
+   * - power, IR drop
+     - 84.09 mW, 1.63%
+     -
+     - 84.11 mW, 1.63%
+   * - equivalence, gate-level bench, frozen, routing, DRC, LVS
+     - pass
+     - equiv and gatesim fail (fault above)
+     - pass
+
+Keeping the guides settles the paths that the ECO does not touch: the
+report outputs hold +1.6 ps at FF under ``func.sdc``, and only new logic
+misses. The setup misses start at ``product`` and ``list_key`` flops and at
+gates of release 1.0.1 that now drive 11 to 21 new pins each besides their
+own loads (an INVx1 of ``product[9]`` reaches 244 ps of slew). The
+applied copies drive 13 to 17 compare pins across the die from beside the
+other applied registers, so their slew reaches 386 ps. The hold miss is the
+scan link from a captured copy, clocked behind the capture gate, into an
+applied copy on the free clock.
+
+Changes after the second try
+----------------------------
+
+``eco_threshold_min.tcl`` now gives every source with three or more new
+loads a buffer of its own (118 of them), and puts up to four hold buffers in
+front of each data and scan pin of the new flops that holds less than 10 ps
+on placement estimates. The sign-off goal on added cells follows (at most
+1,058). On placement estimates the compares then hold +64 to +159 ps of
+setup; the route and sign-off of this version have not run.

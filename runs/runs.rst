@@ -226,6 +226,19 @@ Area is the standard-cell area without macros.
      - 748 added, 515 removed, 0 moved
      - 9,126
 
+   * - run 14, release 1.1 ECO (second try)
+     - ``ca06222`` on run 12's database
+     - ECO placed and routed from kept guides, ``make eco-finish``, ``make
+       eco-tmin-vt``, ``signoff run`` of ``prach_eco.toml``: 27 passed,
+       slack and electrical failed
+     - -77.8 at SS, sign-off
+     - -184.6 (8 endpoints)
+     - -19.1 at FF, sign-off (1 endpoint)
+     - 0
+     - 0 router violations, 0 DRC
+     - 748 added, 473 removed, 0 moved
+     - 9,132
+
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,

@@ -16,15 +16,17 @@ gds = "$results/6_final.gds"
 # ECO's own list by flow/scripts/eco_frozen_list.py (make eco-frozen-list).
 
 # Goals of the ECO (doc/eco_threshold_min.rst, section What changes): no cell
-# of release 1.0.1 moves, the cones add 724 gates and 24 flops, and the full
-# route from guides takes every signal and clock net
+# of release 1.0.1 moves; the cones add 724 gates and 24 flops, 118 buffers
+# feed sources with three or more new loads, and at most four hold buffers
+# stand in front of each of the 48 data and scan pins of the new flops; the
+# full route from guides takes every signal and clock net
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 748
+max = 1058
 
 [[goal]]
 figure = "nets_rerouted"

@@ -173,8 +173,36 @@ proc source_net { source } {
   }
 }
 
-# 2. Connections; a changed register's pin leaves its old net
+# 2. Connections; a changed register's pin leaves its old net. A register,
+# gate or port that feeds three or more new pins does so through a buffer of
+# its own: on run 14 the copied compares hung 11 to 21 loads on single flops
+# and on an INVx1 of release 1.0.1, whose slew then reached 244 ps.
+set tap_loads [report_setting TMIN_TAP_LOADS 3]
+set loads_of [dict create]
+foreach connection $connections {
+  set source [lrange $connection 2 end]
+  if { [lindex $source 0] in {register kept port} } {
+    dict incr loads_of $source
+  }
+}
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+set taps [dict create]
 set touched_nets [dict create]
+dict for {source count} $loads_of {
+  if { $count < $tap_loads } {
+    continue
+  }
+  set name "tap[dict size $taps]"
+  set tap [odb::dbInst_create $block $tap_master "tmin_$name"]
+  set input [source_net $source]
+  [$tap findITerm A] connect $input
+  dict set touched_nets [$input getName] 1
+  dict set new_cells $name $tap
+  dict set new_names [$tap getName] 1
+  dict set taps $source [output_net $tap Y]
+}
+eco_log "[dict size $taps] buffers for sources with $tap_loads or more new loads"
+
 foreach connection $connections {
   lassign $connection name pin
   set source [lrange $connection 2 end]
@@ -189,7 +217,11 @@ foreach connection $connections {
     $iterm disconnect
     dict set touched_nets [$old getName] 1
   }
-  set net [source_net $source]
+  if { [dict exists $taps $source] } {
+    set net [dict get $taps $source]
+  } else {
+    set net [source_net $source]
+  }
   $iterm connect $net
   dict set touched_nets [$net getName] 1
 }
@@ -509,6 +541,31 @@ foreach net $start_nets {
   $net setDoNotTouch 0
 }
 eco_log "timing repair added [expr { [llength [$block getInsts]] - $before }] cells"
+
+# Hold at the new flops' data and scan inputs, which repair_timing cannot
+# reach without moving pins of dont_touch cells: up to four buffers in front
+# of each pin until it holds a margin. The captured copies sit behind the
+# capture gate, so a scan link from one of them to an applied copy missed
+# hold by 19 ps on run 14.
+set hold_margin [report_setting TMIN_HOLD_MARGIN_PS 10]
+set hold_buffers 0
+foreach inst $new_registers {
+  foreach pin_name {D SI} {
+    set pin [get_pins [$inst getName]/$pin_name]
+    for { set count 0 } { $count < 4 && [get_property $pin slack_min] < $hold_margin } { incr count } {
+      lassign [location $inst] x y
+      set micron [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+        -buffer_name tmin_hold$hold_buffers -net_name tmin_hold_net$hold_buffers
+      set buffer [$block findInst tmin_hold$hold_buffers]
+      dict set touched_nets [[[$buffer findITerm Y] getNet] getName] 1
+      incr hold_buffers
+      estimate_parasitics -placement
+    }
+  }
+}
+eco_log "$hold_buffers hold buffers in front of new flops"
 legalize_new
 check_placement -verbose
 

@@ -53,14 +53,18 @@ with the same limits, a `[frozen]` table and goals of its own, and `make
 signoff` runs it and our own checks on the ECO's database after those of
 release 1.0.1.
 
-State (run 14, `runs/run14_eco_threshold_min.rst`): the patched bench passes
-16 of 16 items with full coverage and 30 of 30 and 19 of 20 mutants, and CI
-runs it. Sign-off's equivalence check passes on the ECO's placed database.
-The route of the touched nets alone with every other wire held is not clean
-on this database, so the ECO routes every net again from its guides; the
-first such route, on a script with a connection fault since fixed, was
-clean but missed setup by 47.2 ps and hold at FF by 21.6 ps on 113
-endpoints. Release 1.1 is not signed off.
+State (run 14, `runs/run14_eco_threshold_min.rst`, scripts of `ca06222` on
+run 12's database): the patched bench passes 16 of 16 items with full
+coverage and 30 of 30 and 19 of 20 mutants, and CI runs it. The route of the
+touched nets alone with every other wire held is not clean on this
+database, so the ECO routes every net again from its kept guides. On that
+layout `signoff run signoff/prach_eco.toml` passed 27 checks (equivalence,
+gate-level bench, frozen, goals, routing, DRC, LVS, power 84.11 mW, IR drop
+1.63%) and failed two: setup at SS by 77.8 ps on the eight copied compares
+and hold at FF by 19.1 ps on one new scan link, and slew at 92 pins of new
+gates. Every path of release 1.0.1 kept its timing. The script now buffers
+sources with three or more new loads and the new flops' hold; that version
+has run through placement only. Release 1.1 is not signed off.
 
 ![Release 1.0.1 final layout](runs/img/release_1.0_final.png)
 
@@ -167,9 +171,13 @@ Open:
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
-- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: its routed
-  database has not yet met setup and hold (run 14), our own checks have
-  not run on it, and the integration notes still describe release 1.0.1.
+- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: on run 14 its
+  routed database missed setup by 77.8 ps and hold by 19.1 ps on new logic
+  and the slew limit at 92 pins of new gates; the fixed script has not been
+  routed, our own checks have not run on the ECO's database, and the
+  integration notes still describe release 1.0.1. The route of the touched
+  nets alone with every other wire held is not clean on this database
+  (design review E3).
   Its bench does not write 0x04 in the random traffic of `resets_min`, and
   does not test a commit that lands exactly at the occasion boundary.
 - `doc/integration.rst` gives the spine window from run 9. The top still
