@@ -183,6 +183,11 @@ other applied registers, so their slew reaches 386 ps. The hold miss is the
 scan link from a captured copy, clocked behind the capture gate, into an
 applied copy on the free clock.
 
+``img/run14_eco_threshold_min.png`` is the second try's final layout,
+drawn by ``make picture-final`` on the ``threshold_min`` variant. It looks
+as release 1.0.1's: the new cells sit in fill sites beside the ring, the
+configuration registers and the detector's list.
+
 Changes after the second try
 ----------------------------
 
