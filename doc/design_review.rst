@@ -452,9 +452,9 @@ Release 1.1: minimum threshold by ECO
 -------------------------------------
 
 The plan of release 1.1 (a ring register THRESHOLD_MIN under the threshold,
-made as an ECO on release 1.0.1's database) was reviewed like the rest of the
-plan, by a reader who had the statement of work, the plan's section and the
-built design, and who worked cases through the change. The RTL and bench
+made as an ECO on release 1.0.1's database) was checked like the rest of the
+plan against the statement of work, the plan's section and the built design,
+with cases worked through the change. The RTL and bench
 changes live in ``eco/threshold_min/``, and ``signoff/prach_eco.toml`` signs
 the change off.
 

@@ -8,6 +8,14 @@ change is made as an ECO on its final database, the ``eco`` variant after
 ``make eco-vt``. The RTL, the bench, the constraints and the layout scripts
 of release 1.0.1 stay as they are, and ``make`` still rebuilds its database.
 
+The patch gives the floor test registers of its own: ``above_min[i]`` takes
+``S > 256 * THRESHOLD_MIN`` at the same step at which ``above[i]`` takes
+``S > T``, and the count of candidates reads both. ``above[i]`` keeps release
+1.0.1's logic, so its compare against T, the path that sets release 1.0.1's
+setup slack, stays as the layout built it. Run 14 wrote both compares into
+``above[i]``: synthesis then built the compare against T anew, the ECO copied
+it with the rest of the cone, and the copy missed setup by 77.8 ps.
+
 How the patch is made
 ---------------------
 
@@ -47,10 +55,11 @@ script's list, then:
    each domain into the chain link nearest to them (chain 16 for
    ``ring_clk``, chain 10 for ``clk``);
 5. gives each register, gate or port that feeds three or more new pins a
-   buffer of its own (118), sizes the new gates for setup on placement
+   buffer of its own (32), sizes the new gates for setup on placement
    estimates with every existing cell and net dont_touch, puts up to four
    hold buffers in front of each data and scan pin of the new flops that
-   holds less than 10 ps, and legalizes again;
+   holds less than 35 ps on placement estimates (72 buffers), and legalizes
+   again;
 6. lists every net that gained or lost a pin, and takes their wires away;
 7. routes every signal and clock net again from its guides, as the closure
    ECO does. The global router's state is taken before the first edit, so
@@ -80,36 +89,36 @@ What changes
      - Count
      - From
    * - registers added
-     - 24
+     - 32
      - 8 ``THRESHOLD_MIN`` flops (``ring_clk``), 8 captured and 8 applied
-       copies in the core (``clk``)
+       copies in the core, and the detector's 8 ``above_min`` flops (``clk``)
    * - registers changed
-     - 19
-     - ``above[0..7]``, ``frame_refused``, ``status_refused``,
+     - 15
+     - ``peak_count[0..3]``, ``frame_refused``, ``status_refused``,
        ``ring_out_data[0..7]`` and ``ring_out_data[12]``
    * - gates added
-     - 724
-     - the cones of the new and changed registers up to kept nets; 8 x 60 to
-       92 of them form the detector's compares
+     - 365
+     - the cones of the new and changed registers up to kept nets; 21 to 30
+       for each floor compare
    * - buffers added
-     - 118
-     - one for each register, gate or port that feeds three or more new
-       pins, and hold buffers before new flops (none on placement
-       estimates)
+     - 104
+     - 32 for sources that feed three or more new pins, and 72 hold buffers
+       before new flops
    * - gates removed
-     - 473
-     - the old cones' gates and their repair buffers left without loads
+     - 92
+     - the old count logic and its repair buffers, left without loads
    * - fill cells taken out
-     - 833
+     - 607
      - under the new cells
    * - nets that gained or lost a pin
-     - 1,394
+     - 873
      - the nets that the held route would route
 
 Sign-off counts neither fill cells nor the sites they take. Its goals follow
-from this table: ``cells_moved`` 0, ``cells_added`` the 866 new cells and at
-most four hold buffers for each of the 48 data and scan pins of the new
-flops (1,058 in all), and ``nets_rerouted``
+from this table: ``cells_moved`` 0, ``cells_added`` the 429 cells of the
+cones, the flops and the source buffers and at most four hold buffers for
+each of the 64 data and scan pins of the new flops (685 in all), and
+``nets_rerouted``
 at most every signal and clock net, since the full route takes them all
 (66,895; sign-off counted 36,367 whose wires changed on run 14's first try).
 
@@ -121,19 +130,24 @@ captured copies cross from the ring by the qualified scheme of the rest of
 the committed set: the ring locks the set from the commit request, and the
 core captures it only after the synchronized request, so their paths carry
 the crossing's bound only. The applied copies take the captured ones at an
-occasion boundary, one gate level on ``clk``. The critical new path is the
-detector's compare: from ``list_key`` and ``product`` (the limit T) or from
-the applied copy, through the 24-bit compares, into ``above[i]`` within one
-941 ps cycle of ``clk``. The cone copies the limit compare too, because its
-structure in the patched synthesis differs from release 1.0.1's.
+occasion boundary, one gate level on ``clk``. The floor compares run from
+``list_key`` and the applied copy into ``above_min[i]``: an 8-bit compare
+of ``S[15:8]`` with M and OR terms of the other bits, 21 to 30 gates, with
+more than 200 ps of setup to spare on placement estimates. The count of
+candidates adds one AND gate a term in front of ``peak_count``, one cycle
+after ``above`` and ``above_min`` are taken. The compare against T into
+``above[i]`` is release 1.0.1's and is not touched.
 
-On run 14's second try the compares missed setup at SS by up to 77.8 ps,
-because they hung on flops and gates of release 1.0.1 that also drive their
-own loads, and the applied copies drove their compare pins across the die
-(slew up to 386 ps). A scan link from a captured copy, clocked behind the
-capture gate, into an applied copy missed hold at FF by 19.1 ps. Every path
-of release 1.0.1 kept its timing, since the untouched nets keep their
-guides. The script now gives each source of three or more new loads a
-buffer of its own and puts hold buffers in front of the new flops, which
-holds +64 ps of setup or more on placement estimates. Sign-off on the
-routed layout decides.
+Hold is the harder side: the new flops hang on existing leaves, and the
+captured copies sit behind the capture gate, whose leaves arrive early, so
+a scan link out of them into a later leaf holds little. The script buffers
+each data and scan pin of the new flops, and the scan pin of the flop of
+release 1.0.1 that follows each stitched segment, until it holds 35 ps on
+placement estimates; the routed layout read hold up to 29 ps worse than
+those estimates on run 14.
+
+Every net is routed again, so the paths of release 1.0.1 move by a few
+picoseconds: on run 15's first try the worst setup path (the report
+stream's ``m_axis_rpt_tready`` into ``u_report.count``) held +0.8 ps at SS
+against +2.5 ps on release 1.0.1, and the report outputs held +1.1 ps of
+hold at FF against +0.2 ps. Sign-off on the routed layout decides.

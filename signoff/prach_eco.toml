@@ -16,17 +16,18 @@ gds = "$results/6_final.gds"
 # ECO's own list by flow/scripts/eco_frozen_list.py (make eco-frozen-list).
 
 # Goals of the ECO (doc/eco_threshold_min.rst, section What changes): no cell
-# of release 1.0.1 moves; the cones add 724 gates and 24 flops, 118 buffers
+# of release 1.0.1 moves; the cones add 365 gates and 32 flops, 32 buffers
 # feed sources with three or more new loads, and at most four hold buffers
-# stand in front of each of the 48 data and scan pins of the new flops; the
-# full route from guides takes every signal and clock net
+# stand in front of each of the 64 data and scan pins of the new flops
+# and in front of the 2 scan links out of them (693 in all); the full route
+# from guides takes every signal and clock net
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1058
+max = 693
 
 [[goal]]
 figure = "nets_rerouted"

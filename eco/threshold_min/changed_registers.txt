@@ -1,5 +1,5 @@
 # Registers of release 1.0.1 whose next state the patch changes
-u_detector.above[*]_reg          the candidate compare gains S > 256 * THRESHOLD_MIN
+u_detector.peak_count[*]_reg     the count takes only candidates with S > 256 * THRESHOLD_MIN
 u_ring.frame_refused_reg         0x04 joins the locked set
 u_ring.status_refused_reg        0x04 joins the locked set
 u_ring.ring_out_data[0]_reg      read value of 0x04

@@ -87,13 +87,16 @@ diff -ru a/rtl/prach_detector.sv b/rtl/prach_detector.sv
  
    output logic              peaks_ready,
    output logic [3:0]        peak_count,
-@@ -415,14 +416,17 @@
+@@ -415,14 +416,21 @@
      end
    end
  
 -  // candidates are S > T, a prefix of the sorted list
-+  // candidates are S > T and S > 256 * THRESHOLD_MIN, a prefix of the sorted list
++  // candidates are S > T and S > 256 * THRESHOLD_MIN, a prefix of the sorted list. The floor
++  // test has registers of its own beside those of S > T, taken at the same step, so that the
++  // compare against T stays as release 1.0.1 built it and the count reads both.
    logic [PEAKS-1:0] above;
++  logic [PEAKS-1:0] above_min;
    logic [3:0]       count;
 +  logic [23:0]      floor_min;
 +
@@ -102,11 +105,20 @@ diff -ru a/rtl/prach_detector.sv b/rtl/prach_detector.sv
    for (genvar i = 0; i < PEAKS; i++) begin : g_above
      always_ff @(posedge clk) begin
        if (select_run && select_step == 4'd8) begin
--        above[i] <= list_used[i] & ({5'd0, list_key[i][31:8]} > limit);
-+        above[i] <= list_used[i] & ({5'd0, list_key[i][31:8]} > limit) & (list_key[i][31:8] > floor_min);
+         above[i] <= list_used[i] & ({5'd0, list_key[i][31:8]} > limit);
++        above_min[i] <= list_key[i][31:8] > floor_min;
        end
      end
    end
+@@ -430,7 +438,7 @@
+   always_comb begin
+     count = 4'd0;
+     for (int i = 0; i < PEAKS; i++) begin
+-      count = count + {3'd0, above[i]};
++      count = count + {3'd0, above[i] & above_min[i]};
+     end
+   end
+ 
 diff -ru a/rtl/prach_ring.sv b/rtl/prach_ring.sv
 --- a/rtl/prach_ring.sv
 +++ b/rtl/prach_ring.sv
