@@ -433,6 +433,8 @@ set domains [dict create]
 foreach inst $new_registers {
   dict lappend domains [scan_clock_root $inst] $inst
 }
+# flops of release 1.0.1 whose scan input now comes from a new flop
+set chain_ends {}
 dict for {clock flops} $domains {
   set sum_x 0
   set sum_y 0
@@ -493,6 +495,7 @@ dict for {clock flops} $domains {
   set net [output_net [lindex $order end] QN]
   [$next findITerm SI] connect $net
   dict set touched_nets [$net getName] 1
+  lappend chain_ends $next
   set inserted [lmap inst $order { list [$inst getName] $clock }]
   dict set chains $chain [concat [lrange $members 0 [expr { $index - 1 }]] $inserted [lrange $members $index end]]
   eco_log "[llength $order] $clock flops stitched into chain $chain between [$previous getName] and [$next getName]"
@@ -546,26 +549,43 @@ eco_log "timing repair added [expr { [llength [$block getInsts]] - $before }] ce
 # reach without moving pins of dont_touch cells: up to four buffers in front
 # of each pin until it holds a margin. The captured copies sit behind the
 # capture gate, so a scan link from one of them to an applied copy missed
-# hold by 19 ps on run 14.
-set hold_margin [report_setting TMIN_HOLD_MARGIN_PS 10]
+# hold by 19 ps on run 14. That link held at least 10 ps on placement
+# estimates of the same cells and clock leaves, so the estimates read hold
+# 29 ps or more too well there: the margin is 35 ps.
+set hold_margin [report_setting TMIN_HOLD_MARGIN_PS 35]
 set hold_buffers 0
+set hold_pins {}
 foreach inst $new_registers {
-  foreach pin_name {D SI} {
-    set pin [get_pins [$inst getName]/$pin_name]
-    for { set count 0 } { $count < 4 && [get_property $pin slack_min] < $hold_margin } { incr count } {
-      lassign [location $inst] x y
-      set micron [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-        -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
-        -buffer_name tmin_hold$hold_buffers -net_name tmin_hold_net$hold_buffers
-      set buffer [$block findInst tmin_hold$hold_buffers]
-      dict set touched_nets [[[$buffer findITerm Y] getNet] getName] 1
-      incr hold_buffers
-      estimate_parasitics -placement
+  lappend hold_pins [list $inst D] [list $inst SI]
+}
+# The link out of each stitched segment ends on a flop of release 1.0.1: on
+# the first try of run 15 it missed hold at FF by 13.6 ps there
+foreach inst $chain_ends {
+  lappend hold_pins [list $inst SI]
+}
+foreach hold_pin $hold_pins {
+  lassign $hold_pin inst pin_name
+  set pin [get_pins [$inst getName]/$pin_name]
+  for { set count 0 } { $count < 4 && [get_property $pin slack_min] < $hold_margin } { incr count } {
+    lassign [location $inst] x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+      -buffer_name tmin_hold$hold_buffers -net_name tmin_hold_net$hold_buffers
+    # insert_buffer may add a suffix to the names given, so the buffer is
+    # found as the new driver of the flop's pin
+    set hold_net [[$inst findITerm $pin_name] getNet]
+    set buffer [[$hold_net getFirstOutput] getInst]
+    if { [[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_L" } {
+      error "eco_threshold_min: no hold buffer in front of [$inst getName]/$pin_name"
     }
+    dict set touched_nets [$hold_net getName] 1
+    dict set touched_nets [[[$buffer findITerm A] getNet] getName] 1
+    incr hold_buffers
+    estimate_parasitics -placement
   }
 }
-eco_log "$hold_buffers hold buffers in front of new flops"
+eco_log "$hold_buffers hold buffers in front of new flops and chain links out of them"
 legalize_new
 check_placement -verbose
 
@@ -609,11 +629,13 @@ eco_log "[llength $fills_out] fill cells taken out under new cells"
 # 8. Timing of the touched paths on placement estimates
 estimate_parasitics -placement
 set report [open $eco_reports/tmin_placed_timing.rpt w]
-foreach inst [concat $new_registers $changed_registers] {
-  set pin [get_pins [$inst getName]/D]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  puts $report [format "%-50s setup %8.1f hold %8.1f" [$inst getName] $setup $hold]
+foreach inst [concat $new_registers $changed_registers $chain_ends] {
+  foreach pin_name {D SI} {
+    set pin [get_pins [$inst getName]/$pin_name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $report [format "%-50s %-2s setup %8.1f hold %8.1f" [$inst getName] $pin_name $setup $hold]
+  }
 }
 close $report
 report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst [dict values $new_cells] { $inst getName }]]] \
