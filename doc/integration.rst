@@ -869,6 +869,19 @@ every word by exactly two ``ring_clk`` cycles, so eight nodes add 16 cycles
 every instance. The frame format, the registers and the commit handshake
 are in the Bradano-PRACH interface, section Configuration ring.
 
+Release 1.1 adds the register THRESHOLD_MIN at address 0x04 (interface,
+section Registers; specification, section Peak selection): bits 7:0, reset
+to 0 by a ring reset, part of the committed set, so a write while the set
+is locked is refused as one to THRESHOLD is. A lag is then a candidate only
+when its sum also exceeds 256 times the register. With the register at 0,
+every report equals release 1.0.1's, and the report formats do not change.
+In release 1.0.1, writes to 0x04 were ignored without the refused bit, so
+a master that wrote 0x04 before now finds a register there. Release 1.1 is
+an ECO on release 1.0.1's layout: the outline, the pins and their order and
+the placement of every existing cell stay as they are (the release 1.1
+sign-off's frozen table), so the top's floorplan does not change. Until
+release 1.1 is signed off, the figures of these notes are release 1.0.1's.
+
 The ring pins are together on the east edge (y 118.188 to 126.156 um). The
 ring ports have 9 ns of input and output delay against ``ring_clk``, counted
 from our mean ring clock arrival. That arrival is 129.2 ps at SS and 80.0 ps
