@@ -386,8 +386,9 @@ join existing runs, so the bench keeps its twelve runs.
      - the unused-address probe moves from 0x04 to 0x05. 0x04 gets its reset
        value, read-back, a write for another node, a write refused while
        locked, a commit during collection that applies to that occasion and
-       one during processing that applies only to the next
-     - 99 us
+       one during processing that applies only to the next. Then commits
+       placed onto the occasion boundary (see below)
+     - 290 us
    * - ``core_reset``
      -
      - THRESHOLD_MIN 64 committed before a core reset. The occasion after
@@ -399,23 +400,48 @@ join existing runs, so the bench keeps its twelve runs.
        ring reset during a ``quiet_minimum`` occasion leaves the applied
        value in place
      - 81 us
+   * - ``resets_min +seed=1`` and ``+seed=2``
+     -
+     - writes and reads of 0x04 in the random ring traffic, and a read of
+       0x04 in the first ring cycle after each reset alone
+     - 504 us and 498 us
+
+In ``ring`` the bench holds back the last beat of a ``quiet`` occasion and
+places a commit of THRESHOLD_MIN 1 from 96 cycles before that beat to 32
+cycles after it, halving the interval until two commits one cycle apart fall
+on either side of the boundary, which on the patched RTL lies between commits
+taken 1 and 2 cycles after the last beat. Each occasion must report exactly
+as ``quiet_minimum`` or as ``quiet``, the commit 96 cycles before the beat
+must apply to its occasion and the one 32 cycles after it to the next, and
+after a commit that waited the next occasion must report as
+``quiet_minimum``.
+
+In ``resets_min`` the random ring traffic also writes and reads 0x04, and the
+bench follows the lock from the frames, because after a ring reset, a STATUS
+read with bit 0 low or a served write the set stays unlocked until the next
+served commit, so writes and commits must then be served and a read of 0x04
+must return the last served write. Each reset alone is followed by a read of
+0x04 in the first ring cycle after the reset ends, which must give 0 after a
+ring reset and the ring's own value after a core reset.
 
 ``signoff run signoff/prach_eco.toml --only lock,design,bench,mutants,coverage``
 passed every check on the patched RTL, with 16 of 16 bench items, 100% of
-lines (1,278 of 1,278) and of branches (593 of 593), 30 of 30 mutants over
+lines (1,279 of 1,279) and of branches (593 of 593), 30 of 30 mutants over
 all modules and 19 of 20 in control logic. The one survivor is mutant 110 in
 ``prach_doppler.sv``, the same one as on release 1.0.1 (see Mutants).
 
 On the RTL of release 1.0.1 the patched bench fails in the ring, nodetect,
-ranking, core_reset and ring_reset runs. Four checks cannot fail there,
-because release 1.0.1 has no register to apply: the high-threshold straddle
-case, the applied value returning to 0 after a core reset, the ring reset
-clearing 0x04, and a commit during processing waiting for the next occasion.
-Each of them failed on a faulty implementation of the register written for
-that purpose.
+ranking, core_reset, ring_reset and resets_min runs. Four checks cannot fail
+there, because release 1.0.1 has no register to apply: the high-threshold
+straddle case, the applied value returning to 0 after a core reset, the ring
+reset clearing 0x04, and a commit during processing waiting for the next
+occasion. Each of them failed on a faulty implementation of the register
+written for that purpose. Three more cannot fail there either: the read of
+0x04 after a ring reset in the traffic, the commit 32 cycles after the last
+beat, and the match of a boundary occasion against the two cases. Each of
+these failed on a scratch bench with a faulty expected value.
 
-Not covered: a commit that lands exactly at the occasion boundary, where
-either outcome is allowed, and a write of 0x04 in the random traffic of
-``resets_min``, so the reset value read there is 0 without a value written
-before it. The four-state reset simulation (``tb/prach_xsim_tb.sv``) is not
-patched and runs on the patched RTL as it is.
+Not covered: the core reset of the ``resets_min`` phases with both resets is
+not followed by a read of 0x04 in its first ring cycle, only the ring reset
+is. The four-state reset simulation (``tb/prach_xsim_tb.sv``) is not patched
+and runs on the patched RTL as it is.
