@@ -369,11 +369,15 @@ def budgets(config_path):
     config = tomllib.loads(read(config_path))
     entries = []
     include = config.get("include")
-    if include:
-        included = tomllib.loads(read(os.path.join(os.path.dirname(os.path.dirname(config_path)) or ".", include)))
-        entries += [dict(entry, specification=True) for entry in included.get("timing", {}).get("port", [])]
+    # one included file or a list of them, such as the limits and a frozen table
+    names = [include] if isinstance(include, str) else list(include or [])
+    included = {}
+    for name in names:
+        table = tomllib.loads(read(os.path.join(os.path.dirname(os.path.dirname(config_path)) or ".", name)))
+        entries += [dict(entry, specification=True) for entry in table.get("timing", {}).get("port", [])]
+        included.update(table)
     entries += config.get("timing", {}).get("port", [])
-    return entries, included if include else config
+    return entries, included if names else config
 
 
 def port_budget(entries, port, clock_period_ns):
