@@ -507,9 +507,10 @@ the change off.
        again on the ECO's database.
      - the ECO's sign-off with its ``[frozen]`` table and goals, and our own
        checks on its database
-     - Open: the held route is not clean (run 14), and the full route from
-       kept guides left release 1.0.1's paths as they were but missed setup
-       and hold on new logic
+     - Open until the release run: the held route is not clean (run 14), so
+       the ECO routes every net from kept guides; on run 15 its sign-off
+       passed every layout check, with release 1.0.1's worst input path
+       left at +0.02 ps of setup
    * - E4
      - The bench is at sign-off's twelve runs, so new runs would fail the
        bench check.
@@ -523,5 +524,6 @@ Checked and found sound by reading: the applied value cannot change while the
 detector selects peaks, since loads wait while the core is active. Resets of
 either domain reuse the existing capture and apply logic. The crossing
 constraints are per clock, so the new paths are timed. The kept items of the
-``[frozen]`` table do not judge added clock sinks or scan order. Sixteen more
-flops on one ``clk`` chain of about 564 stay within the chain balance.
+``[frozen]`` table do not judge added clock sinks or scan order. 24 more
+flops on one ``clk`` chain stay within the chain balance (run 15's scan
+simulation passes all 17 chains).

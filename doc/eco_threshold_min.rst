@@ -57,9 +57,9 @@ script's list, then:
 5. gives each register, gate or port that feeds three or more new pins a
    buffer of its own (32), sizes the new gates for setup on placement
    estimates with every existing cell and net dont_touch, puts up to four
-   hold buffers in front of each data and scan pin of the new flops that
-   holds less than 35 ps on placement estimates (72 buffers), and legalizes
-   again;
+   hold buffers in front of each data and scan pin of the new flops, and
+   of the scan pin that follows each stitched segment, that holds less than
+   35 ps on placement estimates (78 buffers), and legalizes again;
 6. lists every net that gained or lost a pin, and takes their wires away;
 7. routes every signal and clock net again from its guides, as the closure
    ECO does. The global router's state is taken before the first edit, so
@@ -101,23 +101,24 @@ What changes
      - the cones of the new and changed registers up to kept nets; 21 to 30
        for each floor compare
    * - buffers added
-     - 104
-     - 32 for sources that feed three or more new pins, and 72 hold buffers
-       before new flops
+     - 110
+     - 32 for sources that feed three or more new pins, and 78 hold buffers
+       before new flops and the two scan links out of them
    * - gates removed
      - 92
      - the old count logic and its repair buffers, left without loads
    * - fill cells taken out
-     - 607
+     - 612
      - under the new cells
    * - nets that gained or lost a pin
-     - 873
+     - 879
      - the nets that the held route would route
 
 Sign-off counts neither fill cells nor the sites they take. Its goals follow
 from this table: ``cells_moved`` 0, ``cells_added`` the 429 cells of the
 cones, the flops and the source buffers and at most four hold buffers for
-each of the 64 data and scan pins of the new flops (685 in all), and
+each of the 64 data and scan pins of the new flops and the 2 scan links out
+of them (693 in all), and
 ``nets_rerouted``
 at most every signal and clock net, since the full route takes them all
 (66,895; sign-off counted 36,367 whose wires changed on run 14's first try).
@@ -147,7 +148,9 @@ placement estimates; the routed layout read hold up to 29 ps worse than
 those estimates on run 14.
 
 Every net is routed again, so the paths of release 1.0.1 move by a few
-picoseconds: on run 15's first try the worst setup path (the report
-stream's ``m_axis_rpt_tready`` into ``u_report.count``) held +0.8 ps at SS
-against +2.5 ps on release 1.0.1, and the report outputs held +1.1 ps of
-hold at FF against +0.2 ps. Sign-off on the routed layout decides.
+picoseconds. On run 15's second try the worst setup path (the report
+stream's ``m_axis_rpt_tready`` into ``u_report.count``) held +0.02 ps at SS
+against +2.5 ps on release 1.0.1, the report outputs held +2.5 ps of hold at
+FF against +0.2 ps, and sign-off passed every layout check. The margin on
+that input is gone, so any change to the ECO that moves its wires must be
+judged by sign-off again before a release run.

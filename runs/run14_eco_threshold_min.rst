@@ -197,3 +197,6 @@ front of each data and scan pin of the new flops that holds less than 10 ps
 on placement estimates. The sign-off goal on added cells follows (at most
 1,058). On placement estimates the compares then hold +64 to +159 ps of
 setup; the route and sign-off of this version have not run.
+
+Run 15 (``run15_eco_threshold_min.rst``) took this version further with the
+floor test on registers of its own, before it was routed.

@@ -239,9 +239,36 @@ Area is the standard-cell area without macros.
      - 748 added, 473 removed, 0 moved
      - 9,132
 
+   * - run 15, release 1.1 ECO (first try)
+     - ``b71eef9`` without the hold buffers at the links out of the stitched segments, on run 12's database
+     - ECO with ``above_min`` placed and routed from kept guides, ``make
+       eco-finish``, ``make eco-tmin-vt``, ``signoff run`` of
+       ``prach_eco.toml``: 28 passed, slack failed
+     - +0.8 at SS, sign-off
+     - 0
+     - -13.6 at FF, sign-off (1 endpoint, a scan link into a flop of release 1.0.1)
+     - 0
+     - 0 router violations, 0 DRC
+     - 501 added, 92 removed, 0 moved
+     - 9,145
+
+   * - run 15, release 1.1 ECO (second try)
+     - ``b71eef9`` with the bench of ``cdd4edd``, on run 12's database
+     - ECO placed and routed from kept guides, ``make eco-finish``, ``make
+       eco-tmin-vt``, ``signoff run`` of ``prach_eco.toml``: 29 passed, only
+       ``record`` failed (not recorded); our own checks pass
+     - +0.02 at SS, sign-off
+     - 0
+     - +2.3 at FF, sign-off
+     - 0
+     - 0 router violations, 0 DRC
+     - 507 added, 92 removed, 0 moved
+     - 9,146
+
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
-``run13_checks.rst``, ``run14_eco_threshold_min.rst``.
+``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
+``run15_eco_threshold_min.rst``.

@@ -46,25 +46,29 @@ under the detection threshold (`doc/interface.rst`, section Registers, and
 so the change is an ECO on its final database (`doc/eco_threshold_min.rst`):
 the RTL and bench changes are patches in `eco/threshold_min/` that `make
 eco-source` applies to a copy under `build/`, and `make eco-threshold-min`
-synthesizes the patched RTL, copies the cones of the 24 new and 19 changed
-registers into release 1.0.1's database (724 gates, 473 gates swept, no
-existing cell moved), and routes it. `signoff/prach_eco.toml` signs it off
-with the same limits, a `[frozen]` table and goals of its own, and `make
-signoff` runs it and our own checks on the ECO's database after those of
-release 1.0.1.
+synthesizes the patched RTL, copies the cones of the 32 new and 15 changed
+registers into release 1.0.1's database (365 gates, 92 gates swept, no
+existing cell moved), and routes it. The floor test has registers of its
+own (`above_min`), so release 1.0.1's compare against the threshold stays
+as its layout built it. `signoff/prach_eco.toml` signs it off with the same
+limits, a `[frozen]` table and goals of its own, and `make signoff` runs it
+and our own checks on the ECO's database after those of release 1.0.1.
 
-State (run 14, `runs/run14_eco_threshold_min.rst`, scripts of `ca06222` on
-run 12's database): the patched bench passes 16 of 16 items with full
-coverage and 30 of 30 and 19 of 20 mutants, and CI runs it. The route of the
-touched nets alone with every other wire held is not clean on this
-database, so the ECO routes every net again from its kept guides. On that
-layout `signoff run signoff/prach_eco.toml` passed 27 checks (equivalence,
-gate-level bench, frozen, goals, routing, DRC, LVS, power 84.11 mW, IR drop
-1.63%) and failed two: setup at SS by 77.8 ps on the eight copied compares
-and hold at FF by 19.1 ps on one new scan link, and slew at 92 pins of new
-gates. Every path of release 1.0.1 kept its timing. The script now buffers
-sources with three or more new loads and the new flops' hold; that version
-has run through placement only. Release 1.1 is not signed off.
+State (run 15, `runs/run15_eco_threshold_min.rst`, scripts of `b71eef9` and
+bench of `cdd4edd`, on run 12's database, not a clean build): `signoff run
+signoff/prach_eco.toml` passed 29 checks, every one that judges the layout
+(slack in both modes at SS, TT and FF, electrical, frozen, goals,
+equivalence, gate-level bench, routing, DRC, LVS, power 84.11 mW, IR drop
+1.63%), and failed only `record`, since that run did not record. Setup at
+SS is +0.02 ps on release 1.0.1's input `m_axis_rpt_tready` (+2.5 ps on
+release 1.0.1), hold at FF +2.3 ps, report outputs +2.5 ps of hold at FF
+(+0.2 ps on release 1.0.1). 507 cells added, 92 removed, 0 moved; 24,235
+nets rerouted. Our own checks pass on that database (views, views check 87
+of 87, clock reports, spine window, cell report, scan simulation, four-state
+simulation). The route of the touched nets alone with every other wire held
+is not clean on this database (run 14), so the ECO routes every net again
+from its kept guides. Release 1.1 is not signed off: the release run from a
+clean checkout (`make signoff`, about 5 hours) has not been made.
 
 ![Release 1.0.1 final layout](runs/img/release_1.0_final.png)
 
@@ -171,15 +175,18 @@ Open:
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
-- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: on run 14 its
-  routed database missed setup by 77.8 ps and hold by 19.1 ps on new logic
-  and the slew limit at 92 pins of new gates; the fixed script has not been
-  routed, our own checks have not run on the ECO's database, and the
-  integration notes still describe release 1.0.1. The route of the touched
-  nets alone with every other wire held is not clean on this database
-  (design review E3).
-  Its bench does not write 0x04 in the random traffic of `resets_min`, and
-  does not test a commit that lands exactly at the occasion boundary.
+- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: run 15 passed
+  every layout check of its sign-off on a copy of run 12's database, but
+  the release run from a clean checkout, `--record` and `--release` for both
+  configurations, and the integration notes' figures for 1.1 are still to
+  come. Its full route leaves release 1.0.1's input `m_axis_rpt_tready`
+  +0.02 ps of setup at SS, so the release run passes only if it repeats run
+  15 exactly, and the spine window at SS ends at 350.0 ps instead of 354.3.
+  The route of the touched nets alone with every other wire held is not
+  clean on this database (design review E3).
+  Its bench does not read 0x04 in the first ring cycle after the core reset
+  of the phases of `resets_min` that apply both resets, and the four-state
+  reset simulation is not patched.
 - `doc/integration.rst` gives the spine window from run 9. The top still
   has to confirm that its spine lies inside it at FF, where the window ends
   0.2 ps above 350 ps.
