@@ -239,8 +239,14 @@ exceeds 2.7 times, a margin of about 1.85 on either side.
      - 1
      - the beats of ``straddle_low_threshold`` at threshold 128
        (T = 9,248), so T removes both lags
+   * - ``straddle_no_minimum``
+     - 1
+     - the beats of ``straddle_low_threshold`` at threshold 16 and
+       THRESHOLD_MIN 0, so both lags are reported. A set mixed from it and
+       ``straddle_high_threshold`` reports as one of the other two straddle
+       cases
 
-In both straddle cases at most three lags lie above lag 200, so either lag
+In the straddle cases at most three lags lie above lag 200, so either lag
 would enter the list of eight if a compare let it through.
 
 A root with a peak costs 48 correlations of 384 cycles (18,432 cycles) and a

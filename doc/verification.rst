@@ -359,7 +359,7 @@ Release 1.1
 Release 1.1 adds THRESHOLD_MIN. The testbench of release 1.0.1 stays as it
 is, and the release 1.1 bench is that bench with the patch in
 ``eco/threshold_min/``, which ``make eco-source`` applies to a copy under
-``build/eco/threshold_min/``. The patch also brings four cases, which
+``build/eco/threshold_min/``. The patch also brings five cases, which
 ``python3 model/gen_vectors.py --release 1.1`` writes again. The new checks
 join existing runs, so the bench keeps its twelve runs.
 
@@ -382,13 +382,14 @@ join existing runs, so the bench keeps its twelve runs.
        and then above the floor
      - 78 us
    * - ``ring +seed=1``
-     -
+     - straddle_no_minimum
      - the unused-address probe moves from 0x04 to 0x05. 0x04 gets its reset
        value, read-back, a write for another node, a write refused while
        locked, a commit during collection that applies to that occasion and
-       one during processing that applies only to the next. Then commits
-       placed onto the occasion boundary (see below)
-     - 290 us
+       one during processing that applies only to the next. Then commits of
+       THRESHOLD and THRESHOLD_MIN together, placed onto the occasion
+       boundary (see below)
+     - 371 us
    * - ``core_reset``
      -
      - THRESHOLD_MIN 64 committed before a core reset. The occasion after
@@ -403,18 +404,32 @@ join existing runs, so the bench keeps its twelve runs.
    * - ``resets_min +seed=1`` and ``+seed=2``
      -
      - writes and reads of 0x04 in the random ring traffic, and a read of
-       0x04 in the first ring cycle after each reset alone
-     - 504 us and 498 us
+       0x04 in the first ring cycle after each reset, alone and together
+       (see below)
+     - 514 us and 512 us
 
-In ``ring`` the bench holds back the last beat of a ``quiet`` occasion and
-places a commit of THRESHOLD_MIN 1 from 96 cycles before that beat to 32
-cycles after it, halving the interval until two commits one cycle apart fall
-on either side of the boundary, which on the patched RTL lies between commits
-taken 1 and 2 cycles after the last beat. Each occasion must report exactly
-as ``quiet_minimum`` or as ``quiet``, the commit 96 cycles before the beat
-must apply to its occasion and the one 32 cycles after it to the next, and
-after a commit that waited the next occasion must report as
-``quiet_minimum``.
+In ``ring`` the bench holds back the last beat of an occasion and places a
+commit from 96 cycles before that beat to 32 cycles after it, halving the
+interval until two commits one cycle apart fall on either side of the
+boundary, which on the patched RTL lies between commits taken 1 and 2 cycles
+after the last beat. Each commit changes THRESHOLD and THRESHOLD_MIN
+together, between the sets of ``straddle_high_threshold`` (128 and 25) and
+``straddle_no_minimum`` (16 and 0). Each occasion must report exactly as the
+old set or as the new one, the commit 96 cycles before the beat must apply
+to its occasion and the one 32 cycles after it to the next, and after a
+commit that waited the next occasion must report as the new set.
+
+A lag is a candidate only when its sum exceeds both T and 256 x
+THRESHOLD_MIN, so the larger of the two hides the other, and of the two sets
+that mix the registers of two commits one always reports as the old or the
+new set. Here THRESHOLD 128 with THRESHOLD_MIN 0 reports as
+``straddle_high_threshold``, while THRESHOLD 16 with THRESHOLD_MIN 25
+reports as ``straddle_low_threshold``, unlike either set. On the way to
+``straddle_no_minimum`` that mix is the new THRESHOLD with the old
+THRESHOLD_MIN, and on the way back it is the old THRESHOLD with the new
+THRESHOLD_MIN. The commits therefore alternate in direction, so that a core
+that applies one register at another point than the other reports as
+``straddle_low_threshold`` for a commit between the two points.
 
 In ``resets_min`` the random ring traffic also writes and reads 0x04, and the
 bench follows the lock from the frames, because after a ring reset, a STATUS
@@ -424,11 +439,27 @@ must return the last served write. Each reset alone is followed by a read of
 0x04 in the first ring cycle after the reset ends, which must give 0 after a
 ring reset and the ring's own value after a core reset.
 
+The phases with both resets follow the core reset with the same read. When
+the core reset comes first and the ring reset within 120 clk cycles, the
+read must give the ring's own value, unless the ring reset starts within
+about 65 clk cycles and discards it before it is answered. In the two
+sign-off runs one such read was answered and one discarded. When the ring
+reset comes first, the core reset ends before the ring leaves its own reset,
+so the read in the ring's first cycle after its reset, which must give 0, is
+also the first after the core reset. Each ``resets_min`` run now has eight
+random phases instead of six. The two new ones apply both resets with the
+read after the first reset between them, and the second reset starts 0 to
+120 clk cycles after that read. In the first the core reset comes first, and
+its read must give the ring's own value. In the second the ring reset comes
+first, and the read after the core reset must give 0.
+
 ``signoff run signoff/prach_eco.toml --only lock,design,bench,mutants,coverage``
 passed every check on the patched RTL, with 16 of 16 bench items, 100% of
 lines (1,279 of 1,279) and of branches (593 of 593), 30 of 30 mutants over
 all modules and 19 of 20 in control logic. The one survivor is mutant 110 in
-``prach_doppler.sv``, the same one as on release 1.0.1 (see Mutants).
+``prach_doppler.sv``, the same one as on release 1.0.1 (see Mutants). The
+twelve runs simulate 2.29 ms, and the command's RTL simulation time is 6.2 s
+to 6.7 s over two runs.
 
 On the RTL of release 1.0.1 the patched bench fails in the ring, nodetect,
 ranking, core_reset, ring_reset and resets_min runs. Four checks cannot fail
@@ -441,7 +472,33 @@ written for that purpose. Three more cannot fail there either: the read of
 beat, and the match of a boundary occasion against the two cases. Each of
 these failed on a scratch bench with a faulty expected value.
 
-Not covered: the core reset of the ``resets_min`` phases with both resets is
-not followed by a read of 0x04 in its first ring cycle, only the ring reset
-is. The four-state reset simulation (``tb/prach_xsim_tb.sv``) is not patched
-and runs on the patched RTL as it is.
+The combined commits at the occasion boundary and the reads after a core
+reset in the phases with both resets cannot fail on release 1.0.1 either,
+and each failed on a faulty copy of the patched RTL or bench. A core that
+applies THRESHOLD when it captures the committed set, ahead of the boundary,
+and THRESHOLD_MIN at the boundary passes every run of the bench with commits
+of THRESHOLD_MIN alone. With the combined commits ``ring`` fails, first
+because the commit 32 cycles after the last beat applies inside its
+occasion, and then on the mix, which the bench reports as follows.
+
+.. code-block:: text
+
+   commit from straddle_high_threshold to straddle_no_minimum -16 cycles
+   before the last beat: 5 records ending in 18404200000000000, as
+   straddle_low_threshold, THRESHOLD of one set with THRESHOLD_MIN of the other
+
+A core that applies THRESHOLD_MIN one commit after THRESHOLD, or at the
+capture of the set, fails on the mix in the same way, though earlier checks
+of ``ring`` catch both. A ring whose THRESHOLD_MIN is also cleared by a core
+reset fails every read after a core reset that comes first ("register 04
+reads 0000, expected 0084"), and a scratch bench that expects 1 from the read
+after a core reset that follows a ring reset fails on that read.
+
+Not covered: the read after a core reset that comes first is discarded when
+the ring reset follows within about 65 clk cycles, as in one of the two
+sign-off runs. The commits at the boundary change THRESHOLD and
+THRESHOLD_MIN but not ROOT_COUNT or ROOT, and a core that applies the two
+registers at different points shows only when a commit of the sweep falls
+between those points in the direction that shows the mix. The four-state
+reset simulation (``tb/prach_xsim_tb.sv``) is not patched and runs on the
+patched RTL as it is.

@@ -461,24 +461,40 @@ def straddle():
                    % (u, lag, amplitude, ",".join(str(p) for p in ports)) for lag, amplitude, ports in preambles]
     description += ["tuned amplitudes (preamble, port, block): %s"
                     % " ".join("%d,%d,%d:%d" % (key + (value,)) for key, value in sorted(tuning.items())),
-                    "noise: 0 LSB rms",
-                    "THRESHOLD_MIN %d gives 256 M = %d, so S[%d] = %d is not a candidate and S[%d] = %d is"
-                    % (minimum, 256 * minimum, low, S[low], high, S[high]),
-                    "S[%d] = %d is above 2^16 and its low 16 bits (%d) are not above 256 M"
-                    % (peak, S[peak], S[peak] & 0xFFFF),
-                    "lags above S[%d]: %s, F = %d" % (high, " ".join(str(lag) for lag in above), floor)]
-    for name, threshold in (("straddle_low_threshold", 16), ("straddle_high_threshold", 128)):
+                    "noise: 0 LSB rms"]
+    straddling = ["THRESHOLD_MIN %d gives 256 M = %d, so S[%d] = %d is not a candidate and S[%d] = %d is"
+                  % (minimum, 256 * minimum, low, S[low], high, S[high]),
+                  "S[%d] = %d is above 2^16 and its low 16 bits (%d) are not above 256 M"
+                  % (peak, S[peak], S[peak] & 0xFFFF)]
+    largest = "lags above S[%d]: %s, F = %d" % (high, " ".join(str(lag) for lag in above), floor)
+
+    # The third set differs from the second in both THRESHOLD and
+    # THRESHOLD_MIN, and each set mixed from the two reports as one of the
+    # first two.
+    reports = {}
+    for name, threshold, threshold_min in (("straddle_low_threshold", 16, minimum),
+                                           ("straddle_high_threshold", 128, minimum),
+                                           ("straddle_no_minimum", 16, 0)):
         limit = (floor * threshold) >> 3
-        config = make_config([u], threshold, minimum)
+        config = make_config([u], threshold, threshold_min)
         occasions = [run_occasion(samples, config, 0, True)]
+        reports[name] = occasions[0][1]
         lags = peaks_by_slot(occasions[0][1])[0]
-        if limit < 256 * minimum:
+        if threshold_min == 0:
+            assert high in lags and low in lags
+            mixed = run_occasion(samples, make_config([u], 128, 0), 0, True)[1]
+            assert mixed == reports["straddle_high_threshold"] and reports["straddle_low_threshold"] != occasions[0][1]
+            text = ("T = %d and THRESHOLD_MIN 0 let lags %d and %d through. Of the sets mixed from this one and"
+                    " straddle_high_threshold, THRESHOLD 16 with THRESHOLD_MIN %d reports as straddle_low_threshold"
+                    " and THRESHOLD 128 with THRESHOLD_MIN 0 as straddle_high_threshold" % (limit, low, high, minimum))
+        elif limit < 256 * minimum:
             assert high in lags and low not in lags
             text = "T = %d is below 256 M, so THRESHOLD_MIN decides between lags %d and %d" % (limit, low, high)
         else:
             assert high not in lags and low not in lags
             text = "T = %d is above 256 M + 1, so T removes lags %d and %d" % (limit, low, high)
-        write_case(name, occasions, config, True, description + [text])
+        compare = straddling if threshold_min else []
+        write_case(name, occasions, config, True, description + compare + [largest, text])
 
 
 RELEASES = [
