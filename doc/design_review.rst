@@ -507,10 +507,11 @@ the change off.
        again on the ECO's database.
      - the ECO's sign-off with its ``[frozen]`` table and goals, and our own
        checks on its database
-     - Open until the release run: the held route is not clean (run 14), so
-       the ECO routes every net from kept guides; on run 15 its sign-off
-       passed every layout check, with release 1.0.1's worst input path
-       left at +0.02 ps of setup
+     - Closed by the fallback: the held route is not clean (run 14), so
+       the ECO routes every net from kept guides. The release run (run 16)
+       signed the ECO off, frozen 7 of 7 and goals 5 of 5, with release
+       1.0.1's worst input path left at +0.02 ps of setup. The held route
+       stays unclean
    * - E4
      - The bench is at sign-off's twelve runs, so new runs would fail the
        bench check.

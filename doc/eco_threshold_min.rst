@@ -148,9 +148,9 @@ placement estimates; the routed layout read hold up to 29 ps worse than
 those estimates on run 14.
 
 Every net is routed again, so the paths of release 1.0.1 move by a few
-picoseconds. On run 15's second try the worst setup path (the report
-stream's ``m_axis_rpt_tready`` into ``u_report.count``) held +0.02 ps at SS
-against +2.5 ps on release 1.0.1, the report outputs held +2.5 ps of hold at
-FF against +0.2 ps, and sign-off passed every layout check. The margin on
-that input is gone, so any change to the ECO that moves its wires must be
-judged by sign-off again before a release run.
+picoseconds. On run 15's second try and again in the release run (run 16)
+the worst setup path (the report stream's ``m_axis_rpt_tready`` into
+``u_report.count``) held +0.02 ps at SS against +2.5 ps on release 1.0.1,
+the report outputs held +2.5 ps of hold at FF against +0.2 ps, and sign-off
+passed. The margin on that input is gone, so any change to the ECO that
+moves its wires must be judged by sign-off again before a release run.

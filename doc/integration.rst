@@ -14,13 +14,90 @@ VSS on M9, at the block's M9 straps, and routes nothing else over the block.
 The ports and their function are in the Bradano-PRACH interface, and the
 design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
-figure names the run that gave it. The current release is 1.0.1 (commit
-``d86643a``, run 12, run record *Run 12: release 1.0.1*), signed off with
-``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit
+figure names the run that gave it. The current release is 1.1 (commit
+``728c1a1``, run 16), an ECO on release 1.0.1, and section Release 1.1 gives
+what it changes. Release 1.0.1 (commit ``d86643a``, run 12, run record *Run
+12: release 1.0.1*) was signed off with ``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit
 ``4046ebb``, run 9), which repeats run 8's, the first that was signed off,
 so figures of the layout are given from run 9 and hold for run 12 too.
 Figures of the views come from run 12, and those of the checks added after
 the release from run 13 (run record *Run 13*), on run 12's layout.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``728c1a1``, run 16, run record *Run 16: release 1.1*)
+is release 1.0.1 with the ring register THRESHOLD_MIN added by an ECO on its
+final database, signed off with ``SIGNOFF PASS prach_eco``. The outline, the
+pins and their order, the supply straps and the placement of every cell of
+release 1.0.1 are unchanged (the ``[frozen]`` table of the release 1.1
+sign-off), so a top floorplanned for release 1.0.1 takes release 1.1 as it
+is. The new register is in Configuration ring below.
+
+The hand-off views of release 1.1 are those that ``make signoff`` writes
+into ``build/views_1_1`` from the ECO's final database
+(``build/flow-run/results/asap7/prach/threshold_min/6_final.odb``), with the
+same files and the same steps as in Views below. The ECO rerouted every
+signal and clock net of the block from kept guides, so the figures that rest
+on wiring change slightly. The table gives those that the top uses, for
+both releases, from the same run 16 (release 1.0.1's database is built
+again in that run and repeats run 12). Elsewhere these notes give release
+1.0.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - Setup at SS, worst (sign-off)
+     - +2.5 ps
+     - +0.02 ps, ``m_axis_rpt_tready`` to ``u_report.count[4]``
+   * - Hold at FF, worst (sign-off)
+     - +0.2 ps, a report output
+     - +2.3 ps, ``peak_root[0]`` to ``list_root[0]``
+   * - Hold of the report outputs at FF (sign-off)
+     - +0.2 ps
+     - +2.5 ps
+   * - ``clk`` late arrival at SS, skew
+     - 301.3 to 346.3 ps, 45.0 ps
+     - 301.0 to 349.5 ps, 48.5 ps
+   * - ``clk`` late arrival at FF, skew
+     - 186.9 to 224.0 ps, 37.1 ps
+     - 186.7 to 226.3 ps, 39.5 ps
+   * - ``ring_clk`` late arrival at SS, skew
+     - 134.6 to 156.5 ps, 21.9 ps
+     - 136.5 to 158.8 ps, 22.4 ps
+   * - ``ring_clk`` late arrival at FF, skew
+     - 82.3 to 92.4 ps, 10.1 ps
+     - 83.4 to 93.7 ps, 10.3 ps
+   * - Clock sinks
+     - 9,034 ``clk`` flops and 16 macro pins, 139 ``ring_clk`` flops
+     - 9,058 ``clk`` flops and 16 macro pins, 147 ``ring_clk`` flops
+   * - Spine window at SS
+     - 305.8 to 354.3 ps
+     - 308.0 to 350.0 ps
+   * - Spine window at FF
+     - 149.1 to 350.2 ps
+     - 149.8 to 352.5 ps
+   * - Power at TT, ``workload``
+     - 84.09 mW
+     - 84.11 mW
+   * - Static IR drop, worst rail
+     - 1.63%
+     - 1.63%
+   * - Views check
+     - 87 of 87 items
+     - 87 of 87 items
+
+The spine window at SS now ends at 350.0 ps, the latency that the
+specification gives the spine, where it ended at 354.3 ps. The binding port
+is still ``m_axis_rpt_tready``, whose setup at SS is +0.02 ps with the spine
+at 350 ps (+2.5 ps in release 1.0.1). The top must
+therefore deliver the spine at SS no later than 350 ps. At FF the window
+widens to 352.5 ps, so the report outputs hold +2.5 ps with the spine at
+350 ps, where they held +0.2 ps.
 
 Views
 -----
@@ -879,8 +956,8 @@ In release 1.0.1, writes to 0x04 were ignored without the refused bit, so
 a master that wrote 0x04 before now finds a register there. Release 1.1 is
 an ECO on release 1.0.1's layout: the outline, the pins and their order and
 the placement of every existing cell stay as they are (the release 1.1
-sign-off's frozen table), so the top's floorplan does not change. Until
-release 1.1 is signed off, the figures of these notes are release 1.0.1's.
+sign-off's frozen table), so the top's floorplan does not change. Section
+Release 1.1 gives the figures that the ECO changes.
 
 The ring pins are together on the east edge (y 118.188 to 126.156 um). The
 ring ports have 9 ns of input and output delay against ``ring_clk``, counted

@@ -264,6 +264,18 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 507 added, 92 removed, 0 moved
      - 9,146
+   * - run 16, release 1.1
+     - ``728c1a1``, clean checkout beside the lock, one ``make signoff``
+     - release 1.0.1 again (repeats run 12), the release 1.1 ECO, ``signoff
+       run --record`` of both configurations, our own checks on both
+       databases, ``--release`` of both
+     - +0.02 at SS, sign-off (ECO); +2.5 on the base
+     - 0
+     - +2.3 at FF, sign-off (ECO); +0.2 on the base
+     - 0
+     - 0 router violations, 0 DRC; ``SIGNOFF PASS`` for both
+     - 507 added, 92 removed, 0 moved
+     - 9,146
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -271,4 +283,4 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
-``run15_eco_threshold_min.rst``.
+``run15_eco_threshold_min.rst``, ``release_1.1.rst``.

@@ -13,3 +13,17 @@ prach,setup_slack_ns,0.002539
 prach,synth_cells,50928
 prach,timed_endpoints,39804
 prach,wire_length_um,301254
+prach_eco,bench_occasion_cycles,147904
+prach_eco,cell_area_um2,9145.71
+prach_eco,core_area_um2,31614.1
+prach_eco,die_area_um2,33189.2
+prach_eco,excepted_endpoints,380
+prach_eco,exceptions,16
+prach_eco,hold_slack_ns,0.00231
+prach_eco,max_delays_ns,0.941
+prach_eco,period_ns,0.941
+prach_eco,power_mw,84.11
+prach_eco,setup_slack_ns,1.9e-05
+prach_eco,synth_cells,51091
+prach_eco,timed_endpoints,39932
+prach_eco,wire_length_um,306344

@@ -38,42 +38,58 @@ report compares the SDC views' reference pins with sign-off's and lists
 the clock gates' clock pin slews. Run 13 (`runs/run13_checks.rst`) ran them
 on run 12's layout: 87 of 87 items pass.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 adds the ring register `THRESHOLD_MIN` (0x04), an absolute floor
-under the detection threshold (`doc/interface.rst`, section Registers, and
-`doc/specification.rst`, section Peak selection). Release 1.0.1 is frozen,
-so the change is an ECO on its final database (`doc/eco_threshold_min.rst`):
+Release 1.1 is commit `728c1a1`. It adds the ring register `THRESHOLD_MIN`
+(0x04), an absolute floor under the detection threshold (`doc/interface.rst`,
+section Registers, and `doc/specification.rst`, section Peak selection), as
+an ECO on release 1.0.1's final database (`doc/eco_threshold_min.rst`).
+Release 1.0.1's RTL, bench, constraints and layout scripts are unchanged:
 the RTL and bench changes are patches in `eco/threshold_min/` that `make
 eco-source` applies to a copy under `build/`, and `make eco-threshold-min`
-synthesizes the patched RTL, copies the cones of the 32 new and 15 changed
-registers into release 1.0.1's database (365 gates, 92 gates swept, no
-existing cell moved), and routes it. The floor test has registers of its
-own (`above_min`), so release 1.0.1's compare against the threshold stays
-as its layout built it. `signoff/prach_eco.toml` signs it off with the same
-limits, a `[frozen]` table and goals of its own, and `make signoff` runs it
-and our own checks on the ECO's database after those of release 1.0.1.
+synthesizes the patched RTL with the frozen script, copies the cones of the
+32 new and 15 changed registers into release 1.0.1's database by register
+name, sweeps the gates left dead, places the new cells in fill sites beside
+their loads, and routes every net again from kept guides. The floor test has
+registers of its own (`above_min`), so release 1.0.1's compare against the
+threshold stays as its layout built it. `signoff/prach_eco.toml` signs it
+off with the same limits, a `[frozen]` table and goals of its own.
 
-State (run 15, `runs/run15_eco_threshold_min.rst`, scripts of `b71eef9` and
-bench of `cdd4edd`, on run 12's database, not a clean build): `signoff run
-signoff/prach_eco.toml` passed 29 checks, every one that judges the layout
-(slack in both modes at SS, TT and FF, electrical, frozen, goals,
-equivalence, gate-level bench, routing, DRC, LVS, power 84.11 mW, IR drop
-1.63%), and failed only `record`, since that run did not record. Setup at
-SS is +0.02 ps on release 1.0.1's input `m_axis_rpt_tready` (+2.5 ps on
-release 1.0.1), hold at FF +2.3 ps, report outputs +2.5 ps of hold at FF
-(+0.2 ps on release 1.0.1). 507 cells added, 92 removed, 0 moved; 24,235
-nets rerouted. Our own checks pass on that database (views, views check 87
-of 87, clock reports, spine window, cell report, scan simulation, four-state
-simulation). The route of the touched nets alone with every other wire held
-is not clean on this database (run 14), so the ECO routes every net again
-from its kept guides. Release 1.1 is not signed off: the release run from a
-clean checkout (`make signoff`, about 5 hours) has not been made.
+Run 16 (`runs/release_1.1.rst`) built it from a clean checkout of `728c1a1`
+beside the lock, with an empty build folder, in one `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=5` (started 02:56 UTC): release 1.0.1 again, which
+repeated run 12 stage log for stage log, `signoff run signoff/prach.toml
+--record` (`SIGNOFF PASS prach`), our own checks on it, then the ECO,
+`signoff run signoff/prach_eco.toml --record` (`SIGNOFF PASS prach_eco: 29 passed`, with `frozen` 7 of 7 and `goals` 5 of 5) and our own
+checks on the ECO's database (views, views check 87 of 87, clock reports, spine window, cell report, scan simulation of the 17 chains and four-state simulation, all PASS, run from the same clone beside the record run). `signoff run ... --release`
+from the same clone ended `SIGNOFF PASS prach: 29 passed` and
+`SIGNOFF PASS prach_eco: 30 passed`.
 
-![Release 1.0.1 final layout](runs/img/release_1.0_final.png)
+| Figure | Release 1.0.1 | Release 1.1 | Source, run 16 |
+|---|---|---|---|
+| Setup at SS | +2.5 ps | +0.02 ps, `m_axis_rpt_tready` to `u_report.count[4]` | sign-off `slack` |
+| Hold at FF | +0.2 ps | +2.3 ps, `peak_root[0]` to `list_root[0]` | sign-off `slack` |
+| Hold of the report outputs at FF | +0.2 ps | +2.5 ps | sign-off `slack` |
+| Cells added, removed, moved | | 507 added (goal at most 693), 92 removed and 612 fill cells taken out, 0 moved (goal 0) | sign-off `goals`, `frozen` |
+| Nets rerouted | | 24,235 (goal at most 66,895) | sign-off `goals` |
+| Standard-cell area | 9,094 um2 | 9,146 um2 | sign-off figures |
+| Power, IR drop | 84.09 mW, 1.63% | 84.11 mW, 1.63% | sign-off `power`, `ir` |
+| `clk` insertion at SS, skew | 301.3 to 346.3 ps, 45.0 ps | 301.0 to 349.5 ps, 48.5 ps | `make clock-final` |
+| Spine window at SS | 305.8 to 354.3 ps | 308.0 to 350.0 ps | `make spine-window` |
+| Spine window at FF | 149.1 to 350.2 ps | 149.8 to 352.5 ps | `make spine-window` |
 
-The final layout (ECO variant) of run 12, identical byte for byte to run 9's picture, without fill, decap and tap cells, drawn
-by `make picture-final`. Cells are colored by unit: ingest steel blue,
+The hand-off views of release 1.1 are in `build/views_1_1`, and the
+integration notes give the figures that the ECO changes (section Release
+1.1).
+
+![Release 1.1 final layout](runs/img/release_1.1_final.png)
+
+The final layout of release 1.1 (run 16, the database of the
+`threshold_min` variant), without fill, decap and tap cells, drawn by `make
+picture-final ECO_VARIANT=threshold_min`. Release 1.0.1's
+(`runs/img/release_1.0_final.png`, run 12, byte for byte run 9's) differs
+only by the ECO's cells beside the ring, the configuration registers and the
+detector. Cells are colored by unit: ingest steel blue,
 transform orange, detector green, Doppler estimator purple, report crimson,
 sequencer brown and ring teal. A synthesized gate takes the color of the
 unit whose cells it drives or is driven by, and the few that reach no unit
@@ -87,7 +103,8 @@ reports and the ring in the north-east.
 ## Targets and results
 
 Figures are from run 9, the release run of 1.0 (commit `4046ebb`), unless
-the last column names another (table in `runs/runs.rst`). Run 12, the
+the last column names another (table in `runs/runs.rst`). They hold for
+release 1.1 except where section Release 1.1 above gives its own figure. Run 12, the
 release run of 1.0.1 (commit `d86643a`), repeated run 9's layout and every
 one of sign-off's figures, and run 13 is commit `84151b6` on that layout.
 Run 9 repeated run 8 (`runs/run8_clean.rst`), whose layout was the first
@@ -137,7 +154,14 @@ one uninterrupted `make signoff` of `d86643a` from a clean checkout beside
 the lock (run 12) ended `SIGNOFF PASS prach` with nothing pending, `signoff
 run --release` ended `SIGNOFF PASS prach: 29 passed`, and our own checks
 passed, the views check among them (`runs/release_1.0.1.rst`). Release 1.0
-(`4046ebb`, run 9) did the same with the earlier views.
+(`4046ebb`, run 9) did the same with the earlier views. Release 1.1
+(`728c1a1`, run 16) adds `THRESHOLD_MIN` by an ECO on that layout: one
+`make signoff` from a clean checkout ended `SIGNOFF PASS` for `prach` and
+for `prach_eco`, `--release` passed for both, and our own checks passed on
+both databases (`runs/release_1.1.rst`). Commit `3fca25f`, after it,
+adds bench checks of release 1.1 only (THRESHOLD and
+THRESHOLD_MIN committed together onto the occasion boundary, and reads of
+0x04 after a core reset in the phases with both resets); CI runs them.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
@@ -156,10 +180,9 @@ specification (section Clocks, resets and scan) and kept.
 
 Open:
 
-- Hold on the report outputs at FF is thin: +0.2 ps at the worst, with
-  seven outputs within 2 ps after `make eco-vt`, so the spine can come at
-  most 0.2 ps later than 350 ps at FF.
-- Setup at SS is +2.5 ps.
+- Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
+  worst, with seven outputs within 2 ps after `make eco-vt`, so the spine
+  can come at most 0.2 ps later than 350 ps at FF. Setup at SS is +2.5 ps.
 - The timing views are exact for the specification's port driver
   (`BUFx4_ASAP7_75t_L`) and 5 fF load. Away from them the tables follow a
   characterization with ideal ramps at the pins. Run 13 compares them with
@@ -175,21 +198,24 @@ Open:
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
-- Release 1.1 (the `THRESHOLD_MIN` ECO) is not signed off: run 15 passed
-  every layout check of its sign-off on a copy of run 12's database, but
-  the release run from a clean checkout, `--record` and `--release` for both
-  configurations, and the integration notes' figures for 1.1 are still to
-  come. Its full route leaves release 1.0.1's input `m_axis_rpt_tready`
-  +0.02 ps of setup at SS, so the release run passes only if it repeats run
-  15 exactly, and the spine window at SS ends at 350.0 ps instead of 354.3.
-  The route of the touched nets alone with every other wire held is not
-  clean on this database (design review E3).
-  Its bench does not read 0x04 in the first ring cycle after the core reset
-  of the phases of `resets_min` that apply both resets, and the four-state
-  reset simulation is not patched.
-- `doc/integration.rst` gives the spine window from run 9. The top still
-  has to confirm that its spine lies inside it at FF, where the window ends
-  0.2 ps above 350 ps.
+- Release 1.1 leaves release 1.0.1's input `m_axis_rpt_tready` +0.02 ps
+  of setup at SS after the ECO's full route (+2.5 ps before), so the spine
+  window at SS ends at 350.0 ps instead of 354.3 ps and the top must deliver
+  the spine at SS no later than 350 ps. Any change to the ECO or its inputs
+  may take that path below zero.
+- The route of the ECO's touched nets alone with every other wire held is
+  not clean on this database (run 14, design review E3), so the ECO routes
+  every signal and clock net again from kept guides (24,235 nets changed).
+- The release 1.1 bench: after a core reset that comes first in a phase of
+  `resets_min` with both resets, the read of 0x04 is discarded when the ring
+  reset follows within about 65 clk cycles; the boundary commits change
+  THRESHOLD and THRESHOLD_MIN but not ROOT_COUNT or ROOT; the four-state
+  reset simulation is not patched. `make eco-repair`, the ECO's second pass,
+  has not run end to end.
+- `doc/integration.rst` gives the spine window of release 1.0.1 from run 9
+  and of release 1.1 from run 16. The top still has to confirm that its
+  spine lies inside it: at FF for release 1.0.1, where the window ends 0.2
+  ps above 350 ps, and at SS for release 1.1, where it ends at 350.0 ps.
 
 ## Use
 
@@ -209,7 +235,7 @@ and `signoff run signoff/prach_eco.toml --only lock,design,bench` passes),
 the four-state reset simulation (`make
 xsim`), the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check. On a clean clone of
-`8f23ad9` with an empty HOME it took 16.5 minutes at 6 threads, beside the
+`3fca25f` with an empty HOME it took 14.5 minutes at 6 threads, beside the
 release run at 8.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
