@@ -15,12 +15,10 @@ signoff/prach.toml --record`` and our own checks on that database, then the
 release 1.1 ECO (``make eco-threshold-min``), ``signoff run
 signoff/prach_eco.toml --record`` and our own checks on the ECO's database.
 Every step of ``make signoff`` up to and including the ECO's record run
-passed, with ``SIGNOFF PASS`` for both configurations; its own checks of release 1.1 that
-follow (views, clock reports, views check, spine window, cell report, scan
-and four-state simulations) were still running when this record was
-written, so the end of ``make signoff`` is not recorded here. The same
-targets had already passed from the same clone beside the record run (see
-The ECO).
+passed, with ``SIGNOFF PASS`` for both configurations, and ``make signoff``
+ended ``make signoff: all steps passed`` at about 08:52 UTC, after its own
+run of our checks on the ECO's database. Those checks had already passed
+from the same clone beside the record run (see The ECO).
 
 Release 1.0.1 in this run
 -------------------------
