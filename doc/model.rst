@@ -108,15 +108,15 @@ Generators
      - ``ATAN[step]`` in 2^-16 turn, 0 for 15
 
 ``python3 model/gen_vectors.py`` writes the test vectors under
-``tests/cases/<case>/`` in about three seconds. All random data come from fixed
-seeds, so the output is the same on every run.
+``tests/cases/<case>/`` in about seven seconds. All random data come from
+fixed seeds, so the output is the same on every run.
 
-Release 1.0.1 is frozen, so ``tests/cases`` holds only its cases.
-``--release 1.1`` writes the cases of release 1.1 as well, and ``--out FOLDER``
-writes into another folder. The new cases reach the ECO's copy of the sources
-through ``eco/threshold_min/tb.patch``, so after ``make eco-source`` the
-folder ``build/eco/threshold_min/tests/cases`` is byte for byte what
-``python3 model/gen_vectors.py --release 1.1 --out FOLDER`` writes.
+The cases are grouped by the release that first needed them. By default the
+generator writes every case up to release 2.0, which is what ``tests/cases``
+holds. ``--release 1.0.1`` and ``--release 1.1`` write only the cases of that
+release, byte for byte as it has them, so its bench can still be run, and
+``--out FOLDER`` writes into another folder. Release 2.0 adds the two
+boundary cases.
 
 Vector formats
 --------------
@@ -214,7 +214,7 @@ Threshold 40 (five times the floor) lies in the middle: the weakest peak of the
 case is 9.2 times its floor and no lag more than one away from a preamble lag
 exceeds 2.7 times, a margin of about 1.85 on either side.
 
-.. list-table:: Cases of release 1.1
+.. list-table:: Cases for THRESHOLD_MIN (``--release 1.1``)
    :header-rows: 1
 
    * - Case
@@ -246,8 +246,42 @@ exceeds 2.7 times, a margin of about 1.85 on either side.
        ``straddle_high_threshold`` reports as one of the other two straddle
        cases
 
+.. list-table:: Cases of release 2.0 (the boundary commits)
+   :header-rows: 1
+
+   * - Case
+     - Roots
+     - Contents
+   * - ``boundary_one_root``
+     - 1
+     - twelve preambles, a strong, a medium and a weak one on each of roots
+       29, 47, 83 and 118, and 1,500 LSB rms noise, at ROOT_COUNT 1,
+       threshold 16, THRESHOLD_MIN 32 and ROOT[0..1] = 29, 47
+   * - ``boundary_two_roots``
+     - 2
+     - the beats of ``boundary_one_root`` at ROOT_COUNT 2, threshold 50,
+       THRESHOLD_MIN 10 and ROOT[0..1] = 83, 118, so that the two sets differ
+       in every register that a commit carries
+
 In the straddle cases at most three lags lie above lag 200, so either lag
 would enter the list of eight if a compare let it through.
+
+The two boundary cases serve the commits that the ``ring`` run places onto
+the occasion boundary, where the bench must see one set or the other and
+never a mix. The floor of a lag is the larger of T and 256 x THRESHOLD_MIN,
+and F is the same for every root of one occasion (792 here), so the two
+thresholds and the two minimums of the sets give four floors of which two are
+always equal. Here they are 2,560 (threshold 16 with THRESHOLD_MIN 10),
+4,950 (threshold 50 with THRESHOLD_MIN 10) and 8,192 (THRESHOLD_MIN 32 with
+either threshold). The generator checks that each of the three floors gives
+every root another list of peaks, with at least one peak at 8,192, and then
+runs the model on all 32 sets that take each of ROOT_COUNT, THRESHOLD,
+THRESHOLD_MIN, ROOT[0] and ROOT[1] from one set or the other. Of the 30
+mixes, every one reports unlike both sets except three that report as
+``boundary_one_root``: threshold 50 with the rest of that set, whose floor of
+8,192 hides T, ROOT[1] = 118 with the rest, since ROOT[1] is unused at
+ROOT_COUNT 1, and both together. The generator stops with an assertion if a
+change of the cases breaks either rule.
 
 A root with a peak costs 48 correlations of 384 cycles (18,432 cycles) and a
 root without one about 26 (9,984 cycles), so the cases other than

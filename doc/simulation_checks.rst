@@ -4,7 +4,9 @@ Scan shift and four-state simulations
 Two short Icarus simulations cover what the sign-off command leaves to us.
 The scan shift simulation shows that every chain of the layout shifts, with
 the length and polarity that the flow stitched. The four-state simulation
-shows that no control output of the RTL is unknown once reset has acted.
+shows that no control output of the RTL is unknown once reset has acted, and
+that THRESHOLD_MIN leaves reset with a known value in the ring and in the
+core.
 Both fail on a fault, on a missing file or tool, on a build error and on a
 time-out.
 
@@ -78,13 +80,21 @@ Four-state simulation
 model and the RAM model of ``rtl/models/``. Every register starts at X, which
 is the Icarus default. Both reset pins are low from the start, ``rst_n`` for
 four ``clk`` cycles and ``ring_rst_n`` for four ``ring_clk`` cycles, the
-specification's minimum lengths, and the block then stays idle in mission
-mode. Data inputs are X while their valid is low, so a control that uses
-them unqualified shows up as X.
+specification's minimum lengths. Data inputs are X while their valid is low,
+so a control that uses them unqualified shows up as X.
+
+The block first stays idle in mission mode for 4,000 ``clk`` cycles. The
+testbench then reads THRESHOLD_MIN over the ring, writes 0x5A to it and reads
+it back, and finally runs the ``defaults`` case from ``tests/cases`` up to
+its first record. That case runs on the default settings, so its first
+record (the peak of root 0, after sweep 2 of that root) depends on the reset
+value of the core's applied THRESHOLD_MIN as well as on the ring's register.
+Stopping there keeps the run near 40 s instead of the three minutes of all
+eight roots.
 
 A reset acts two cycles after its pin falls, so from the third rising edge of
-its clock on, and for 4,000 ``clk`` cycles (187 ``ring_clk`` cycles), every
-control output is sampled once a cycle and must be 0 or 1:
+its clock on, and until the first record, every control output is sampled
+once a cycle and must be 0 or 1:
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +110,12 @@ control output is sampled once a cycle and must be 0 or 1:
    * - ``ring_out_data``
      - while ``ring_out_valid`` is high
 
-The two data buses may be X while their valid is low, and the simulation
-prints this with its result. Icarus ignores the concurrent assertions of the
-RTL (``-gsupported-assertions``), which the bench checks under Verilator.
-``XSIM_ROOT`` points the simulation at another copy of the RTL, for example
-a scratch copy under ``build/``.
+In addition the first read of THRESHOLD_MIN must give exactly 0x0000, the
+read back 0x005A, and the first record must equal the first line of the
+case's ``expected.hex`` with no X. The two data buses may be X while their
+valid is low, and the simulation prints this with its result. Icarus ignores
+the concurrent assertions of the RTL (``-gsupported-assertions``), which the
+bench checks under Verilator.
 
 Results
 -------
@@ -112,7 +123,7 @@ Results
 The scan shift simulation was run on the placed netlist (``3_place``) and on
 the netlist after the clock tree (``4_cts``). The final netlist has not been
 simulated yet, since the flow has not reached it. Each fault below was made
-in a scratch copy under ``build/sim/``.
+in a scratch copy of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +143,20 @@ in a scratch copy under ``build/sim/``.
    * - ``scan-sim``, placed netlist with flop 199 of chain 9 bypassed
      - FAIL, chain 9 returns the pattern after 565 shifts, inverted
      - 2 min 27 s
-   * - ``xsim``
+   * - ``xsim``, idle only (before THRESHOLD_MIN was covered)
      - PASS, no output unknown
      - 1 s
-   * - ``xsim``, RTL with the reset of the report FIFO count removed
+   * - ``xsim``, idle only, RTL with the reset of the report FIFO count removed
      - FAIL, ``m_axis_rpt_tvalid`` X from 6.6 ns on
      - 1 s
+   * - ``xsim``
+     - PASS, no output unknown, THRESHOLD_MIN reads 0x0000 and then 0x005A,
+       first record 0x0001_2100_3713_01B1 (``tlast`` low) as expected
+     - 41 s
+   * - ``xsim``, ring register THRESHOLD_MIN without its reset
+     - FAIL, the first read gives 0x00XX and ``ring_out_data`` is X while
+       valid
+     - 41 s
+   * - ``xsim``, the core's applied THRESHOLD_MIN without its reset
+     - FAIL, no record within 30,000 cycles of the occasion
+     - 41 s

@@ -12,7 +12,8 @@ rules. A run passes when its last line is ``BENCH PASS``.
 The sign-off command builds the bench with Verilator and runs it once for
 each entry of ``bench.plusargs`` in ``design.json``. The same runs catch the
 mutants and give the coverage, so they are kept short: all twelve together
-simulate about 1.9 ms and take about 8 s.
+simulate about 2.5 ms, and the command's RTL simulation time is about 11 s.
+The longest run (``ring +seed=1``) takes about 3 s.
 
 Bench runs
 ----------
@@ -38,7 +39,7 @@ Bench runs
    * - ``nodetect``
      - nodetect
      - no peak, ROOT_COUNT 0 taken as 1, beats with gaps
-     - 22 us
+     - 52 us
    * - ``backpressure +seed=1``
      - ranking, backlog, stall
      - report stalls longer than a root, then a full report FIFO while the
@@ -54,7 +55,7 @@ Bench runs
      - nodetect, ring_config
      - every register, unused addresses and bits, frames for other nodes,
        refusals while a commit is pending
-     - 67 us
+     - 530 us
    * - ``core_reset``
      - nodetect, defaults, ring_config
      - core reset during ingest, processing and report output
@@ -63,12 +64,12 @@ Bench runs
      - nodetect, ring_config
      - ring reset during a frame, a pending commit and a commit handshake;
        both resets with ``scan_mode`` high and then low
-     - 70 us
+     - 94 us
    * - ``resets_min +seed=1`` and ``+seed=2``
      - nodetect
      - both resets at their minimum length, alone and together, at random
        points of random traffic and swept over the commit handshake
-     - 503 us each
+     - 520 us and 512 us
    * - ``fullscale``
      - fullscale
      - full-scale inputs that saturate the reference and pass B rotations
@@ -77,7 +78,7 @@ Bench runs
      - ranking, list_fill
      - tied sums inside the eight peaks and across the rank 7 cut; the list
        filled in pass C order with a tie at the cut
-     - 40 us
+     - 97 us
 
 The ``backlog`` case has three roots with eight peaks each, 25 records in all.
 The report sink takes nothing until every root is through, so the FIFO and the
@@ -353,83 +354,95 @@ lock,design,bench,mutants,coverage``. Coverage alone is
 ``coverage/uncovered.txt`` in its output folder lists what no run reached.
 ``python3 model/gen_vectors.py`` writes every case again.
 
-Release 1.1
------------
+THRESHOLD_MIN
+-------------
 
-Release 1.1 adds THRESHOLD_MIN. The testbench of release 1.0.1 stays as it
-is, and the release 1.1 bench is that bench with the patch in
-``eco/threshold_min/``, which ``make eco-source`` applies to a copy under
-``build/eco/threshold_min/``. The patch also brings five cases, which
-``python3 model/gen_vectors.py --release 1.1`` writes again. The new checks
-join existing runs, so the bench keeps its twelve runs.
+Release 1.1 added THRESHOLD_MIN, and its bench was then a patch on the bench
+of release 1.0.1. Release 2.0 builds THRESHOLD_MIN into the RTL, so
+``tb/prach_tb.sv`` holds these checks directly and ``tests/cases`` holds the
+cases for THRESHOLD_MIN, which ``python3 model/gen_vectors.py`` writes with
+the others. The checks joined existing runs, so the bench keeps its twelve
+runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 40 12
+   :widths: 18 32 50
 
    * - Run
      - Cases added
      - What it adds
-     - Simulated
    * - ``nodetect``
      - quiet, quiet_minimum
      - a quiet occasion (F = 0, T = 0) that reports the model's five
        peaks at THRESHOLD_MIN 0 and none at 1
-     - 52 us
    * - ``ranking``
-     - straddle_low_threshold, straddle_high_threshold
+     - straddle_low_threshold, straddle_high_threshold, straddle_no_minimum
      - THRESHOLD_MIN 25 with lags at S = 6,400 and 6,401, with T first below
-       and then above the floor
-     - 78 us
+       and then above the floor, then both lags at THRESHOLD_MIN 0
    * - ``ring +seed=1``
-     - straddle_no_minimum
+     - boundary_one_root, boundary_two_roots
      - the unused-address probe moves from 0x04 to 0x05. 0x04 gets its reset
        value, read-back, a write for another node, a write refused while
        locked, a commit during collection that applies to that occasion and
        one during processing that applies only to the next. Then commits of
-       THRESHOLD and THRESHOLD_MIN together, placed onto the occasion
-       boundary (see below)
-     - 371 us
+       whole register sets placed onto the occasion boundary (see below)
    * - ``core_reset``
      -
      - THRESHOLD_MIN 64 committed before a core reset. The occasion after
        the reset runs on the defaults while the ring still reads 64
-     - 199 us
    * - ``ring_reset``
      - quiet_minimum
      - a ring reset clears 0x04 and a read follows in the first frame. A
        ring reset during a ``quiet_minimum`` occasion leaves the applied
-       value in place
-     - 81 us
+       value in place. Then a read of 0x04 after a core reset with a ring
+       reset swept over it (see below)
    * - ``resets_min +seed=1`` and ``+seed=2``
      -
      - writes and reads of 0x04 in the random ring traffic, and a read of
        0x04 in the first ring cycle after each reset, alone and together
        (see below)
-     - 514 us and 512 us
+
+Commits onto the occasion boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``ring`` the bench holds back the last beat of an occasion and places a
 commit from 96 cycles before that beat to 32 cycles after it, halving the
 interval until two commits one cycle apart fall on either side of the
-boundary, which on the patched RTL lies between commits taken 1 and 2 cycles
-after the last beat. Each commit changes THRESHOLD and THRESHOLD_MIN
-together, between the sets of ``straddle_high_threshold`` (128 and 25) and
-``straddle_no_minimum`` (16 and 0). Each occasion must report exactly as the
-old set or as the new one, the commit 96 cycles before the beat must apply
-to its occasion and the one 32 cycles after it to the next, and after a
-commit that waited the next occasion must report as the new set.
+boundary, which lies between commits taken 0 and 2 cycles after the last
+beat (the commit's clk cycle is measured from the ring edge at which its
+data word is taken, and can land one cycle off the one asked for). Each
+commit changes the whole set, between ``boundary_one_root`` and
+``boundary_two_roots``, which differ in ROOT_COUNT (1 and 2), THRESHOLD (16
+and 50), THRESHOLD_MIN (32 and 10), ROOT[0] (29 and 83) and ROOT[1] (47 and
+118). Each occasion must report exactly as the old set or as the new one, the
+commit 96 cycles before the beat must apply to its occasion and the one 32
+cycles after it to the next, and after a commit that waited the next occasion
+must report as the new set.
 
-A lag is a candidate only when its sum exceeds both T and 256 x
-THRESHOLD_MIN, so the larger of the two hides the other, and of the two sets
-that mix the registers of two commits one always reports as the old or the
-new set. Here THRESHOLD 128 with THRESHOLD_MIN 0 reports as
-``straddle_high_threshold``, while THRESHOLD 16 with THRESHOLD_MIN 25
-reports as ``straddle_low_threshold``, unlike either set. On the way to
-``straddle_no_minimum`` that mix is the new THRESHOLD with the old
-THRESHOLD_MIN, and on the way back it is the old THRESHOLD with the new
-THRESHOLD_MIN. The commits therefore alternate in direction, so that a core
-that applies one register at another point than the other reports as
-``straddle_low_threshold`` for a commit between the two points.
+The model shows that every set mixed from these two reports unlike both,
+except threshold 50 with the rest of ``boundary_one_root`` and mixes that
+differ from that set only in ROOT[1], which is unused at ROOT_COUNT 1
+(Reference model, section Cases). That mix cannot be seen in any occasion, because a lag is a
+candidate only when its sum exceeds both T and 256 x THRESHOLD_MIN, and F is
+the same for every root, so of the four floors that two sets can mix, two are
+always equal. The commits alternate in direction, so a core that applies
+THRESHOLD at another point than the rest of the set shows as the mix of
+threshold 16 with the rest of ``boundary_two_roots`` when the commit goes the
+other way.
+
+Reads of THRESHOLD_MIN between two resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring driver judges every frame by the reset timing of the interface. A
+word taken at a ``ring_clk`` edge leaves two edges later unless the ring is
+in reset at the edge between, and the reset is in effect from the second edge
+after the pin falls. Once the header of a frame is out, the driver sends its
+data word even when a ring reset has started. A frame is answered when both
+words leave, and it must then be answered exactly when the data word was
+taken and the ring was still out of reset at the next edge. An answered
+frame is checked like any other, whatever reset followed it. A frame that is
+cut by a ring reset is lost by this rule, and the words that did leave are
+checked against the same rule cycle by cycle.
 
 In ``resets_min`` the random ring traffic also writes and reads 0x04, and the
 bench follows the lock from the frames, because after a ring reset, a STATUS
@@ -441,64 +454,98 @@ ring reset and the ring's own value after a core reset.
 
 The phases with both resets follow the core reset with the same read. When
 the core reset comes first and the ring reset within 120 clk cycles, the
-read must give the ring's own value, unless the ring reset starts within
-about 65 clk cycles and discards it before it is answered. In the two
-sign-off runs one such read was answered and one discarded. When the ring
-reset comes first, the core reset ends before the ring leaves its own reset,
-so the read in the ring's first cycle after its reset, which must give 0, is
-also the first after the core reset. Each ``resets_min`` run now has eight
-random phases instead of six. The two new ones apply both resets with the
-read after the first reset between them, and the second reset starts 0 to
-120 clk cycles after that read. In the first the core reset comes first, and
-its read must give the ring's own value. In the second the ring reset comes
-first, and the read after the core reset must give 0.
+read must give the ring's own value, or be lost because the ring reset takes
+effect before its data word leaves. When the ring reset comes first, the core
+reset ends before the ring leaves its own reset, so the read in the ring's
+first cycle after its reset, which must give 0, is also the first after the
+core reset. Each ``resets_min`` run has eight random phases. Two of them
+apply both resets with the read after the first reset between them, and the
+second reset starts 0 to 120 clk cycles after that read. In the first of the
+two the core reset comes first, and its read must give the ring's own value. In the
+second the ring reset comes first, and the read after the core reset must
+give 0.
 
-``signoff run signoff/prach_eco.toml --only lock,design,bench,mutants,coverage``
-passed every check on the patched RTL, with 16 of 16 bench items, 100% of
-lines (1,279 of 1,279) and of branches (593 of 593), 30 of 30 mutants over
-all modules and 19 of 20 in control logic. The one survivor is mutant 110 in
-``prach_doppler.sv``, the same one as on release 1.0.1 (see Mutants). The
-twelve runs simulate 2.29 ms, and the command's RTL simulation time is 6.2 s
-to 6.7 s over two runs.
+At the end of ``ring_reset`` the same read is swept. THRESHOLD_MIN is set to
+a new nonzero value, the read is sent so that a core reset of minimum length
+ends in the ring cycle before its header is taken, and the ring reset pin
+falls 0 to 120 clk cycles (in steps of 4) after the core reset pin. Every
+answered read must give the value, the outcome may change only once, from
+lost to answered, and both outcomes must occur. On the head's RTL the reads
+with the ring reset 0 and 4 cycles after the core reset are lost and the 29
+from 8 cycles on are answered. Each step is followed by a read of 0 after the
+ring reset.
 
-On the RTL of release 1.0.1 the patched bench fails in the ring, nodetect,
-ranking, core_reset, ring_reset and resets_min runs. Four checks cannot fail
-there, because release 1.0.1 has no register to apply: the high-threshold
-straddle case, the applied value returning to 0 after a core reset, the ring
-reset clearing 0x04, and a commit during processing waiting for the next
-occasion. Each of them failed on a faulty implementation of the register
-written for that purpose. Three more cannot fail there either: the read of
-0x04 after a ring reset in the traffic, the commit 32 cycles after the last
-beat, and the match of a boundary occasion against the two cases. Each of
-these failed on a scratch bench with a faulty expected value.
+Gaps closed in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The combined commits at the occasion boundary and the reads after a core
-reset in the phases with both resets cannot fail on release 1.0.1 either,
-and each failed on a faulty copy of the patched RTL or bench. A core that
-applies THRESHOLD when it captures the committed set, ahead of the boundary,
-and THRESHOLD_MIN at the boundary passes every run of the bench with commits
-of THRESHOLD_MIN alone. With the combined commits ``ring`` fails, first
-because the commit 32 cycles after the last beat applies inside its
-occasion, and then on the mix, which the bench reports as follows.
+Release 1.1 listed three gaps of its bench, and release 2.0 closes them.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-   commit from straddle_high_threshold to straddle_no_minimum -16 cycles
-   before the last beat: 5 records ending in 18404200000000000, as
-   straddle_low_threshold, THRESHOLD of one set with THRESHOLD_MIN of the other
+   * - Gap in release 1.1
+     - Check now
+     - Run
+   * - a read of 0x04 after a core reset was discarded unanswered when a
+       ring reset followed within about 65 clk cycles
+     - the ring driver waits for the words of a frame cut by a ring reset
+       and holds it to the reset timing, and the read is swept over the
+       ring reset
+     - ``resets_min +seed=1``, ``+seed=2``, ``ring_reset``
+   * - commits at the boundary changed THRESHOLD and THRESHOLD_MIN only
+     - commits change ROOT_COUNT, THRESHOLD, THRESHOLD_MIN, ROOT[0] and
+       ROOT[1] together, between the two boundary cases
+     - ``ring +seed=1``
+   * - the four-state simulation did not cover THRESHOLD_MIN
+     - reset value, read-back and the applied value on the defaults
+       (Scan shift and four-state simulations, section Four-state
+       simulation)
+     - ``make xsim``
 
-A core that applies THRESHOLD_MIN one commit after THRESHOLD, or at the
-capture of the set, fails on the mix in the same way, though earlier checks
-of ``ring`` catch both. A ring whose THRESHOLD_MIN is also cleared by a core
-reset fails every read after a core reset that comes first ("register 04
-reads 0000, expected 0084"), and a scratch bench that expects 1 from the read
-after a core reset that follows a ring reset fails on that read.
+``signoff run signoff/prach.toml -j 4 --only
+lock,design,bench,mutants,coverage`` passed every check with these runs: 16
+of 16 bench items, 100% of lines (1,279 of 1,279) and of branches (593 of
+593), 30 of 30 mutants over all modules and 19 of 20 in control logic. The
+one survivor is mutant 110 in ``prach_doppler.sv``, as before (see Mutants).
+The twelve runs simulate 2.49 ms, and the command took about 7 minutes (bench
+68 s, coverage 70 s, mutants 294 s).
 
-Not covered: the read after a core reset that comes first is discarded when
-the ring reset follows within about 65 clk cycles, as in one of the two
-sign-off runs. The commits at the boundary change THRESHOLD and
-THRESHOLD_MIN but not ROOT_COUNT or ROOT, and a core that applies the two
-registers at different points shows only when a commit of the sweep falls
-between those points in the direction that shows the mix. The four-state
-reset simulation (``tb/prach_xsim_tb.sv``) is not patched and runs on the
-patched RTL as it is.
+Each new check failed on a faulty copy of the RTL, made outside ``rtl/``,
+and the release 1.1 bench passed all twelve runs on the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - THRESHOLD_MIN of the ring cleared from the ``ring_rst_n`` pin, ahead of
+       the synchronizer
+     - ``ring_reset`` fails at the first answered read of the sweep:
+       "register 04 reads 0000, expected 000f under mask ffff (first frame
+       after a core reset, a ring reset following)". The release 1.1 bench
+       discarded that read.
+   * - ROOT taken into the applied set when the core captures the committed
+       set, ahead of the boundary
+     - ``ring`` fails at the commit 33 cycles after the last beat: "commit
+       from boundary_two_roots to boundary_one_root -33 cycles before the
+       last beat: 8 records ending in 18288400000000000, as neither set"
+   * - ROOT_COUNT taken in the same way
+     - ``ring`` passes, and ``ring_reset`` fails on the end record of the
+       occasion after a pending commit dropped by a ring reset ("expected
+       1_8084000000000000, seen 1_808c000000000000")
+   * - no reset of the ring's THRESHOLD_MIN, and then of the core's applied
+       THRESHOLD_MIN
+     - ``make xsim`` fails (Scan shift and four-state simulations, section
+       Results)
+
+Release 1.1 was signed off with its own configuration, which ran this
+bench's checks of that release on the patched RTL: 100% of lines (1,279) and
+of branches (593), 30 of 30 mutants over all modules and 19 of 20 in control
+logic, with mutant 110 in ``prach_doppler.sv`` the one survivor (see
+Mutants). On the RTL of release 1.0.1 the checks for THRESHOLD_MIN fail in the
+``ring``, ``nodetect``, ``ranking``, ``core_reset``, ``ring_reset`` and
+``resets_min`` runs. Those that release 1.0.1 cannot fail, because it has no
+register to apply, each failed on a faulty implementation of the register or
+on a scratch bench with a faulty expected value when release 1.1 was built.

@@ -7,7 +7,6 @@ ECO_RESULTS     ?= $(abspath build/flow-run)/results/asap7/prach/eco
 NETLIST         ?= $(ECO_RESULTS)/6_final.v
 SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
 SCAN_SIM_TIMEOUT ?= 1800
-XSIM_ROOT       ?= .
 XSIM_TIMEOUT    ?= 600
 
 SIM_CELLS    = $(SIM_BUILD)/asap7_cells.v
@@ -38,12 +37,12 @@ scan-sim: $(NETLIST) $(SCAN_CHAIN_LIST) tb/prach_scan_tb.sv
 	if [ $$trace -ne 0 ]; then echo "scan-sim: FAIL, the netlist's chains differ from $(SCAN_CHAIN_LIST)"; exit 1; fi; \
 	echo "scan-sim: PASS on $(NETLIST)"
 
-# Four-state reset simulation of the RTL under XSIM_ROOT
+# Four-state reset simulation of the RTL
 xsim: tb/prach_xsim_tb.sv
 	@mkdir -p $(SIM_BUILD)
-	python3 flow/scripts/rtl_files.py --root $(XSIM_ROOT) $(XSIM_ROOT)/design.json > $(SIM_BUILD)/xsim_files.txt
+	python3 flow/scripts/rtl_files.py --root . design.json > $(SIM_BUILD)/xsim_files.txt
 	iverilog -g2012 -gsupported-assertions -o $(SIM_BUILD)/xsim.vvp -s prach_xsim_tb \
-	  $$(cat $(SIM_BUILD)/xsim_files.txt) $(addprefix $(XSIM_ROOT)/,$(MACRO_MODELS)) tb/prach_xsim_tb.sv \
+	  $$(cat $(SIM_BUILD)/xsim_files.txt) $(MACRO_MODELS) tb/prach_xsim_tb.sv \
 	  > $(SIM_BUILD)/xsim_build.log 2>&1 || { cat $(SIM_BUILD)/xsim_build.log; exit 1; }
 	@timeout $(XSIM_TIMEOUT) vvp -n $(SIM_BUILD)/xsim.vvp > $(SIM_BUILD)/xsim.log 2>&1; \
 	simulation=$$?; \

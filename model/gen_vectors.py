@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import itertools
 import math
 import os
 import random
@@ -66,7 +67,8 @@ def config_writes(config):
     writes = [(0x01, config["root_count"]), (0x02, config["threshold"])]
     if "threshold_min" in config:
         writes.append((0x04, config["threshold_min"]))
-    writes += [(0x10 + slot, root) for slot, root in enumerate(config["roots"][:config["root_count"]])]
+    written = config.get("roots_written", config["root_count"])
+    writes += [(0x10 + slot, root) for slot, root in enumerate(config["roots"][:written])]
     return writes
 
 
@@ -113,6 +115,10 @@ def write_case(name, occasions, config, configured, description):
              % (len(occasions), ", ".join(str(n) for n in range(len(occasions)))),
              "configured: %s" % ("yes, config.hex then a commit" if configured else "no, defaults and no commit"),
              "%s, roots u: %s" % (settings, " ".join(str(u) for u in config["roots"][:root_count]))]
+    written = config.get("roots_written", root_count)
+    if configured and written > root_count:
+        lines.append("also written: %s" % ", ".join("ROOT[%d] = %d" % (slot, config["roots"][slot])
+                                                    for slot in range(root_count, written)))
     lines += description
     cycles = 0
     for _, records in occasions:
@@ -497,10 +503,86 @@ def straddle():
         write_case(name, occasions, config, True, description + compare + [largest, text])
 
 
+def boundary():
+    # Two register sets over the beats of one occasion, which differ in
+    # ROOT_COUNT, THRESHOLD, THRESHOLD_MIN, ROOT[0] and ROOT[1]. Every root
+    # carries a strong, a medium and a weak preamble, so each floor that the
+    # thresholds can set cuts its list of peaks at another place.
+    roots = (29, 47, 83, 118)
+    rng = random.Random(113)
+    preambles = []
+    for index, u in enumerate(roots):
+        for lag, amplitude in ((10 + 60 * index, 3000), (35 + 60 * index, 1900), (55 + 60 * index, 1500)):
+            preambles.append((u, lag, amplitude, 400 * (index + 1)))
+    occasion = empty_occasion()
+    for u, lag, amplitude, doppler in preambles:
+        add_preamble(occasion, rng, u, lag, amplitude, doppler)
+    samples = quantize(occasion, rng, 1500)
+    beats = to_beats(samples)
+
+    one_root = make_config(roots[:2], 16, 32)
+    one_root["root_count"] = 1
+    one_root["roots_written"] = 2
+    two_roots = make_config(roots[2:], 50, 10)
+    sets = (one_root, two_roots)
+
+    # The floor of a lag is the larger of T and 256 x THRESHOLD_MIN, and F is
+    # the same for every root, so of the four floors that the two sets can
+    # mix, two are equal: THRESHOLD_MIN 32 (8,192) hides T at either
+    # THRESHOLD. The other three floors must each give every root another
+    # list of peaks, and every root must keep a peak at the highest floor.
+    S = {u: model.accumulate_root([model.correlate(samples[port][block], u)
+                                   for block in range(model.BLOCKS) for port in range(model.PORTS)]) for u in roots}
+    floor = sum(S[roots[0]]) >> 8
+    assert all(sum(S[u]) >> 8 == floor for u in roots)
+    floors = sorted({max((floor * config["threshold"]) >> 3, 256 * other["threshold_min"])
+                     for config in sets for other in sets})
+    assert len(floors) == 3, floors
+    for u in roots:
+        lists = [[lag for lag, _ in model.select_peaks(S[u], 0, 0)[2] if S[u][lag] > level] for level in floors]
+        assert lists[-1] and len(set(map(tuple, lists))) == 3, (u, lists)
+
+    # Every mix of the registers in which the sets differ, against both sets
+    fields = ("root_count", "threshold", "threshold_min", 0, 1)
+
+    def mixed(choice):
+        config = dict(one_root, roots=list(one_root["roots"]))
+        for field, pick in zip(fields, choice):
+            if isinstance(field, int):
+                config["roots"][field] = sets[pick]["roots"][field]
+            else:
+                config[field] = sets[pick][field]
+        return config
+
+    reports = {choice: model.process_occasion(beats, mixed(choice), 0, True)
+               for choice in itertools.product((0, 1), repeat=len(fields))}
+    ends = [reports[(pick,) * len(fields)] for pick in (0, 1)]
+    alike = sorted(choice for choice, records in reports.items()
+                   if records in ends and choice not in ((0,) * len(fields), (1,) * len(fields)))
+    assert alike == [(0, 0, 0, 0, 1), (0, 1, 0, 0, 0), (0, 1, 0, 0, 1)], alike
+
+    owners = {u: "ROOT[%d] of %s" % (slot % 2, "boundary_one_root" if slot < 2 else "boundary_two_roots")
+              for slot, u in enumerate(roots)}
+    description = ["preamble: u %d (%s), lag %d, amplitude %d LSB per component peak, Doppler %d per block"
+                   % (u, owners[u], lag, amplitude, doppler) for u, lag, amplitude, doppler in preambles]
+    description += ["noise: 1500 LSB rms per component",
+                    "F = %d for every root, and the floors max(T, 256 x THRESHOLD_MIN) that the two sets can mix are"
+                    " %s, each giving every root another list of peaks" % (floor, ", ".join(str(f) for f in floors)),
+                    "of the %d sets mixed from boundary_one_root and boundary_two_roots, each reports unlike both"
+                    " except three that report as boundary_one_root: THRESHOLD 50 with the rest of"
+                    " boundary_one_root (T = %d lies below its floor of 8192), ROOT[1] = 118 with the rest (ROOT[1]"
+                    " is unused at ROOT_COUNT 1), and both together" % (len(reports) - 2, (floor * 50) >> 3)]
+    for name, config in (("boundary_one_root", one_root), ("boundary_two_roots", two_roots)):
+        records = model.process_occasion(beats, config, 0, True)
+        assert len(peaks_by_slot(records)) == min(config["root_count"], 2)
+        write_case(name, [(beats, records)], config, True, description)
+
+
 RELEASES = [
     ("1.0.1", (workload, two_occasions, nodetect, fullscale, ingest_error, ring_config, defaults, ranking, backlog,
                list_fill, stall)),
     ("1.1", (quiet, straddle)),
+    ("2.0", (boundary,)),
 ]
 
 
@@ -519,7 +601,7 @@ def main():
     global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES)
-    parser.add_argument("--release", choices=[release for release, _ in RELEASES], default="1.0.1")
+    parser.add_argument("--release", choices=[release for release, _ in RELEASES], default="2.0")
     args = parser.parse_args()
     CASES = args.out
 

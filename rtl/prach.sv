@@ -75,6 +75,7 @@ module prach #(
   // configuration
   logic [4:0]   cfg_root_count;
   logic [7:0]   cfg_threshold;
+  logic [7:0]   cfg_threshold_min;
   logic [63:0]  cfg_roots;
   logic         cfg_configured;
   logic         cfg_load_pending;
@@ -208,6 +209,7 @@ module prach #(
     .lag_first    (lag_first),
     .lag_last     (lag_last),
     .cfg_threshold(cfg_threshold),
+    .cfg_threshold_min(cfg_threshold_min),
     .peaks_ready  (peaks_ready),
     .peak_count   (peak_count),
     .peak_lag     (peak_lag),
@@ -268,6 +270,7 @@ module prach #(
     .event_strobe_overrun(event_strobe_overrun),
     .cfg_root_count      (cfg_root_count),
     .cfg_threshold       (cfg_threshold),
+    .cfg_threshold_min   (cfg_threshold_min),
     .cfg_roots           (cfg_roots),
     .cfg_configured      (cfg_configured),
     .cfg_load_pending    (cfg_load_pending)

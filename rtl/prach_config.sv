@@ -13,6 +13,7 @@ module prach_config #(
   input  wire logic         commit_request,
   input  wire logic [4:0]   ring_root_count,
   input  wire logic [7:0]   ring_threshold,
+  input  wire logic [7:0]   ring_threshold_min,
   input  wire logic [8*ROOTS_MAX-1:0] ring_roots,
   output logic              commit_acknowledge,
   input  wire logic         status_refresh,
@@ -24,6 +25,7 @@ module prach_config #(
   input  wire logic         event_strobe_overrun,
   output logic      [4:0]   cfg_root_count,
   output logic      [7:0]   cfg_threshold,
+  output logic      [7:0]   cfg_threshold_min,
   output logic [8*ROOTS_MAX-1:0] cfg_roots,
   output logic              cfg_configured,
   output logic              cfg_load_pending
@@ -136,6 +138,7 @@ module prach_config #(
   // Captured set
   logic [4:0]   captured_root_count;
   logic [7:0]   captured_threshold;
+  logic [7:0]   captured_threshold_min;
   logic [8*ROOTS_MAX-1:0] captured_roots;
   logic [4:0]   clamped_root_count;
 
@@ -143,6 +146,7 @@ module prach_config #(
     if (capture) begin
       captured_root_count <= ring_root_count;
       captured_threshold <= ring_threshold;
+      captured_threshold_min <= ring_threshold_min;
       captured_roots <= ring_roots;
     end
   end
@@ -161,6 +165,7 @@ module prach_config #(
     if (!rst_n) begin
       cfg_root_count <= 5'(ROOTS_MAX);
       cfg_threshold <= 8'd80;
+      cfg_threshold_min <= 8'd0;
       for (int s = 0; s < ROOTS_MAX; s++) begin
         cfg_roots[8*s +: 8] <= 8'(s + 1);
       end
@@ -168,6 +173,7 @@ module prach_config #(
     end else if (apply) begin
       cfg_root_count <= clamped_root_count;
       cfg_threshold <= captured_threshold;
+      cfg_threshold_min <= captured_threshold_min;
       cfg_roots <= captured_roots;
       cfg_configured <= 1'b1;
     end

@@ -19,6 +19,7 @@ module prach_detector (
   input  wire logic         lag_last,
 
   input  wire logic [7:0]   cfg_threshold,
+  input  wire logic [7:0]   cfg_threshold_min,
 
   output logic              peaks_ready,
   output logic [3:0]        peak_count,
@@ -415,14 +416,21 @@ module prach_detector (
     end
   end
 
-  // candidates are S > T, a prefix of the sorted list
+  // candidates are S > T and S > 256 * THRESHOLD_MIN, a prefix of the sorted list. The floor
+  // test has registers of its own beside those of S > T, taken at the same step, so that the
+  // compare against T stays as release 1.0.1 built it and the count reads both.
   logic [PEAKS-1:0] above;
+  logic [PEAKS-1:0] above_min;
   logic [3:0]       count;
+  logic [23:0]      floor_min;
+
+  assign floor_min = {8'd0, cfg_threshold_min, 8'd0};
 
   for (genvar i = 0; i < PEAKS; i++) begin : g_above
     always_ff @(posedge clk) begin
       if (select_run && select_step == 4'd8) begin
         above[i] <= list_used[i] & ({5'd0, list_key[i][31:8]} > limit);
+        above_min[i] <= list_key[i][31:8] > floor_min;
       end
     end
   end
@@ -430,7 +438,7 @@ module prach_detector (
   always_comb begin
     count = 4'd0;
     for (int i = 0; i < PEAKS; i++) begin
-      count = count + {3'd0, above[i]};
+      count = count + {3'd0, above[i] & above_min[i]};
     end
   end
 

@@ -22,6 +22,7 @@ module prach_ring #(
   input  wire logic         event_strobe_overrun,
   output logic      [4:0]   cfg_root_count,
   output logic      [7:0]   cfg_threshold,
+  output logic      [7:0]   cfg_threshold_min,
   output logic [8*ROOTS_MAX-1:0] cfg_roots,
   output logic              cfg_configured,
   output logic              cfg_load_pending
@@ -36,6 +37,7 @@ module prach_ring #(
   localparam logic [7:0] ADDRESS_ROOT_COUNT = 8'h01;
   localparam logic [7:0] ADDRESS_THRESHOLD = 8'h02;
   localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+  localparam logic [7:0] ADDRESS_THRESHOLD_MIN = 8'h04;
   localparam logic [3:0] ADDRESS_ROOT_PAGE = 4'h1;
 
   localparam logic [15:0] ID_VALUE = 16'h5052;
@@ -95,6 +97,7 @@ module prach_ring #(
 
   assign header_set_address = header_address == ADDRESS_ROOT_COUNT
                            || header_address == ADDRESS_THRESHOLD
+                           || header_address == ADDRESS_THRESHOLD_MIN
                            || root_address(header_address);
 
   assign refuse_header = serve_header && locked
@@ -141,12 +144,14 @@ module prach_ring #(
   // Register set
   logic [4:0]       root_count;
   logic [7:0]       threshold;
+  logic [7:0]       threshold_min;
   logic [ROOTS_MAX-1:0][7:0] roots;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       root_count <= 5'(ROOTS_MAX);
       threshold <= 8'd80;
+      threshold_min <= 8'd0;
       for (int s = 0; s < ROOTS_MAX; s++) begin
         roots[s] <= 8'(s + 1);
       end
@@ -156,6 +161,9 @@ module prach_ring #(
       end
       if (frame_address == ADDRESS_THRESHOLD) begin
         threshold <= in_data[7:0];
+      end
+      if (frame_address == ADDRESS_THRESHOLD_MIN) begin
+        threshold_min <= in_data[7:0];
       end
       if (root_address(frame_address)) begin
         roots[frame_address[$clog2(ROOTS_MAX)-1:0]] <= in_data[7:0];
@@ -286,6 +294,7 @@ module prach_ring #(
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_ROOT_COUNT: read_value[4:0] = root_count;
       ADDRESS_THRESHOLD: read_value[7:0] = threshold;
+      ADDRESS_THRESHOLD_MIN: read_value[7:0] = threshold_min;
       ADDRESS_STATUS: read_value[4:0] = {status_strobe_overrun,
                                          status_ingest_error,
                                          status_refused,
@@ -327,6 +336,7 @@ module prach_ring #(
     .commit_request      (commit_request),
     .ring_root_count     (root_count),
     .ring_threshold      (threshold),
+    .ring_threshold_min  (threshold_min),
     .ring_roots          (roots),
     .commit_acknowledge  (commit_acknowledge),
     .status_refresh      (status_refresh),
@@ -338,6 +348,7 @@ module prach_ring #(
     .event_strobe_overrun(event_strobe_overrun),
     .cfg_root_count      (cfg_root_count),
     .cfg_threshold       (cfg_threshold),
+    .cfg_threshold_min   (cfg_threshold_min),
     .cfg_roots           (cfg_roots),
     .cfg_configured      (cfg_configured),
     .cfg_load_pending    (cfg_load_pending)

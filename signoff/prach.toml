@@ -148,7 +148,7 @@ reason = "level from the ring that asks the core to send its status again, held 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.root_count[*]_reg", "u_ring.threshold[*]_reg", "u_ring.roots[*]_reg"]
+from = ["u_ring.root_count[*]_reg", "u_ring.threshold[*]_reg", "u_ring.threshold_min[*]_reg", "u_ring.roots[*]_reg"]
 gated_by = ["u_ring.u_config.u_commit_request_sync.data_out_reg"]
 reason = "the ring locks its register set from the commit request until the handshake completes, and the core captures it only after the synchronized request"
 

@@ -21,6 +21,7 @@ module prach_tb;
   localparam logic [7:0] ADDR_ROOT_COUNT = 8'h01;
   localparam logic [7:0] ADDR_THRESHOLD = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_THRESHOLD_MIN = 8'h04;
   localparam logic [7:0] ADDR_ROOT = 8'h10;
 
   localparam logic [1:0] OP_NONE = 2'd0;
@@ -256,9 +257,19 @@ module prach_tb;
   longint      occasion_cycles = 0;
   logic        core_held_seen = 1'b1;
 
+  // With collect_on set, records go to collect_q unchecked, for an
+  // occasion that may run on either of two settings.
+  bit          collect_on = 1'b0;
+  logic [64:0] collect_q[$];
+
   function automatic void take_record(input logic [64:0] record);
     logic [64:0] wanted;
     records_taken++;
+    if (collect_on) begin
+      collect_q.push_back(record);
+      if (record[64]) end_records++;
+      return;
+    end
     if (expect_q.size() == 0) begin
       error($sformatf("unexpected report record %h_%h", record[64], record[63:0]));
       return;
@@ -364,6 +375,33 @@ module prach_tb;
     ring_reset_last = !ring_live;
   end
 
+  // clk cycle in which the node takes the data word of a commit for it,
+  // which is when the commit is served
+  longint      commit_taken_cycle = 0;
+  bit          ring_word_is_data = 1'b0;
+  logic [15:0] ring_header_taken = '0;
+
+  // Whether the node must forward the data word of the frame in flight. A
+  // word taken at an edge leaves at the second edge after it, unless the
+  // ring is in reset at the edge between, so a ring reset that starts
+  // during a frame loses it or not by this rule alone. The ring driver
+  // clears ring_answer_due when it starts a frame.
+  bit          ring_data_staged = 1'b0;
+  bit          ring_answer_due = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_data_staged && ring_live) ring_answer_due = 1'b1;
+    ring_data_staged = 1'b0;
+    if (!ring_live) begin
+      ring_word_is_data = 1'b0;
+    end else if (ring_in_valid) begin
+      if (ring_word_is_data && ring_header_taken[15:8] == {OP_COMMIT, 2'b00, 4'd0}) commit_taken_cycle = cycle;
+      if (ring_word_is_data) ring_data_staged = 1'b1;
+      ring_header_taken = ring_in_data;
+      ring_word_is_data = !ring_word_is_data;
+    end
+  end
+
   // watchdog
   longint watchdog_cycles = 400000;
 
@@ -397,6 +435,9 @@ module prach_tb;
     return 1'b1;
   endfunction
 
+  // The bench runs from the project's root.
+  string cases_folder = "tests/cases";
+
   // Every array is filled with ones first, so the first entry whose flag
   // digit stays F marks the end of the file.
   task automatic load_case(input int slot, input string name);
@@ -405,7 +446,7 @@ module prach_tb;
     int    records;
     int    writes;
     int    occasion;
-    directory = {"tests/cases/", name, "/"};
+    directory = {cases_folder, "/", name, "/"};
     case_name[slot] = name;
     foreach (case_first_record[slot][i]) case_first_record[slot][i] = 0;
     if (!file_exists({directory, "beats.hex"}) || !file_exists({directory, "expected.hex"}) ||
@@ -517,6 +558,8 @@ module prach_tb;
   int   beat_first = 0;
   bit   beat_fix_tlast = 1'b0;
   int   beat_gap_percent = 0;
+  // The last beat of an occasion is not offered before this clk cycle.
+  longint last_beat_release = 0;
 
   task automatic pulse_strobe(input strobe_t kind);
     int opened;
@@ -557,7 +600,8 @@ module prach_tb;
           offered = 1'b0;
         end
         if (sent == OCCASION_BEATS) break;
-        if (!offered && $urandom_range(99, 0) >= beat_gap_percent) begin
+        if (!offered && !(sent == OCCASION_BEATS - 1 && cycle < last_beat_release) &&
+            $urandom_range(99, 0) >= beat_gap_percent) begin
           beat = beat_store[beat_first + sent];
           s_axis_ing_tdata = beat[127:0];
           s_axis_ing_tlast = beat_fix_tlast ? sent % BLOCK_BEATS == BLOCK_BEATS - 1 : beat[128];
@@ -701,6 +745,7 @@ module prach_tb;
     string  what;
     int     waited;
     int     polls;
+    bit     header_sent;
     forever begin
       wait (frame_requests != frame_replies);
       polls = 0;
@@ -715,7 +760,10 @@ module prach_tb;
           ring_out_q.delete();
         end
         @(negedge ring_clk);
+        ring_answer_due = 1'b0;
+        header_sent = 1'b0;
         if (!ring_abort) begin
+          header_sent = 1'b1;
           ring_in_valid = 1'b1;
           ring_in_data = frame.header;
           repeat ($urandom_range(ring_gap_max, 0)) begin
@@ -725,24 +773,33 @@ module prach_tb;
           end
           @(negedge ring_clk);
         end
-        if (!ring_abort) begin
+
+        // Once the header is out, the data word follows even when a ring
+        // reset has started, and the frame is judged by the node's own reset
+        // timing. No word of the frame can leave once the ring shows reset.
+        if (header_sent) begin
           ring_in_valid = 1'b1;
           ring_in_data = frame.data;
           @(negedge ring_clk);
           ring_in_valid = 1'b0;
           ring_in_data = 16'($urandom);
           waited = 0;
-          while (ring_out_q.size() < 2 && !ring_abort && waited <= 4) begin
+          while (ring_out_q.size() < 2 && !ring_held && waited <= 4) begin
             @(negedge ring_clk);
             waited++;
           end
-          if (!ring_abort && ring_out_q.size() < 2) begin
-            error($sformatf("ring frame %h %h was not forwarded", frame.header, frame.data));
-          end else if (!ring_abort) begin
+          if (ring_out_q.size() >= 2) begin
             frame_header_out = ring_out_q.pop_front();
             frame_data_out = ring_out_q.pop_front();
             frame_ok = 1'b1;
+            if (!ring_answer_due)
+              error($sformatf("ring frame %h %h answered, though the ring reset took effect before its data word could leave %s",
+                              frame.header, frame.data, what));
             check_frame(frame, what, frame_header_out, frame_data_out);
+          end else begin
+            ring_out_q.delete();
+            if (ring_answer_due)
+              error($sformatf("ring frame %h %h was not forwarded %s", frame.header, frame.data, what));
           end
         end
         ring_in_valid = 1'b0;
@@ -802,7 +859,7 @@ module prach_tb;
 
   function automatic logic [15:0] register_mask(input logic [7:0] address);
     if (address == ADDR_ROOT_COUNT) return 16'h001f;
-    if (address == ADDR_THRESHOLD || address[7:4] == 4'h1) return 16'h00ff;
+    if (address == ADDR_THRESHOLD || address == ADDR_THRESHOLD_MIN || address[7:4] == 4'h1) return 16'h00ff;
     if (address == ADDR_ID) return 16'hffff;
     return 16'h0000;
   endfunction
@@ -811,6 +868,7 @@ module prach_tb;
     post_read(ADDR_ID, 16'h5052, "(ID)");
     post_read(ADDR_ROOT_COUNT, 16'(ROOTS_MAX), "(reset value)");
     post_read(ADDR_THRESHOLD, 16'd80, "(reset value)");
+    post_read(ADDR_THRESHOLD_MIN, 16'd0, "(reset value)");
     post_read(ADDR_STATUS, 16'h0000, "(reset value, bit 1 follows the core)", ~STATUS_CONFIGURED);
     for (int s = 0; s < ROOTS_MAX; s++) begin
       if (every_root || s == 0 || s == ROOTS_MAX - 1) post_read(ADDR_ROOT + 8'(s), 16'(s + 1), "(reset value)");
@@ -899,11 +957,12 @@ module prach_tb;
     @(negedge clk);
   endtask
 
+  // The ring driver finishes a frame whose header is out, so a reset does
+  // not touch ring_in_valid here.
   task automatic ring_reset_start();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     ring_abort = 1'b1;
-    ring_in_valid = 1'b0;
   endtask
 
   task automatic ring_reset_end();
@@ -943,10 +1002,22 @@ module prach_tb;
     for (int i = 0; i < case_occasions[0]; i++) run_occasion(0, i, gap_percent);
   endtask
 
-  // The ranking case, then a list filled by its seven largest sums first
+  // The ranking case, then a list filled by its seven largest sums first,
+  // then sums of 256 M and 256 M + 1 with T below and above 256 M, and with
+  // THRESHOLD_MIN 0
   task automatic test_ranking();
     test_case("ranking", 20);
     load_case(1, "list_fill");
+    configure(1);
+    run_occasion(1, 0);
+
+    load_case(2, "straddle_low_threshold");
+    load_case(3, "straddle_high_threshold");
+    configure(2);
+    run_occasion(2, 0);
+    configure(3);
+    run_occasion(3, 0);
+    load_case(1, "straddle_no_minimum");
     configure(1);
     run_occasion(1, 0);
   endtask
@@ -982,6 +1053,15 @@ module prach_tb;
     budget = expect_occasion(0, 0, 1'b0);
     run_beats(0, 0, STROBE_ACCEPT, 1'b0, 30);
     wait_reports(budget, "second occasion");
+
+    // quiet beam, F = 0
+    note("quiet occasion with THRESHOLD_MIN at 0 and at 1");
+    load_case(1, "quiet");
+    load_case(2, "quiet_minimum");
+    configure(1);
+    run_occasion(1, 0);
+    configure(2);
+    run_occasion(2, 0);
   endtask
 
   // Two occasions of one case, the second strobe kept while the first is
@@ -1105,12 +1185,110 @@ module prach_tb;
     post_frame(header, data, CHECK_EXACT, REFUSE_NO, data, 16'hffff, what, header_out);
   endfunction
 
+  // The records of one occasion of a case, with the fields of the run set
+  // as expect_occasion sets them, against the records collected
+  function automatic bit collected_match(input int slot, input int index);
+    logic [64:0] record;
+    int          first;
+    first = case_first_record[slot][index];
+    if (collect_q.size() != case_first_record[slot][index + 1] - first) return 1'b0;
+    foreach (collect_q[i]) begin
+      record = record_store[slot * RECORDS_MAX + first + i];
+      if (record[64]) begin
+        record[62:55] = 8'(occasion_number);
+        record[44] = !configured;
+        record[42] = 1'b0;
+      end
+      if (collect_q[i] != record) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A commit changes the whole set, between boundary_one_root (slot 2) and
+  // boundary_two_roots (slot 3), which differ in ROOT_COUNT, THRESHOLD,
+  // THRESHOLD_MIN, ROOT[0] and ROOT[1]. Its data word is taken lead clk
+  // cycles before the last beat of an occasion (after it for a negative
+  // lead). The occasion must report as the new set when the commit applies
+  // at its start, or as the old set when it waits for the next boundary, and
+  // the next occasion then reports as the new set.
+  //
+  // Every set mixed from the two reports unlike both, except THRESHOLD of
+  // boundary_two_roots with the rest of boundary_one_root, whose
+  // THRESHOLD_MIN floor lies above T at either THRESHOLD. The commits
+  // alternate in direction, so a core that applies THRESHOLD at another
+  // point than the rest shows in the other direction.
+  int boundary_commits = 0;
+
+  task automatic commit_near_boundary(input int lead, output bit applied_now);
+    int     old_slot;
+    int     new_slot;
+    int     waited;
+    int     opened;
+    bit     as_new;
+    bit     as_old;
+    longint measured;
+    string  outcome;
+    old_slot = boundary_commits % 2 == 0 ? 2 : 3;
+    new_slot = 5 - old_slot;
+    boundary_commits++;
+    write_config(old_slot);
+    ring_commit();
+    wait_status(STATUS_LOCKED, 16'h0000, "old set loaded on an idle core");
+    write_config(new_slot);
+    collect_q.delete();
+    collect_on = 1'b1;
+    last_beat_release = 64'h7fff_ffff_ffff_ffff;
+    opened = occasions_opened;
+
+    // With no idle cycles between header and data, the ring driver puts the
+    // commit's data word on the ring two ring cycles after the post, and the
+    // node takes it half a cycle later.
+    fork
+      run_beats(old_slot, 0, STROBE_ACCEPT);
+      begin
+        while (occasions_opened == opened || ingest_count < OCCASION_BEATS - 1) @(negedge clk);
+        @(negedge ring_clk);
+        last_beat_release = cycle + longint'(2.5 * RING_PERIOD / clk_period) + lead;
+        ring_commit();
+      end
+    join
+    last_beat_release = 0;
+
+    waited = 0;
+    while ((collect_q.size() == 0 || !collect_q[collect_q.size() - 1][64]) && waited < 2 * ROOT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    collect_on = 1'b0;
+    measured = last_beat_cycle - commit_taken_cycle;
+    as_new = collected_match(new_slot, 0);
+    as_old = collected_match(old_slot, 0);
+    occasion_number = (occasion_number + 1) % 256;
+    outcome = as_new ? "applied to this occasion" : as_old ? "applied to the next occasion" : "neither";
+    note($sformatf("commit to %s taken %0d cycles before the last beat (%0d asked): %s", case_name[new_slot],
+                   measured, lead, outcome));
+    if (!as_new && !as_old)
+      error($sformatf("commit from %s to %s %0d cycles before the last beat: %0d records ending in %h, as neither set",
+                      case_name[old_slot], case_name[new_slot], measured, collect_q.size(),
+                      collect_q.size() != 0 ? collect_q[collect_q.size() - 1] : 65'd0));
+    applied_now = as_new;
+    wait_status(STATUS_LOCKED, 16'h0000, "commit near the boundary loaded");
+    if (as_old) run_occasion(new_slot, 0);
+  endtask
+
   task automatic test_ring();
     int          budget;
-    logic [7:0]  unused [8] = '{8'h04, 8'h0f, 8'h10 + 8'(ROOTS_MAX), 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hff};
+    int          end_records_before;
+    int          lead;
+    int          lead_applied;
+    int          lead_waited;
+    bit          applied_now;
+    logic [7:0]  unused [8] = '{8'h05, 8'h0f, 8'h10 + 8'(ROOTS_MAX), 8'h1f, 8'h20, 8'h7f, 8'h80, 8'hff};
 
     load_case(0, "nodetect");
     load_case(1, "ring_config");
+    load_case(2, "quiet");
+    load_case(3, "quiet_minimum");
     power_up();
     ring_gap_max = 2;
 
@@ -1129,20 +1307,26 @@ module prach_tb;
     post_read(ADDR_ROOT_COUNT, 16'h001f);
     post_write(ADDR_THRESHOLD, 16'hffff);
     post_read(ADDR_THRESHOLD, 16'h00ff);
+    post_write(ADDR_THRESHOLD_MIN, 16'hffff);
+    post_read(ADDR_THRESHOLD_MIN, 16'h00ff);
     post_write(ADDR_STATUS, 16'hffff);
     post_read(ADDR_STATUS, 16'h0000, "(nothing to clear)");
     for (int s = 0; s < ROOTS_MAX; s++) post_write(ADDR_ROOT + 8'(s), 16'hff00 | 16'((s * 37 + 5) % 256));
     for (int s = 0; s < ROOTS_MAX; s++) post_read(ADDR_ROOT + 8'(s), 16'((s * 37 + 5) % 256));
     post_write(ADDR_ROOT_COUNT, 16'd5);
     post_write(ADDR_THRESHOLD, 16'h00a5);
+    post_write(ADDR_THRESHOLD_MIN, 16'h005a);
     post_read(ADDR_ROOT_COUNT, 16'd5);
     post_read(ADDR_THRESHOLD, 16'h00a5);
+    post_read(ADDR_THRESHOLD_MIN, 16'h005a);
     ring_run();
 
     // frames for other nodes, served frames and empty frames
     for (int hop = 1; hop < 16; hop++)
       post_passed(ring_header(OP_WRITE, 1'b0, 1'b0, 4'(hop), ADDR_THRESHOLD), 16'h0011,
                   ring_header(OP_WRITE, 1'b0, 1'b0, 4'(hop - 1), ADDR_THRESHOLD), "(write for another node)");
+    post_passed(ring_header(OP_WRITE, 1'b0, 1'b0, 4'd1, ADDR_THRESHOLD_MIN), 16'h0011,
+                ring_header(OP_WRITE, 1'b0, 1'b0, 4'd0, ADDR_THRESHOLD_MIN), "(write for another node)");
     post_passed(ring_header(OP_READ, 1'b0, 1'b0, 4'd3, ADDR_ID), 16'hbeef,
                 ring_header(OP_READ, 1'b0, 1'b0, 4'd2, ADDR_ID), "(read for another node)");
     post_passed(ring_header(OP_COMMIT, 1'b0, 1'b0, 4'd1, 8'h00), 16'h0000,
@@ -1158,6 +1342,7 @@ module prach_tb;
     post_passed(ring_header(OP_NONE, 1'b0, 1'b0, 4'd4, ADDR_THRESHOLD), 16'h0044,
                 ring_header(OP_NONE, 1'b0, 1'b0, 4'd4, ADDR_THRESHOLD), "(empty frame with a hop count)");
     post_read(ADDR_THRESHOLD, 16'h00a5, "(frames for other nodes changed it)");
+    post_read(ADDR_THRESHOLD_MIN, 16'h005a, "(frames for other nodes changed it)");
     post_read(ADDR_STATUS, 16'h0000, "(a commit for another node locked the set)");
     ring_run();
 
@@ -1171,6 +1356,9 @@ module prach_tb;
     run_beats(0, 0, STROBE_ACCEPT);
     wait_cycles(200);
     ring_gap_max = 0;
+
+    // The records of ring_config hold for THRESHOLD_MIN 0.
+    ring_write(ADDR_THRESHOLD_MIN, 16'd0);
     write_config(1);
     ring_commit();
     ring_expect(ADDR_STATUS, STATUS_LOCKED | STATUS_CONFIGURED, "(commit pending)");
@@ -1184,6 +1372,10 @@ module prach_tb;
     ring_expect(ADDR_STATUS, STATUS_LOCKED | STATUS_CONFIGURED, "(bit 2 cleared while locked)");
     ring_write(ADDR_THRESHOLD, 16'd1, REFUSE_YES);
     ring_expect(ADDR_STATUS, STATUS_LOCKED | STATUS_CONFIGURED | STATUS_REFUSED, "(refused again)");
+    ring_write(ADDR_STATUS, STATUS_REFUSED);
+    ring_write(ADDR_THRESHOLD_MIN, 16'd5, REFUSE_YES);
+    ring_expect(ADDR_STATUS, STATUS_LOCKED | STATUS_CONFIGURED | STATUS_REFUSED, "(THRESHOLD_MIN write refused)");
+    ring_expect(ADDR_THRESHOLD_MIN, 16'd0, "(refused write)");
     check_config(1);
     if (end_records != 0) error("the occasion ended before the refusals were done, so the commit was not pending");
     wait_reports(budget, "occasion during a pending commit");
@@ -1194,6 +1386,59 @@ module prach_tb;
     ring_write(ADDR_STATUS, 16'h001f);
     ring_expect(ADDR_STATUS, STATUS_CONFIGURED);
     run_occasion(1, 0);
+
+    // THRESHOLD_MIN committed during collection applies to that occasion,
+    // and committed during processing only to the next one.
+    note("THRESHOLD_MIN at the occasion boundary");
+    configure(2);
+    ring_write(ADDR_THRESHOLD_MIN, 16'd1);
+    budget = expect_occasion(3, 0, 1'b0);
+    fork
+      run_beats(3, 0, STROBE_ACCEPT);
+      begin
+        while (ingest_count < 100) @(negedge clk);
+        ring_commit();
+        if (ingest_count >= OCCASION_BEATS) error("the commit came after the occasion was collected");
+      end
+    join
+    wait_status(STATUS_LOCKED, 16'h0000, "commit during collection loaded");
+    wait_cycles(200);
+    end_records_before = end_records;
+    ring_write(ADDR_THRESHOLD_MIN, 16'd0);
+    ring_commit();
+    ring_expect(ADDR_STATUS, STATUS_LOCKED | STATUS_CONFIGURED, "(commit pending during processing)");
+    if (end_records != end_records_before) error("the occasion ended before the commit, so the commit was not pending");
+    wait_reports(budget, "occasion with THRESHOLD_MIN 1 committed during its collection");
+    wait_status(STATUS_LOCKED, 16'h0000, "commit loaded after the occasion");
+    run_occasion(2, 0);
+
+    // Commits well before and well after the last beat must apply to the
+    // occasion and to the next one. Between them we halve the interval
+    // down to one clk cycle, so that the last two commits land at the
+    // boundary itself, one on each side.
+    note("whole register sets committed onto the occasion boundary");
+    load_case(2, "boundary_one_root");
+    load_case(3, "boundary_two_roots");
+    lead_applied = 96;
+    lead_waited = -32;
+    commit_near_boundary(lead_applied, applied_now);
+    if (!applied_now) error($sformatf("a commit %0d cycles before the last beat waited for the next occasion", lead_applied));
+    commit_near_boundary(lead_waited, applied_now);
+    if (applied_now) error($sformatf("a commit %0d cycles after the last beat applied inside the occasion", -lead_waited));
+    while (lead_applied - lead_waited > 1) begin
+      lead = (lead_applied + lead_waited) >>> 1;
+      commit_near_boundary(lead, applied_now);
+      if (applied_now) lead_applied = lead;
+      else lead_waited = lead;
+    end
+    note($sformatf("commits asked for %0d cycles before the last beat apply to the occasion, for %0d to the next",
+                   lead_applied, lead_waited));
+
+    note("ring reset with THRESHOLD_MIN set");
+    ring_write(ADDR_THRESHOLD_MIN, 16'h00c3);
+    ring_reset(4);
+    ring_expect(ADDR_THRESHOLD_MIN, 16'h0000, "(first frame after a ring reset)");
+    check_reset_values(1'b0);
   endtask
 
   // Phase 1 resets during ingest after one commit and opens the unconfigured
@@ -1208,8 +1453,10 @@ module prach_tb;
     load_case(2, "ring_config");
     power_up();
 
-    // phase 1
+    // Phase 1 commits THRESHOLD_MIN 64, which would remove both peaks of
+    // the defaults case, so its records show the applied value back at 0.
     note("core reset during ingest after one commit");
+    ring_write(ADDR_THRESHOLD_MIN, 16'h0040);
     configure(0);
     fork
       run_beats(0, 0, STROBE_ACCEPT);
@@ -1230,7 +1477,9 @@ module prach_tb;
     budget = expect_occasion(1, 0, 1'b0);
     run_beats(1, 0, STROBE_ACCEPT);
     wait_status(STATUS_LOCKED | STATUS_CONFIGURED, 16'h0000, "not configured after a core reset");
+    ring_expect(ADDR_THRESHOLD_MIN, 16'h0040, "(kept through a core reset)");
     wait_reports(budget, "unconfigured occasion after a core reset");
+    ring_write(ADDR_THRESHOLD_MIN, 16'h0000);
 
     // phase 2
     note("core reset during processing with the second commit pending");
@@ -1292,10 +1541,19 @@ module prach_tb;
   endtask
 
   task automatic test_ring_reset();
-    int budget;
+    int         budget;
+    int         answered;
+    int         lost;
+    int         first_answered;
+    logic [7:0] value;
     load_case(0, "nodetect");
     load_case(1, "ring_config");
+    load_case(2, "quiet_minimum");
     power_up();
+
+    // The ring resets below must clear this value before ring_config is
+    // committed, since that case holds for THRESHOLD_MIN 0.
+    ring_write(ADDR_THRESHOLD_MIN, 16'h003c);
     configure(0);
 
     // reset during a frame, after one commit
@@ -1307,6 +1565,7 @@ module prach_tb;
     ring_in_valid = 1'b1;
     ring_in_data = ring_header(OP_WRITE, 1'b0, 1'b0, 4'd0, ADDR_THRESHOLD);
     ring_reset_start();
+    ring_in_valid = 1'b0;
     repeat (2) @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = 16'h0009;
@@ -1342,6 +1601,22 @@ module prach_tb;
     wait_status(STATUS_LOCKED | STATUS_CONFIGURED, STATUS_CONFIGURED, "commit taken before the ring reset");
     run_occasion(1, 0);
 
+    // A ring reset alone during ingest clears THRESHOLD_MIN in the ring,
+    // while the core keeps the value it applied.
+    note("ring reset during ingest with THRESHOLD_MIN 1 applied");
+    configure(2);
+    budget = expect_occasion(2, 0, 1'b0);
+    fork
+      run_beats(2, 0, STROBE_ACCEPT);
+      begin
+        while (ingest_count < 300) @(negedge clk);
+        ring_reset(4);
+        ring_expect(ADDR_THRESHOLD_MIN, 16'h0000, "(first frame after a ring reset)");
+      end
+    join
+    wait_reports(budget, "occasion across a ring reset with THRESHOLD_MIN applied");
+    wait_status(STATUS_CONFIGURED, STATUS_CONFIGURED, "STATUS bit 1 follows the core after a ring reset");
+
     // scan_mode holds both synchronized resets inactive, so neither domain
     // resets and the ring keeps serving frames while its pin is low.
     note("ring and core resets with scan_mode high");
@@ -1374,30 +1649,153 @@ module prach_tb;
     core_reset(4);
     check_reset_values(1'b0);
     wait_status(STATUS_CONFIGURED, 16'h0000, "not configured after a core reset");
+
+    // A read of THRESHOLD_MIN in the first ring cycle after a core reset,
+    // with a ring reset whose pin falls 0 to 120 clk cycles after the core
+    // reset pin. The ring driver holds each read to the reset timing, and
+    // the outcome may change only once, from lost to answered.
+    note("read of THRESHOLD_MIN after a core reset, a ring reset swept over it");
+    answered = 0;
+    lost = 0;
+    first_answered = -1;
+    for (int delay = 0; delay <= 120; delay += 4) begin
+      value = 8'(delay + 7);
+      ring_write(ADDR_THRESHOLD_MIN, {8'h00, value});
+      @(negedge ring_clk);
+      post_read(ADDR_THRESHOLD_MIN, {8'h00, value}, "(first frame after a core reset, a ring reset following)");
+      fork
+        core_reset_under_frame();
+        begin
+          wait (!rst_n);
+          wait_cycles(delay);
+          ring_reset(4);
+        end
+      join
+      if (frame_ok) begin
+        answered++;
+        if (first_answered < 0) first_answered = delay;
+      end else begin
+        lost++;
+        if (first_answered >= 0)
+          error($sformatf("read lost with the ring reset %0d clk cycles after the core reset, answered at %0d",
+                          delay, first_answered));
+      end
+      ring_expect(ADDR_THRESHOLD_MIN, 16'h0000, "(ring reset after a read between the resets)");
+    end
+    if (answered == 0 || lost == 0)
+      error($sformatf("the sweep of the ring reset gave %0d answered and %0d lost reads, both kinds are needed",
+                      answered, lost));
+    note($sformatf("%0d reads lost and %0d answered, answered from a ring reset %0d clk cycles after the core reset",
+                   lost, answered, first_answered));
   endtask
 
   // random traffic for the reset runs
   bit traffic_run = 1'b0;
   bit traffic_busy = 1'b0;
 
+  // What the traffic knows of the ring's register set. Only a served
+  // commit locks the set, so after a ring reset, a STATUS read with bit 0
+  // low or a served write of the set it is unlocked until the next served
+  // commit, and writes and commits must then be served. THRESHOLD_MIN
+  // changes only by a served write.
+  bit         set_unlocked = 1'b1;
+  string      unlocked_by = "";
+  logic [7:0] threshold_min_ring = 8'd0;
+
+  // With core_reset_asked set, the traffic resets the core at its minimum
+  // length between two frames and reads THRESHOLD_MIN in the first ring
+  // cycle after the reset ends.
+  bit core_reset_asked = 1'b0;
+  bit core_reset_done = 1'b0;
+
+  // The node takes the header of a frame posted at a falling ring_clk edge
+  // 1.5 ring cycles after the post. A core reset of four cycles ends six to
+  // seven clk cycles after it starts, so we start it six clk cycles short of
+  // one ring cycle after the post to end it in the ring cycle before the
+  // header is taken.
+  task automatic core_reset_under_frame();
+    fork
+      ring_run();
+      begin
+        #(RING_PERIOD - 6.0 * clk_period);
+        core_reset(4);
+      end
+    join
+  endtask
+
+  task automatic ring_reset_then_read();
+    ring_reset(4);
+    threshold_min_ring = 8'd0;
+    set_unlocked = 1'b1;
+    unlocked_by = "a ring reset";
+    ring_expect(ADDR_THRESHOLD_MIN, 16'h0000, "(first frame after a ring reset in traffic)");
+  endtask
+
   task automatic ring_traffic(input int slot);
     logic [15:0] value;
     logic [7:0]  address;
+    logic [1:0]  op;
     int          pick;
+    string       what;
     traffic_busy = 1'b1;
     while (traffic_run) begin
-      pick = $urandom_range(5, 0);
-      if (pick == 0) begin
-        post_read(ADDR_ID, 16'h5052, "(ID during traffic)");
+      pick = $urandom_range(7, 0);
+      if (core_reset_asked) begin
+        op = OP_READ;
+        address = ADDR_THRESHOLD_MIN;
+      end else if (pick == 0) begin
+        op = OP_READ;
+        address = ADDR_ID;
       end else if (pick <= 2 && case_writes[slot] > 0) begin
+        op = OP_WRITE;
         {address, value} = write_store[slot * WRITES_MAX + $urandom_range(case_writes[slot] - 1, 0)];
-        post_write(address, value, REFUSE_ANY);
       end else if (pick == 3) begin
-        post_commit(REFUSE_ANY);
+        op = OP_COMMIT;
+      end else if (pick == 4) begin
+        op = OP_WRITE;
+        address = ADDR_THRESHOLD_MIN;
+        value = 16'($urandom);
       end else begin
-        post_frame(ring_header(OP_READ, 1'b0, 1'b0, 4'd0, ADDR_STATUS), 16'($urandom));
+        op = OP_READ;
+        address = pick == 5 ? ADDR_THRESHOLD_MIN : ADDR_STATUS;
       end
-      ring_run();
+
+      what = core_reset_asked ? "(first frame after a core reset in traffic)" : "(during traffic)";
+      if (op == OP_WRITE) post_write(address, value, REFUSE_ANY);
+      else if (op == OP_COMMIT) post_commit(REFUSE_ANY);
+      else if (address == ADDR_ID) post_read(ADDR_ID, 16'h5052, "(ID during traffic)");
+      else if (address == ADDR_THRESHOLD_MIN) post_read(ADDR_THRESHOLD_MIN, {8'h00, threshold_min_ring}, what);
+      else post_read(ADDR_STATUS, 16'h0000, "", 16'h0000);
+
+      if (core_reset_asked) begin
+        core_reset_under_frame();
+        core_reset_asked = 1'b0;
+        core_reset_done = 1'b1;
+        note($sformatf("THRESHOLD_MIN read after the core reset: %s",
+                       frame_ok ? $sformatf("%h", frame_data_out) : "lost, the ring reset took effect before it left"));
+      end else begin
+        ring_run();
+      end
+
+      if (frame_ok && set_unlocked && op != OP_READ && frame_header_out[12])
+        error($sformatf("ring operation %0d on address %h was refused after %s, with no commit served since", op,
+                        address, unlocked_by));
+      if (frame_ok && set_unlocked && address == ADDR_STATUS && op == OP_READ && frame_data_out[0])
+        error($sformatf("STATUS %h shows the set locked after %s, with no commit served since", frame_data_out,
+                        unlocked_by));
+
+      if (frame_ok && (op == OP_COMMIT || (op == OP_WRITE && frame_header_out[12]))) begin
+        set_unlocked = 1'b0;
+      end else if (frame_ok && op == OP_WRITE) begin
+        set_unlocked = 1'b1;
+        unlocked_by = $sformatf("a served write of %h", address);
+        if (address == ADDR_THRESHOLD_MIN) threshold_min_ring = value[7:0];
+      end else if (frame_ok && address == ADDR_STATUS && !frame_data_out[0]) begin
+        set_unlocked = 1'b1;
+        unlocked_by = "a STATUS read with bit 0 low";
+      end else if (frame_ok && address == ADDR_STATUS) begin
+        set_unlocked = 1'b0;
+      end
       repeat ($urandom_range(6, 0)) @(negedge ring_clk);
     end
     traffic_busy = 1'b0;
@@ -1436,10 +1834,15 @@ module prach_tb;
     load_case(0, "nodetect");
     power_up();
 
-    // resets at their minimum length from random points of random traffic
-    for (int iteration = 0; iteration < 6; iteration++) begin
-      kind = iteration % 3;
+    // Resets at their minimum length from random points of random traffic:
+    // the core alone, the ring alone, both within 120 clk cycles in either
+    // order, and both with the read after the first reset between them,
+    // first the core reset and then the ring reset first.
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      kind = iteration % 4;
       make_configured(0);
+      set_unlocked = 1'b1;
+      unlocked_by = "the lock was released";
       budget = expect_occasion(0, 0, 1'b0);
       traffic_run = 1'b1;
       fork
@@ -1451,20 +1854,57 @@ module prach_tb;
       core_hit = kind != 1;
       ring_hit = kind != 0;
       core_first = 1'($urandom_range(1, 0));
-      what = kind == 0 ? "core" : kind == 1 ? "ring" : core_first ? "core then ring" : "ring then core";
-      note($sformatf("%s reset %0d cycles after the strobe", what, delay));
-      fork
-        if (core_hit) begin
-          if (kind == 2 && !core_first) wait_cycles($urandom_range(120, 0));
-          traffic_run = 1'b0;
-          core_reset(4);
-        end
-        if (ring_hit) begin
-          if (kind == 2 && core_first) wait_cycles($urandom_range(120, 0));
-          traffic_run = 1'b0;
-          ring_reset(4);
-        end
-      join
+      if (kind == 3) core_first = iteration < 4;
+      what = kind == 0 ? "core reset" : kind == 1 ? "ring reset" :
+             core_first ? "core then ring reset" : "ring then core reset";
+      if (kind == 3) what = {what, "s with a read between,"};
+      note($sformatf("%s %0d cycles after the strobe", what, delay));
+
+      // A core reset that comes first is followed by the traffic's read of
+      // THRESHOLD_MIN, which must give the ring's own value unless a ring
+      // reset within 120 clk cycles takes effect before its data word
+      // leaves (the ring driver holds the node to that rule). When the ring
+      // reset comes first and the core reset within 120 clk cycles, the core
+      // reset ends before the ring leaves its reset, so the read after the
+      // ring reset is also the first after the core reset.
+      if (kind == 3 && core_first) begin
+        core_reset_done = 1'b0;
+        core_reset_asked = 1'b1;
+        wait (core_reset_done);
+        traffic_run = 1'b0;
+        wait_cycles($urandom_range(120, 0));
+        ring_reset_then_read();
+      end else if (kind == 3) begin
+        traffic_run = 1'b0;
+        ring_reset_then_read();
+        wait (!traffic_busy);
+        wait_cycles($urandom_range(120, 0));
+        @(negedge ring_clk);
+        post_read(ADDR_THRESHOLD_MIN, 16'h0000, "(first frame after a core reset that follows a ring reset)");
+        core_reset_under_frame();
+        note($sformatf("THRESHOLD_MIN read after the core reset: %h", frame_data_out));
+      end else begin
+        fork
+          if (kind == 0 || (kind == 2 && core_first)) begin
+            core_reset_done = 1'b0;
+            core_reset_asked = 1'b1;
+            wait (core_reset_done);
+            traffic_run = 1'b0;
+          end else if (core_hit) begin
+            wait_cycles($urandom_range(120, 0));
+            traffic_run = 1'b0;
+            core_reset(4);
+          end
+          if (ring_hit) begin
+            if (kind == 2 && core_first) begin
+              wait (!rst_n);
+              wait_cycles($urandom_range(120, 0));
+            end
+            traffic_run = 1'b0;
+            ring_reset_then_read();
+          end
+        join
+      end
       traffic_run = 1'b0;
       while (traffic_busy || beats_running != 0) @(negedge ring_clk);
       ring_out_q.delete();
@@ -1537,7 +1977,9 @@ module prach_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "resets_min") watchdog_cycles = 1500000;
+    if (test_name == "ring") watchdog_cycles = 800000;
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("cases=%s", cases_folder));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     note($sformatf("test %s", test_name));
 
