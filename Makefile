@@ -69,7 +69,6 @@ clean-flow:
 include flow/signoff.mk
 include flow/reports.mk
 include flow/sim.mk
-include flow/eco_threshold_min.mk
 include ci.mk
 
 # Layout picture for runs/, cells of each unit colored by their registers' names

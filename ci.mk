@@ -1,9 +1,9 @@
 # Checks run by continuous integration (make ci) and by hand
 
-CI_STEPS := model bench eco xsim flow early floorplan
+CI_STEPS := model bench xsim flow early floorplan
 CI_LOG   := build/ci
 
-.PHONY: ci ci-model ci-bench ci-eco ci-xsim ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-xsim ci-flow ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -21,15 +21,6 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/prach.toml --only lock,design,bench,mutants,coverage
-
-# Release 1.1: the patches apply, the generated cases in them match the model,
-# and the patched bench passes on the patched RTL
-ci-eco:
-	$(MAKE) --no-print-directory eco-source
-	rm -rf build/eco/cases_1_1
-	python3 model/gen_vectors.py --release 1.1 --out build/eco/cases_1_1
-	diff -r build/eco/cases_1_1 build/eco/threshold_min/tests/cases
-	signoff run signoff/prach_eco.toml --only lock,design,bench
 
 ci-xsim:
 	$(MAKE) --no-print-directory xsim

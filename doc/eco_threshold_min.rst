@@ -1,6 +1,12 @@
 Release 1.1 ECO: THRESHOLD_MIN
 ==============================
 
+Release 1.1 is built from its own commit, ``728c1a1``, by ``make signoff``
+on a clean checkout of it. Since release 2.0 the head holds THRESHOLD_MIN in
+its RTL and bench, and the patches, the configuration
+``signoff/prach_eco.toml``, the make targets and the scripts that this
+document names exist only in that commit and the ones before it.
+
 Release 1.1 adds the ring register THRESHOLD_MIN (interface, section
 Registers) and the second candidate compare ``S[n] > 256 * THRESHOLD_MIN``
 (specification, section Peak selection). Release 1.0.1 is signed off, so the

@@ -75,11 +75,5 @@ signoff: eco
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "=== release 1.1: eco-threshold-min"; \
-	$(MAKE) --no-print-directory eco-threshold-min || failed="$$failed eco-threshold-min"; \
-	for step in $(TMIN_SIGNOFF_STEPS); do \
-	  echo "=== release 1.1: $$step"; \
-	  $(MAKE) --no-print-directory $$step $(TMIN_CHECK_VARS) || failed="$$failed 1.1:$$step"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all steps passed"

@@ -1,6 +1,10 @@
 Run 16: release 1.1, one make signoff from a clean checkout of 728c1a1
 ======================================================================
 
+The ECO that this record describes is built from release 1.1's own commit,
+``728c1a1`` (its patches, ``signoff/prach_eco.toml`` and make targets left the
+head with release 2.0, which holds THRESHOLD_MIN in its RTL).
+
 Release 1.1 is commit ``728c1a1``. It is release 1.0.1 with the ring
 register THRESHOLD_MIN added as an ECO on release 1.0.1's final database
 (``doc/eco_threshold_min.rst``). The RTL, the bench, the constraints and the

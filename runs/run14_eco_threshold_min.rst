@@ -1,6 +1,11 @@
 Run 14: the THRESHOLD_MIN ECO on release 1.0.1's database
 =========================================================
 
+The ECO's patches, ``signoff/prach_eco.toml``, make targets and scripts that
+this record runs left the head with release 2.0, which holds THRESHOLD_MIN
+in its RTL. They are in release 1.1's commit, ``728c1a1``, and the commits
+before it.
+
 The release 1.1 ECO (``doc/eco_threshold_min.rst``) ran on a copy of run
 12's ``eco`` variant, release 1.0.1's final database after ``make eco-vt``,
 in a build folder of its own, stage by stage (``make eco-synth``,
