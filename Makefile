@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC)) \
 	OUTLINE_MK=$(OUTLINE)
 
-.PHONY: synth floorplan gpl place cts route final check-floorplan clean-flow
+.PHONY: synth floorplan gpl grt place cts route final check-floorplan clean-flow
 
 # In a kept build folder, stages whose inputs' content is unchanged are not redone
 # (flow/scripts/stage_stamps.py), and each stage records its inputs when done.
@@ -42,6 +42,10 @@ floorplan: synth
 
 gpl: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# Global route alone, to judge a change before detailed routing
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 place: floorplan
 	$(ORFS) place

@@ -14,6 +14,10 @@
 #    moved by up to 22 ps between global routing and extraction in the first
 #    full pass: hold was met by 10 ps at global route and missed by 7.7 ps at
 #    an input (SS) and 12.1 ps at an output (FF) at sign-off.
+# 3. The neighbours' spine may come anywhere from 345 to 355 ps. The flow
+#    times every port against that window, so that each keeps its margin at
+#    both ends: late spine for its launches and early for its captures in
+#    setup, and the reverse in hold.
 
 set port_hold_margin 20
 # The flow copies this file into its results folder before reading it, so the
@@ -25,6 +29,8 @@ if {[info exists ::env(PRACH_FUNC_SDC_FILE)]} {
 }
 
 unset_case_analysis [get_ports scan_en]
+set_clock_latency -source -early 345 [get_clocks clk_spine]
+set_clock_latency -source -late 355 [get_clocks clk_spine]
 
 # Each call adds a second minimum delay beside func.sdc's, for both references;
 # hold takes the worse of the two, and the maximum delays stay as they are. A

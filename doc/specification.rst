@@ -707,6 +707,45 @@ occasion strobe have their pins on the west edge, reports and the ring on the
 east edge, scan on the north edge. Every macro has a halo of 2 um, stands on
 the manufacturing grid, and no row narrower than 14 um is left beside one.
 
+Since release 2.0 every pin stands exactly where release 1.1 had it, so that
+the top takes new views without touching its floorplan.
+``flow/scripts/pins_write.tcl`` wrote release 1.1's pins once into
+``flow/pins/release_1_1.txt`` (layer and box of each of the 273 signal
+pins), ``flow/scripts/pins.tcl`` places every pin from that file at the
+floorplan, and the floorplan check compares every pin's box with it.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out must be possible in metal alone, so the layout carries
+spare cells. A group holds one scan flop (SDFHx1), two inverters, four
+BUFx2 (a hold or delay fix needs more than one stage), two NAND2, two NOR2,
+an AND2, an OR2, an XOR2, an AOI22 and an OAI22, all LVT, and a TIELO that
+holds every gate input and the flop's D low. One group is 16 cells plus its
+tie, 6.6 um of row or 1.78 um2.
+
+The groups stand on a grid of 9 by 7 spots over the core, a pitch of
+23.2 x 21.6 um, so that no point of the free area is more than about 16 um
+from a spot. A spot that falls on a macro or its 3 um halo moves to the
+nearest free point, and two spots closer than 15 um merge, which happens
+in the two ingest RAM channels. South of the transform banks and between the
+ingest RAMs and the accumulators, the transform's lane area, only every
+other spot is kept, since the lanes are the congestion point and their logic
+is the least likely to change. That leaves 49 groups, 833 cells with ties
+and about 87 um2, 0.3% of the core. On release 1.1's placement the farthest
+register of the ring, configuration, sequencer, detector, Doppler estimator
+and report units lies 15.6 um from a group, inside the 25 um that we want.
+
+``flow/scripts/spare_cells.tcl`` creates the groups after global placement,
+before the scan stitch and the clock tree, and detailed placement legalizes
+them with the rest. The gates, ties and tie nets are dont_touch. The spare
+flops are not, because a dont_touch flop stops the tree builder. They are
+clocked by ``clk`` from the tree and stitched into the nearest chain, so the
+tree, the chains and their hold repair are built and signed off with them.
+A later fix rewires only a spare flop's D and QN. Every spare instance is
+named ``spare_NN_kind``. The starting utilization is still judged on the
+synthesized netlist, which has no spares.
+
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
 5.4 um over the cells and denser M5 straps over the macros' M4 supply rails,
 M7 straps at 6.4 um, and M8 and M9 straps at 24 um with the supply pins on

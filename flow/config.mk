@@ -67,7 +67,11 @@ export OUTLINE_UTILIZATION_TOLERANCE = 0.5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
-export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
+# Every pin at release 1.1's position. As a footprint script the pins are
+# placed at the floorplan and place_pins never runs (it stops on a design
+# whose pins are all fixed).
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pins.tcl
+export PIN_PLACEMENT_FILE  = $(FLOW_DIR)/pins/release_1_1.txt
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan_post.tcl
 # Timing repair before placement only sees wire-load estimates, and timing-driven
 # placement removes the synthesis buffers anyway, so drop them here instead.
@@ -96,8 +100,16 @@ export RAM_CHANNEL_DENSITY = 50
 export TAP_DISTANCE_UM     = 25
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# With every pin placed the flow skips its first global placement, so the spares
+# and the scan stitch follow the timing-driven one.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+
+# spare cells (flow/scripts/spare_cells.tcl)
+export SPARE_COLUMNS  = 9
+export SPARE_ROWS     = 7
+export SPARE_HALO_UM  = 3
+export SPARE_MERGE_UM = 15
+export SPARE_VT       = L
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
@@ -121,9 +133,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_RESULTS)/1_2_yosys.v: $(CLOCK_GATE_MAP_FILE) $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/clock_gate_flatten.tcl \
-  $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE)
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/scripts/scan_util.tcl
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+  $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE) \
+  $(PIN_PLACEMENT_FILE)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scripts/spare_cells.tcl \
+  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scripts/clock_macro_pins.tcl \
   $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_gate_split.tcl \
   $(FLOW_DIR)/scripts/clock_gate_place.tcl $(FLOW_DIR)/clock_tree.mk

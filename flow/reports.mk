@@ -60,6 +60,8 @@ clock-reports:
 # a session, on the ECO variant's own SPEF unless SPEF is given
 SPINE_SDC ?= constraints/func.sdc
 SPINE_LATENCY_PS ?= 350
+SPINE_REQUIRED_LOW_PS ?= 345
+SPINE_REQUIRED_HIGH_PS ?= 355
 
 .PHONY: spine-window spine-window-slow spine-window-fast
 
@@ -69,6 +71,7 @@ spine-window-slow spine-window-fast: spine-window-%:
 	  SPINE_CORNER=$* \
 	  SPINE_SDC=$(abspath $(SPINE_SDC)) \
 	  SPINE_LATENCY_PS=$(SPINE_LATENCY_PS) \
+	  SPINE_REQUIRED_LOW_PS=$(SPINE_REQUIRED_LOW_PS) SPINE_REQUIRED_HIGH_PS=$(SPINE_REQUIRED_HIGH_PS) \
 	  SPINE_REPORT=$(abspath $(REPORT_DIR))/spine_window_$*.txt
 
 # Both corners; the second still runs when the first fails
@@ -86,6 +89,15 @@ cell-report:
 	  FLOORPLAN_ODB=$(abspath $(FLOORPLAN_ODB)) \
 	  SLVT_SHARE_MAX_PCT=$(SLVT_SHARE_MAX_PCT) \
 	  CELL_REPORT=$(abspath $(REPORT_DIR))/cells.txt
+
+# Spare cell groups: ties, clock and scan links, reach of the control units
+SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
+
+.PHONY: spare-report
+spare-report:
+	$(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spares \
+	  SPARE_CHAIN_FILE=$(abspath $(SCAN_CHAIN_LIST)) \
+	  SPARE_REPORT=$(abspath $(REPORT_DIR))/spares.txt
 
 # Hand-off views: GDS, LEF abstract, netlists, and Liberty (setup and hold views)
 # and SPEF per corner, each corner in a session of its own, then the mode SDCs as read

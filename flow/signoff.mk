@@ -1,6 +1,7 @@
 # Sign-off targets, included by the root Makefile
 
 SIGNOFF_CONFIG ?= signoff/prach.toml
+DIE_SIZE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 SIGNOFF_JOBS ?= 4
 PLACED_ODB ?= build/flow-run/results/asap7/prach/base/3_3_place_gp.odb
 
@@ -53,7 +54,8 @@ signoff-run:
 # From a clean checkout: the flow to GDS, the command, our own checks and the
 # hand-off views.  Every step runs even when an earlier one fails, and make
 # fails at the end if any did.
-SIGNOFF_STEPS ?= signoff-run views clock-final views-check spine-window cell-report scan-sim xsim
+SIGNOFF_STEPS ?= signoff-run views clock-final views-check lef-pins spine-window cell-report spare-report \
+  scan-sim xsim
 
 # Views against the interface table and against sign-off's port slacks at each
 # corner (flow/scripts/check_views.py)
@@ -63,6 +65,12 @@ views-check:
 	python3 flow/scripts/check_views.py --views $(VIEWS_DIR) --interface doc/interface.rst \
 	  --signoff $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG) --sdc constraints/func.sdc \
 	  --clock-reports $(REPORT_DIR) --arrivals $(REPORT_DIR)/views --work $(REPORT_DIR)/views_check
+
+# LEF abstract against the committed pin placement and the fixed outline
+.PHONY: lef-pins
+lef-pins:
+	python3 flow/scripts/check_lef_pins.py --lef $(VIEWS_DIR)/prach.lef --pins flow/pins/release_1_1.txt \
+	  --size $(word 3,$(DIE_SIZE)) $(word 4,$(DIE_SIZE))
 
 # Clock table on the extracted layout (the kit has one set of extraction rules,
 # so both corners read the same SPEF)

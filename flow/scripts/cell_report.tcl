@@ -39,7 +39,7 @@ proc vt_of { name } {
 proc census { block } {
   set dbu [$block getDbUnitsPerMicron]
   set totals [dict create]
-  foreach key {standard tap fill macro other SLVT LVT RVT SRAM unknown} {
+  foreach key {standard spare tap fill macro other SLVT LVT RVT SRAM unknown} {
     dict set totals $key [list 0 0.0]
   }
   foreach inst [$block getInsts] {
@@ -48,6 +48,9 @@ proc census { block } {
     set keys [cell_class $master]
     if { $keys == "standard" } {
       lappend keys [vt_of [$master getName]]
+      if { [string match spare_* [$inst getName]] } {
+        lappend keys spare
+      }
     }
     foreach key $keys {
       lassign [dict get $totals $key] count sum
@@ -88,6 +91,7 @@ lappend lines "Floorplan  [file normalize $floorplan_file]"
 lappend lines ""
 lappend lines "Standard cells leave out fill, decap and tap cells, in counts and in area."
 lappend lines "Utilization is standard cells, taps and macros over the core area, without fill and decap."
+lappend lines "Spare cells (spare_*) are counted with the standard cells and listed again on a line of their own."
 lappend lines ""
 
 lassign [dict get $final standard] standard_count standard_area
@@ -113,6 +117,11 @@ foreach {key label} {tap "Tap cells" fill "Fill and decap" macro "Macros" other 
   lassign [dict get $final $key] count area
   lappend lines [format "%-20s %8d %20s" $label $count [format "%.2f um2" $area]]
 }
+# Spares are counted in the standard cells above and listed here again.
+lassign [dict get $final spare] count area
+lassign [dict get $final core] width height
+lappend lines [format "%-20s %8d %20s   %.2f%% of the standard cell area, %.2f%% of the core" "Spare cells" $count \
+  [format "%.2f um2" $area] [expr { 100.0 * $area / $standard_area }] [expr { 100.0 * $area / ($width * $height) }]]
 if { [lindex [dict get $final unknown] 0] > 0 } {
   lappend failures "[lindex [dict get $final unknown] 0] standard cells have no known Vt suffix"
 }

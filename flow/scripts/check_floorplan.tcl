@@ -27,7 +27,7 @@ set halo $::env(MACRO_HALO_UM)
 set min_row $::env(MIN_ROW_WIDTH_UM)
 
 # Starting utilization: the synthesized cells with the scan swap (from the scan
-# flops of the placed design) and the macros, over the core
+# flops of the placed design, spares left out) and the macros, over the core
 proc synthesized_area { odb_file } {
   set db [odb::dbDatabase_create]
   odb::read_db $db $odb_file
@@ -48,7 +48,7 @@ proc check_start_utilization { block synthesized } {
   set swap 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { ![regexp {^SDFHx[0-9]_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt] } {
+    if { ![regexp {^SDFHx[0-9]_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt] || [string match spare_* [$inst getName]] } {
       continue
     }
     # counted as swapped, at x1; later resizing is not part of the start
@@ -348,6 +348,65 @@ proc check_pins { block rams } {
     [format "clk at x = %s um, die middle %.3f um%s" $clock_x $middle [expr { $under == "" ? "" : ", under $under" }]]
 }
 
+# Every signal pin's layer and box against the committed pin placement
+proc check_pin_positions { block } {
+  set pin_file [setting PIN_PLACEMENT_FILE ""]
+  if { $pin_file == "" || ![file isfile $pin_file] } {
+    verdict 0 pin_positions "pin placement file '$pin_file' not found"
+    return
+  }
+  set expected {}
+  set unread {}
+  set handle [open $pin_file]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] != 6 || [catch { lmap value [lrange $fields 2 5] { format %.3f $value } } box] } {
+      lappend unread $line
+      continue
+    }
+    dict set expected [lindex $fields 0] [list [lindex $fields 1] {*}$box]
+  }
+  close $handle
+
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
+      continue
+    }
+    incr count
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] {*}[box_text $box]]
+      }
+    }
+    if { ![dict exists $expected $name] } {
+      lappend wrong "$name (not in the file)"
+      continue
+    }
+    set want [dict get $expected $name]
+    dict unset expected $name
+    if { [llength $shapes] != 1 } {
+      lappend wrong "$name ([llength $shapes] shapes, file $want)"
+    } elseif { [lindex $shapes 0] != $want } {
+      lappend wrong "$name ([lindex $shapes 0], file $want)"
+    }
+  }
+  foreach name [dict keys $expected] {
+    lappend wrong "$name (in the file, not in the database)"
+  }
+  foreach line $unread {
+    lappend wrong "unread line '$line'"
+  }
+  verdict [expr { [llength $wrong] == 0 && $count > 0 }] pin_positions \
+    "$count signal pins against [file tail $pin_file], [expr { [llength $wrong] ? "[llength $wrong] differ: [lrange $wrong 0 4]" : "every layer and box equal" }]"
+}
+
 proc check_layers { block } {
   set top [setting MAX_ROUTING_LAYER ""]
   verdict [expr { $top == "M7" }] signal_layers "MAX_ROUTING_LAYER $top, M7 wanted"
@@ -480,6 +539,7 @@ if { [catch {
   check_outline $block
   set rams [check_macros $block]
   check_pins $block $rams
+  check_pin_positions $block
   check_layers $block
   check_scan $block $chain_file
 } message] } {

@@ -7,3 +7,7 @@ foreach blockage [$block getBlockages] {
   incr count
 }
 puts "Placement: $count density caps removed before legalization"
+
+# Spares join the scan chains, so they come first.
+source $::env(FLOW_DIR)/scripts/spare_cells.tcl
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl

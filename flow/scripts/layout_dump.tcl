@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
   }
   if { $type == "BLOCK" } {
     set unit macro
+  } elseif { [string match spare_* $name] } {
+    set unit spare
   } elseif { [regexp {^(clkbuf|clkload|clkpad|clkinv)} $name] || [string match ICG* $master_name] } {
     set unit clock
   } elseif { [regexp {^(hold|place|input|output|rebuffer|split|wire|max_length|buffer)[0-9]} $name] } {

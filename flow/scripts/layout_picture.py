@@ -16,10 +16,14 @@ COLORS = {
     "logic": (160, 160, 160),
     "clock": (20, 20, 20),
     "other": (90, 90, 90),
+    "spare": (255, 0, 255),
 }
 
-# Buffers first and the clock tree last, so that neither hides a unit
+# Buffers first and the clock tree last, so that neither hides a unit.  Spare
+# cells are drawn after the macros, grown by SPARE_GROW_DBU and outlined,
+# because a group is only a few um of one row and would vanish among the units.
 ORDER = ["buffer", "logic", "other"] + [unit for unit in COLORS if unit.startswith("u_")] + ["clock"]
+SPARE_GROW_DBU = 700
 
 
 def main(dump, png, pixels_per_um=4.0):
@@ -42,7 +46,7 @@ def main(dump, png, pixels_per_um=4.0):
                     row[x] = color
 
     macros = []
-    cells = {kind: [] for kind in ORDER}
+    cells = {kind: [] for kind in ORDER + ["spare"]}
     for kind, *values in lines[1:]:
         box = [int(v) for v in values[:4]]
         if kind == "macro":
@@ -57,6 +61,12 @@ def main(dump, png, pixels_per_um=4.0):
     for box in macros:
         paint(box, (255, 225, 225))
         paint(box, (180, 0, 0), outline=True)
+    grown = [[box[0] - SPARE_GROW_DBU, box[1] - SPARE_GROW_DBU, box[2] + SPARE_GROW_DBU, box[3] + SPARE_GROW_DBU]
+             for box in cells["spare"]]
+    for box in grown:
+        paint(box, (0, 0, 0), outline=True)
+    for box in grown:
+        paint([box[0] + 300, box[1] + 300, box[2] - 300, box[3] - 300], COLORS["spare"])
     for kind, *values in lines[1:]:
         if kind == "pin":
             box = [int(v) for v in values[:4]]

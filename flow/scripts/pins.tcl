@@ -1,19 +1,41 @@
-# Pin sides by interface; place_pins chooses the slots within each side.
-set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_ing_* occ_strobe}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_rpt_* ring_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {scan_en scan_mode scan_in* scan_out*}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports rst_n]
-
-# Clock at mid-south, on an M5 track
+# Every pin at release 1.1's position (flow/pins/release_1_1.txt)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set m5 [[ord::get_db_tech] findLayer M5]
-set pitch [$m5 getPitch]
-set grid [$block findTrackGrid $m5]
-set offset [lindex [$grid getGridX] 0]
-set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set clock_x [expr { $offset + round(double($middle - $offset) / $pitch) * $pitch }]
-place_pin -pin_name clk -layer M5 -force_to_die_boundary \
-  -location [list [expr { double($clock_x) / $dbu }] [expr { double([$die yMin]) / $dbu }]] \
-  -pin_size [list [expr { 2.0 * [$m5 getWidth] / $dbu }] [expr { 4.0 * $pitch / $dbu }]]
+set tech [ord::get_db_tech]
+
+set placed 0
+set file [open $::env(PIN_PLACEMENT_FILE)]
+while { [gets $file line] >= 0 } {
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
+  }
+  lassign $line name layer_name x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 931 "pin file names $name, which the netlist lacks"
+  }
+  set layer [$tech findLayer $layer_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+
+  # The shapes are written straight, so that none is snapped or moved again.
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer \
+    [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+close $file
+
+set missing {}
+foreach bterm [$block getBTerms] {
+  if { [lsearch {POWER GROUND} [$bterm getSigType]] < 0 && [llength [$bterm getBPins]] == 0 } {
+    lappend missing [$bterm getName]
+  }
+}
+if { [llength $missing] > 0 } {
+  utl::error FLW 932 "no position for [llength $missing] pins: [lrange $missing 0 9]"
+}
+puts "Pins: $placed placed from $::env(PIN_PLACEMENT_FILE)"
