@@ -1,6 +1,6 @@
 # prach: constraints that the implementation flow reads (ps, fF)
 #
-# The mission-mode constraints (func.sdc) with two changes that only the flow
+# The mission-mode constraints (func.sdc) with three changes that only the flow
 # sees. Sign-off reads func.sdc and shift.sdc, which stay as they are.
 #
 # 1. scan_en is left free. Under case analysis the net is a constant, and the
@@ -9,17 +9,20 @@
 #    316 ns of slew at SS against 320 ps. Free, repair_design builds its
 #    buffer tree and the flow repairs hold on the scan paths (Q to SI) as well.
 #    scan_en has no input delay here, so no path from it is timed.
-# 2. The port paths get 20 ps more hold margin at their minimum delays. The
+# 2. The port paths get 10 ps more hold margin at their minimum delays. The
 #    clock pins of the port registers end on balance pads, and their arrivals
 #    moved by up to 22 ps between global routing and extraction in the first
-#    full pass: hold was met by 10 ps at global route and missed by 7.7 ps at
-#    an input (SS) and 12.1 ps at an output (FF) at sign-off.
+#    full pass, before the ECO repaired hold on the extracted layout. At 20 ps,
+#    with the window below, the report outputs stood 32 ps above the window's
+#    top at FF after global route, and their hold buffers cost more than
+#    twice that at SS: m_axis_rpt_tdata[18] missed setup by 5.6 ps against a
+#    345 ps spine.
 # 3. The neighbours' spine may come anywhere from 345 to 355 ps. The flow
 #    times every port against that window, so that each keeps its margin at
 #    both ends: late spine for its launches and early for its captures in
 #    setup, and the reverse in hold.
 
-set port_hold_margin 20
+set port_hold_margin 10
 # The flow copies this file into its results folder before reading it, so the
 # mission-mode file is found through the flow's settings (flow/config.mk).
 if {[info exists ::env(PRACH_FUNC_SDC_FILE)]} {

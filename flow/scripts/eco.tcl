@@ -11,6 +11,8 @@
 #      ECO_CLOCK_LATENCY_PS at the slow corner is removed.
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
+#   2b. An output still short of that hold margin gets a buffer in front of
+#      its port, one a round, while its setup keeps room for one.
 #   3. Only new and moved cells are legalized; every other cell is locked.
 #   4. Global routing runs incrementally for the changed nets; every signal and
 #      clock net is routed again from its guides.  Fill goes back in.
@@ -311,6 +313,66 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
 }
 eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
+
+# 2b. Hold of the outputs. The repair adds no delay in front of an output on
+# this layout (run 16's database, every report output short after its rounds),
+# so a buffer goes between each short output and its driver, one a round,
+# while setup at SS keeps room for it.
+set output_buffer [report_setting ECO_OUTPUT_BUFFER BUFx2_ASAP7_75t_L]
+set output_setup_cost [report_setting ECO_OUTPUT_SETUP_COST_PS 25]
+set output_rounds [report_setting ECO_OUTPUT_ROUNDS 4]
+proc port_worst_slack { side port } {
+  set slack 1e9
+  foreach end [find_timing_paths -path_delay $side -to $port] {
+    set slack [expr { min($slack, [get_property $end slack]) }]
+  }
+  return $slack
+}
+set hold_ports [get_ports {s_axis_ing_tready m_axis_rpt_tdata[*] m_axis_rpt_tvalid m_axis_rpt_tlast}]
+set output_added 0
+for { set round 1 } { $round <= $output_rounds } { incr round } {
+  set added 0
+  foreach port $hold_ports {
+    set name [get_full_name $port]
+    set hold [expr { [port_worst_slack min $port] * 1.0 }]
+    if { $hold >= $hold_margin } {
+      continue
+    }
+    set setup [expr { [port_worst_slack max $port] * 1.0 }]
+    if { $setup < $setup_margin + $output_setup_cost } {
+      eco_log [format "  %s: hold %.1f ps left, setup %.1f ps has no room for a buffer" $name $hold $setup]
+      continue
+    }
+    set net [[$block findBTerm $name] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      utl::error FLW 950 "output $name has no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set buffer_name "eco_hold_out_${output_added}"
+    insert_buffer -buffer_cell $output_buffer -net [$net getName] -buffer_name $buffer_name \
+      -net_name "${buffer_name}_net" -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+      [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+    eco_log [format "  %s: hold %.1f ps, setup %.1f ps, %s inserted" $name $hold $setup $buffer_name]
+    incr added
+    incr output_added
+  }
+  if { $added == 0 } {
+    break
+  }
+}
+foreach port $hold_ports {
+  set hold [port_worst_slack min $port]
+  if { $hold < 0 } {
+    eco_log [format "  %s: hold %.1f ps after the output buffers" [get_full_name $port] $hold]
+  }
+}
+eco_log "output hold: $output_added buffers"
 
 # 3. Legalize only what is new, resized or moved: lock the rest
 set locked {}
