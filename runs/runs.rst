@@ -276,6 +276,17 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC; ``SIGNOFF PASS`` for both
      - 507 added, 92 removed, 0 moved
      - 9,146
+   * - run 17, release 2.0 trial
+     - ``19bebf3``; tree and global route again with ``0b3774e``'s
+       ``flow.sdc``
+     - global route, twice: port hold margin 20 ps, then 10 ps
+     - +0.030 at SS, flow (10 ps margin)
+     - 0
+     - +4.9 at FF, flow (10 ps margin); -6.9 with 20 ps
+     - 0
+     - not routed
+     - 49 spare groups, 833 cells
+     - not measured
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -283,4 +294,5 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run7_tree.rst``, ``run8_clean.rst``, ``release_1.0.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
-``run15_eco_threshold_min.rst``, ``release_1.1.rst``.
+``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
+``run17_release_2.0_trial.rst``.
