@@ -11,8 +11,9 @@
 #      ECO_CLOCK_LATENCY_PS at the slow corner is removed.
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
-#   2b. An output still short of that hold margin gets a buffer in front of
-#      its port, one a round, while its setup keeps room for one.
+#   2b. An output still short of that hold margin gets a buffer on its worst
+#      hold path, one a round, in front of the pin nearest the port whose
+#      setup keeps room for one.
 #   3. Only new and moved cells are legalized; every other cell is locked.
 #   4. Global routing runs incrementally for the changed nets; every signal and
 #      clock net is routed again from its guides.  Fill goes back in.
@@ -314,51 +315,87 @@ for { set round 1 } { $round <= 4 } { incr round } {
 }
 eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
 
-# 2b. Hold of the outputs. The repair adds no delay in front of an output on
-# this layout (run 16's database, every report output short after its rounds),
-# so a buffer goes between each short output and its driver, one a round,
-# while setup at SS keeps room for it.
+# 2b. Hold of the outputs. The repair adds no delay in front of a report
+# output on this layout (run 16's and run 18's databases), so a buffer goes
+# in front of the load pin nearest the port on each short output's worst hold
+# path whose setup at SS has room for it, one a round. A pin past a gate that
+# the reset path shares (m_axis_rpt_tvalid) has none, so the buffer then goes
+# on the output register's own branch.
 set output_buffer [report_setting ECO_OUTPUT_BUFFER BUFx2_ASAP7_75t_L]
 set output_setup_cost [report_setting ECO_OUTPUT_SETUP_COST_PS 25]
-set output_rounds [report_setting ECO_OUTPUT_ROUNDS 4]
-proc port_worst_slack { side port } {
-  set slack 1e9
-  foreach end [find_timing_paths -path_delay $side -to $port] {
-    set slack [expr { min($slack, [get_property $end slack]) }]
+set output_rounds [report_setting ECO_OUTPUT_ROUNDS 6]
+
+# Worst hold path to a port: its slack and pin names from start to end.  A
+# search frees the path ends of the one before, so names are read first.
+proc port_hold_path { port } {
+  set worst_slack 1e9
+  set worst_pins {}
+  foreach end [find_timing_paths -path_delay min -to $port] {
+    set slack [get_property $end slack]
+    if { $slack < $worst_slack } {
+      set worst_slack $slack
+      set worst_pins [lmap point [get_property $end points] { get_full_name [get_property $point pin] }]
+    }
   }
-  return $slack
+  return [list $worst_slack $worst_pins]
 }
+
+# The load pin nearest the port on the path whose setup has room for a buffer
+proc hold_insert_pin { pins room } {
+  for { set k [expr { [llength $pins] - 1 }] } { $k > 0 } { incr k -1 } {
+    set name [lindex $pins $k]
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      set pin [get_ports $name]
+    } elseif { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup >= $room } {
+      return [list $name $setup]
+    }
+  }
+  return ""
+}
+
 set hold_ports [get_ports {s_axis_ing_tready m_axis_rpt_tdata[*] m_axis_rpt_tvalid m_axis_rpt_tlast}]
 set output_added 0
 for { set round 1 } { $round <= $output_rounds } { incr round } {
   set added 0
   foreach port $hold_ports {
     set name [get_full_name $port]
-    set hold [expr { [port_worst_slack min $port] * 1.0 }]
+    lassign [port_hold_path $port] hold pins
     if { $hold >= $hold_margin } {
       continue
     }
-    set setup [expr { [port_worst_slack max $port] * 1.0 }]
-    if { $setup < $setup_margin + $output_setup_cost } {
-      eco_log [format "  %s: hold %.1f ps left, setup %.1f ps has no room for a buffer" $name $hold $setup]
+    set spot [hold_insert_pin $pins [expr { $setup_margin + $output_setup_cost }]]
+    if { $spot == "" } {
+      eco_log [format "  %s: hold %.1f ps left, no pin on its path has setup room for a buffer" $name $hold]
       continue
     }
-    set net [[$block findBTerm $name] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "OUTPUT" } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "" } {
-      utl::error FLW 950 "output $name has no driving cell"
-    }
-    lassign [[$driver getInst] getLocation] x y
+    lassign $spot load setup
     set buffer_name "eco_hold_out_${output_added}"
-    insert_buffer -buffer_cell $output_buffer -net [$net getName] -buffer_name $buffer_name \
-      -net_name "${buffer_name}_net" -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
-      [expr { double($y) / [$block getDbUnitsPerMicron] }]]
-    eco_log [format "  %s: hold %.1f ps, setup %.1f ps, %s inserted" $name $hold $setup $buffer_name]
+    if { $load == $name } {
+      set net [[$block findBTerm $name] getNet]
+      set driver_inst ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] == "OUTPUT" } {
+          set driver_inst [$iterm getInst]
+        }
+      }
+      lassign [$driver_inst getLocation] x y
+      insert_buffer -buffer_cell $output_buffer -net [$net getName] -buffer_name $buffer_name \
+        -net_name "${buffer_name}_net" -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+        [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+    } else {
+      set load_pin [get_pins $load]
+      set inst [[sta::sta_to_db_pin $load_pin] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $output_buffer -load_pins $load_pin -buffer_name $buffer_name \
+        -net_name "${buffer_name}_net" -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+        [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+    }
+    eco_log [format "  %s: hold %.1f ps, %s inserted before %s (setup %.1f ps there)" $name $hold $buffer_name $load $setup]
     incr added
     incr output_added
   }
@@ -367,7 +404,7 @@ for { set round 1 } { $round <= $output_rounds } { incr round } {
   }
 }
 foreach port $hold_ports {
-  set hold [port_worst_slack min $port]
+  set hold [lindex [port_hold_path $port] 0]
   if { $hold < 0 } {
     eco_log [format "  %s: hold %.1f ps after the output buffers" [get_full_name $port] $hold]
   }
