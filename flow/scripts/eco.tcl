@@ -37,6 +37,9 @@ file mkdir $eco_out_dir $eco_reports
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $eco_in
+# The repairs below keep to the cells that the flow uses (run 18's ECO put
+# 226 HB delay cells in, one of which cost 53 ps of setup once routed).
+set_dont_use $::env(DONT_USE_CELLS)
 if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -303,10 +306,13 @@ set setup_margin [report_setting ECO_SETUP_MARGIN_PS 5]
 repair_timing -setup -setup_margin $setup_margin -verbose
 # One pass gives each output about one buffer and then stops (RSZ-0064), so the
 # repair runs again while it still adds cells, at most four times.
+# New nets have no parasitics until they are routed, so hold buffers leave
+# room in setup for their wires.
+set hold_setup_margin [report_setting ECO_HOLD_SETUP_MARGIN_PS 15]
 set hold_before [llength [$block getInsts]]
 for { set round 1 } { $round <= 4 } { incr round } {
   set round_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
   set added [expr { [llength [$block getInsts]] - $round_before }]
   eco_log "hold repair round $round added $added cells"
   if { $added == 0 } {
