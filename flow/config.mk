@@ -80,6 +80,7 @@ export SCAN_HIER_SEPARATOR = .
 export SCAN_SYNC_PATTERN   = *sync*
 export SCAN_CLOCKS         = clk ring_clk
 export SCAN_CHAINS         = 16 1
+export SCAN_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5

@@ -82,6 +82,7 @@ dict for {name wrapper} [scan_sync_first_stages $block] {
   puts $report "# excluded $name synchronizer first stage"
 }
 
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 set index 0
 foreach entry $chains {
   lassign $entry clock chain
@@ -104,15 +105,24 @@ foreach entry $chains {
     incr order
   }
 
-  # scan_out: off its constant, onto the last QN
+  # scan_out: off its constant, onto the last QN through a port buffer of
+  # its own, since the flow's port buffering has run by now
   set scan_output [scan_port $block "scan_out\[$index\]"]
   set constant [$scan_output getNet]
   if { $constant != "NULL" } {
     $scan_output disconnect
     scan_release_net $constant
   }
-  $scan_output connect $net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_output connect $port_net
+  lassign [[lindex $chain end 2] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts [format "Scan: chain %2d %-8s %5d flops" $index $clock [llength $chain]]
   incr index
 }
 close $report
+global_connect
