@@ -454,9 +454,10 @@ Release 1.1: minimum threshold by ECO
 The plan of release 1.1 (a ring register THRESHOLD_MIN under the threshold,
 made as an ECO on release 1.0.1's database) was checked like the rest of the
 plan against the statement of work, the plan's section and the built design,
-with cases worked through the change. The RTL and bench
-changes live in ``eco/threshold_min/``, and ``signoff/prach_eco.toml`` signs
-the change off.
+with cases worked through the change. In release 1.1 (commit ``728c1a1``)
+the RTL and bench changes were patches in ``eco/threshold_min/`` and
+``signoff/prach_eco.toml`` signed the change off. Release 2.0 folds them
+into ``rtl/`` and ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -528,3 +529,80 @@ constraints are per clock, so the new paths are timed. The kept items of the
 ``[frozen]`` table do not judge added clock sinks or scan order. 24 more
 flops on one ``clk`` chain stay within the chain balance (run 15's scan
 simulation passes all 17 chains).
+
+Release 2.0: the next base with spare cells
+-------------------------------------------
+
+Release 2.0 builds release 1.1's function from RTL to GDS again, with spare
+cells placed with the logic, every pin at release 1.1's position and a
+margin at the ports. The plan of it was checked against the statement of
+work, the whole plan and the built design (flow configuration and scripts,
+our own checks, the sign-off configurations and release 1.1's records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 30 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - B1
+     - Spare flops created after global placement with tied pins would fail
+       three of our checks: the floorplan and scan check counts flops in no
+       chain, the scan trace of ``make scan-sim`` reports each as on no
+       chain, and the clock reports find 48 sinks without a clock arrival.
+     - serious
+     - The spare flops are created before the scan stitch and the clock
+       tree (``flow/scripts/spare_cells.tcl`` in the hook after global
+       placement, ahead of ``scan_stitch.tcl``), clocked by ``clk`` and
+       stitched into the nearest chain with D tied low. The spare report
+       checks the spares.
+     - the floorplan and scan check in CI on the placed database;
+       ``make scan-sim``, ``make clock-final`` and ``make spare-report`` in
+       the release run
+     - Fixed; open until a release run passes. The floorplan and scan
+       check passes in CI with the 49 spare flops in the chains
+       (``0b3774e``). On run 18's database the spare report passes, and
+       the clock reports count the spare flops among the ``clk`` sinks
+       without an exception
+   * - B2
+     - ``pins.tcl`` fixed ``clk`` only and let ``place_pins`` choose the
+       slots from the placement, so a changed netlist would reorder the
+       buses and the top would have to reroute.
+     - serious
+     - ``flow/scripts/pins_write.tcl`` wrote release 1.1's pins once into
+       ``flow/pins/release_1_1.txt``; ``pins.tcl`` places every pin from it,
+       and the floorplan check compares every pin's box with it.
+     - the floorplan check in CI; ``make lef-pins`` on the release views
+     - Fixed; open until a release run passes. The floorplan check in CI
+       finds all 273 pins equal to the file (``0b3774e``); ``make
+       lef-pins`` passes on release 1.1's views and has not yet run on
+       release 2.0's
+   * - B3
+     - ``signoff/prach.toml`` named ``u_ring.threshold[*]_reg`` only, so the
+       eight THRESHOLD_MIN registers would have no listed crossing scheme.
+     - minor
+     - ``u_ring.threshold_min[*]_reg`` joins the qualified entry of the
+       committed set.
+     - ``crossings`` in the release run
+     - Closed: ``crossings`` 11 of 11 in run 18
+   * - B4
+     - One buffer a group cannot repair hold for a spare flop, since
+       release 1.1 needed up to four in front of one pin.
+     - minor
+     - Four BUFx2 a group, and the spare flops stitched at build time so
+       that the flow repairs their scan hold.
+     - the spare report's counts
+     - Closed: the spare report on run 18's database counts 49 groups of
+       17 cells with four BUFx2 each, and the spare flops' scan links were
+       repaired by the flow with the rest
+
+Checked and found sound by reading: about 87 um2 of spares is 0.3% of the
+core and is not part of the starting utilization, which is judged on the
+synthesized netlist. 49 groups at a pitch of 23.2 x 21.6 um meet the 25 um
+rule. One tie cell can drive a group's inputs, since the Liberty gives it no
+fanout or capacitance limit. Dead-logic removal runs only at the floorplan,
+before the spares exist.

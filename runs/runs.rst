@@ -287,6 +287,17 @@ Area is the standard-cell area without macros.
      - not routed
      - 49 spare groups, 833 cells
      - not measured
+   * - run 18, release 2.0, first release run
+     - ``0b3774e``, clean checkout beside the lock, one ``make signoff``
+     - GDS and the ECO; ``signoff run --record`` ``SIGNOFF FAIL``, 26
+       passed, ``slack`` and ``electrical`` failed
+     - -50.6 at SS, sign-off (``m_axis_rpt_tvalid``)
+     - -60.4, sign-off (5 outputs)
+     - -2.3 at FF, sign-off (``m_axis_rpt_tvalid``)
+     - 0
+     - 0 router violations, 0 DRC
+     - 67,741 standard cells, 833 of them spares
+     - 9,226
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -295,4 +306,4 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
-``run17_release_2.0_trial.rst``.
+``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``.

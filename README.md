@@ -9,6 +9,93 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
+## Release 2.0, in progress
+
+Release 2.0 is the next base: release 1.1's function built from RTL to GDS
+by the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare cells
+placed with the logic (specification, section Spare cells), every pin at
+release 1.1's position (`flow/pins/release_1_1.txt`) and every port timed
+against a spine anywhere from 345 to 355 ps. It is not signed off yet.
+
+The first release run, run 18 (`runs/run18_release_2.0_attempt.rst`), ran
+one `make signoff` of `0b3774e` from a clean checkout beside the lock. The
+flow reached GDS with 0 overflow and 0 routing violations, and `signoff run
+--record` ended `SIGNOFF FAIL prach (not signed off): 26 passed; failed:
+slack, electrical` (bench 16 of 16, crossings with THRESHOLD_MIN,
+equivalence, gate-level simulation, DRC, LVS and IR drop among those
+passed):
+
+| Item | Run 18 | Cause | Fix |
+|---|---|---|---|
+| `slack` output setup at SS | -50.6 ps, `m_axis_rpt_tvalid` | the ECO's hold repair used HB delay cells (no dont_use list) and judged setup before the new nets had wires | `94cd992`: the flow's dont_use list and 15 ps of setup margin in the ECO's hold repair |
+| `slack` output hold at FF | -2.3 ps, `m_axis_rpt_tvalid` | the ECO buffered short outputs only at their ports, and this one shares its last gate with the reset path | `cf78e01`: the buffer goes before the pin nearest the port whose setup has room |
+| `electrical` port buffers | 16 `scan_out` pins driven straight from a flop | the stitch now follows the flow's port buffering | `d3d552d`: a port buffer on each scan output |
+| `electrical` slew at FF | 25 pins up to 5 ps over 320 ps | not examined yet | open |
+| own clock report at SS | `clk` up to 354.0 ps, limit 350 ps | transform registers placed in the north-west pocket | open |
+
+Repeated on run 18's final database up to the route, the ECO with the first
+two fixes left every report output within 3.3 ps of the flow's hold margin
+(+9.2 ps against a 355 ps spine at FF for `m_axis_rpt_tvalid`). Our own
+checks on run 18's database: the spare report passes (49 groups, 833
+cells, 87.2 um2, every control register within 19.6 um of a group), the
+cell report passes (SLVT 1.20%, utilization 45.88% at the floorplan and
+51.91% final), and the spine window fails with `m_axis_rpt_tvalid` at both
+ends (SS from 381.8 ps, FF up to 347.7 ps) while `m_axis_rpt_tready` holds
++13.2 ps of setup at SS with the spine at 350 ps (the window reaches 363.2
+ps there). The clock report fails at SS: `clk` arrives from 275.2 to
+354.0 ps, over the 350 ps limit, with 78.8 ps of skew (FF 176.1 to 233.8
+ps). The next release run starts from the head once the slew and clock
+misses have a fix.
+
+## Release 1.1
+
+Release 1.1 is commit `728c1a1`. It added the ring register `THRESHOLD_MIN`
+(0x04), an absolute floor under the detection threshold (`doc/interface.rst`,
+section Registers, and `doc/specification.rst`, section Peak selection), as
+an ECO on release 1.0.1's final database (`doc/eco_threshold_min.rst`). In
+that commit the RTL and bench changes were patches in `eco/threshold_min/`,
+`make eco-threshold-min` copied the cones of the 32 new and 15 changed
+registers into release 1.0.1's database by register name and routed every
+net again from kept guides, and `signoff/prach_eco.toml` signed it off with
+a `[frozen]` table and goals of its own. Release 2.0 folded the change into
+the RTL, and the ECO's patches, configuration, targets and scripts left the
+head. To rebuild release 1.1, run `make signoff` on a clean checkout of
+`728c1a1` at 8 threads.
+
+Run 16 (`runs/release_1.1.rst`) built it from a clean checkout of `728c1a1`
+beside the lock in one `make signoff NUM_CORES=8 SIGNOFF_JOBS=5`: release
+1.0.1 again (`SIGNOFF PASS prach`), then the ECO (`SIGNOFF PASS prach_eco:
+29 passed`, with `frozen` 7 of 7 and `goals` 5 of 5) and our own checks on
+both databases. `signoff run ... --release` ended `SIGNOFF PASS prach: 29
+passed` and `SIGNOFF PASS prach_eco: 30 passed`.
+
+| Figure | Release 1.0.1 | Release 1.1 | Source, run 16 |
+|---|---|---|---|
+| Setup at SS | +2.5 ps | +0.02 ps, `m_axis_rpt_tready` to `u_report.count[4]` | sign-off `slack` |
+| Hold at FF | +0.2 ps | +2.3 ps, `peak_root[0]` to `list_root[0]` | sign-off `slack` |
+| Hold of the report outputs at FF | +0.2 ps | +2.5 ps | sign-off `slack` |
+| Cells added, removed, moved | | 507 added (goal at most 693), 92 removed and 612 fill cells taken out, 0 moved (goal 0) | sign-off `goals`, `frozen` |
+| Nets rerouted | | 24,235 (goal at most 66,895) | sign-off `goals` |
+| Standard-cell area | 9,094 um2 | 9,146 um2 | sign-off figures |
+| Power, IR drop | 84.09 mW, 1.63% | 84.11 mW, 1.63% | sign-off `power`, `ir` |
+| `clk` insertion at SS, skew | 301.3 to 346.3 ps, 45.0 ps | 301.0 to 349.5 ps, 48.5 ps | `make clock-final` |
+| Spine window at SS | 305.8 to 354.3 ps | 308.0 to 350.0 ps | `make spine-window` |
+| Spine window at FF | 149.1 to 350.2 ps | 149.8 to 352.5 ps | `make spine-window` |
+
+![Release 1.1 final layout](runs/img/release_1.1_final.png)
+
+The final layout of release 1.1 (run 16, the database of its
+`threshold_min` variant), without fill, decap and tap cells. Cells are
+colored by unit: ingest steel blue, transform orange, detector green,
+Doppler estimator purple, report crimson, sequencer brown and ring teal. A
+synthesized gate takes the color of the unit whose cells it drives or is
+driven by, and the few that reach no unit are light grey. Resizer buffers
+(hold, repair and port buffers) are sand, the clock tree (buffers, balance
+pads, dummy loads and clock gates) is black, the two reset synchronizers are
+dark grey, macros are outlined in dark red and pins are blue. Since release
+2.0 the picture also draws the spare cells, in magenta with a black outline
+and enlarged so that each group shows.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit `d86643a`. Run 12 (`runs/release_1.0.1.rst`) built
@@ -37,68 +124,6 @@ netlist and compares the fall tables of the clock tree paths, and the clock
 report compares the SDC views' reference pins with sign-off's and lists
 the clock gates' clock pin slews. Run 13 (`runs/run13_checks.rst`) ran them
 on run 12's layout: 87 of 87 items pass.
-
-## Release 1.1
-
-Release 1.1 is commit `728c1a1`. It adds the ring register `THRESHOLD_MIN`
-(0x04), an absolute floor under the detection threshold (`doc/interface.rst`,
-section Registers, and `doc/specification.rst`, section Peak selection), as
-an ECO on release 1.0.1's final database (`doc/eco_threshold_min.rst`).
-Release 1.0.1's RTL, bench, constraints and layout scripts are unchanged:
-the RTL and bench changes are patches in `eco/threshold_min/` that `make
-eco-source` applies to a copy under `build/`, and `make eco-threshold-min`
-synthesizes the patched RTL with the frozen script, copies the cones of the
-32 new and 15 changed registers into release 1.0.1's database by register
-name, sweeps the gates left dead, places the new cells in fill sites beside
-their loads, and routes every net again from kept guides. The floor test has
-registers of its own (`above_min`), so release 1.0.1's compare against the
-threshold stays as its layout built it. `signoff/prach_eco.toml` signs it
-off with the same limits, a `[frozen]` table and goals of its own.
-
-Run 16 (`runs/release_1.1.rst`) built it from a clean checkout of `728c1a1`
-beside the lock, with an empty build folder, in one `make signoff
-NUM_CORES=8 SIGNOFF_JOBS=5` (started 02:56 UTC): release 1.0.1 again, which
-repeated run 12 stage log for stage log, `signoff run signoff/prach.toml
---record` (`SIGNOFF PASS prach`), our own checks on it, then the ECO,
-`signoff run signoff/prach_eco.toml --record` (`SIGNOFF PASS prach_eco: 29 passed`, with `frozen` 7 of 7 and `goals` 5 of 5) and our own
-checks on the ECO's database (views, views check 87 of 87, clock reports, spine window, cell report, scan simulation of the 17 chains and four-state simulation, all PASS, run from the same clone beside the record run). `signoff run ... --release`
-from the same clone ended `SIGNOFF PASS prach: 29 passed` and
-`SIGNOFF PASS prach_eco: 30 passed`.
-
-| Figure | Release 1.0.1 | Release 1.1 | Source, run 16 |
-|---|---|---|---|
-| Setup at SS | +2.5 ps | +0.02 ps, `m_axis_rpt_tready` to `u_report.count[4]` | sign-off `slack` |
-| Hold at FF | +0.2 ps | +2.3 ps, `peak_root[0]` to `list_root[0]` | sign-off `slack` |
-| Hold of the report outputs at FF | +0.2 ps | +2.5 ps | sign-off `slack` |
-| Cells added, removed, moved | | 507 added (goal at most 693), 92 removed and 612 fill cells taken out, 0 moved (goal 0) | sign-off `goals`, `frozen` |
-| Nets rerouted | | 24,235 (goal at most 66,895) | sign-off `goals` |
-| Standard-cell area | 9,094 um2 | 9,146 um2 | sign-off figures |
-| Power, IR drop | 84.09 mW, 1.63% | 84.11 mW, 1.63% | sign-off `power`, `ir` |
-| `clk` insertion at SS, skew | 301.3 to 346.3 ps, 45.0 ps | 301.0 to 349.5 ps, 48.5 ps | `make clock-final` |
-| Spine window at SS | 305.8 to 354.3 ps | 308.0 to 350.0 ps | `make spine-window` |
-| Spine window at FF | 149.1 to 350.2 ps | 149.8 to 352.5 ps | `make spine-window` |
-
-The hand-off views of release 1.1 are in `build/views_1_1`, and the
-integration notes give the figures that the ECO changes (section Release
-1.1).
-
-![Release 1.1 final layout](runs/img/release_1.1_final.png)
-
-The final layout of release 1.1 (run 16, the database of the
-`threshold_min` variant), without fill, decap and tap cells, drawn by `make
-picture-final ECO_VARIANT=threshold_min`. Release 1.0.1's
-(`runs/img/release_1.0_final.png`, run 12, byte for byte run 9's) differs
-only by the ECO's cells beside the ring, the configuration registers and the
-detector. Cells are colored by unit: ingest steel blue,
-transform orange, detector green, Doppler estimator purple, report crimson,
-sequencer brown and ring teal. A synthesized gate takes the color of the
-unit whose cells it drives or is driven by, and the few that reach no unit
-are light grey. Resizer buffers (hold, repair and port buffers) are sand, the
-clock tree (buffers, balance pads, dummy loads and clock gates) is black,
-the two reset synchronizers are dark grey, macros are outlined in dark red
-and pins are blue. The ingest RAMs stand in two staggered pairs in the
-west, the four transform banks and two accumulator RAMs east of them, and
-reports and the ring in the north-east.
 
 ## Targets and results
 
@@ -158,10 +183,17 @@ passed, the views check among them (`runs/release_1.0.1.rst`). Release 1.0
 (`728c1a1`, run 16) adds `THRESHOLD_MIN` by an ECO on that layout: one
 `make signoff` from a clean checkout ended `SIGNOFF PASS` for `prach` and
 for `prach_eco`, `--release` passed for both, and our own checks passed on
-both databases (`runs/release_1.1.rst`). Commit `3fca25f`, after it,
-adds bench checks of release 1.1 only (THRESHOLD and
-THRESHOLD_MIN committed together onto the occasion boundary, and reads of
-0x04 after a core reset in the phases with both resets); CI runs them.
+both databases (`runs/release_1.1.rst`).
+
+Closed for release 2.0 at the head, and run in CI: THRESHOLD_MIN in the RTL
+and bench with release 1.1's bench gaps closed (the read of 0x04 when a ring
+reset follows a core reset within 0 to 120 clk cycles, boundary commits that
+change ROOT_COUNT and ROOT as well, THRESHOLD_MIN in the four-state
+simulation), mutants 30 of 30 and 19 of 20 and full coverage on the new RTL,
+the pin file and its comparison in the floorplan check, the spare cells in
+the placed database with the scan and floorplan check passing on them, and
+the crossing entry of THRESHOLD_MIN. Release 1.1's ECO machinery left the
+head.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
@@ -174,12 +206,27 @@ need a reason from a report, a review or a failing test.
 
 The spine clock is taken at 350 ps at every corner (design review F1,
 closed). On run 9 every port meets setup and hold for a spine from 305.8 to
-354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`). The
+354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`).
+Since release 2.0 the flow times the ports against 345 to 355 ps, and `make
+spine-window` fails unless the window covers that range at both corners (it
+fails on release 1.1's database, whose window at SS ends at 350.0 ps). The
 floor of 379 ps under the clock balance target is derived in the
 specification (section Clocks, resets and scan) and kept.
 
 Open:
 
+- Release 2.0 is not signed off. Run 18 ended `SIGNOFF FAIL` on
+  `m_axis_rpt_tvalid` (setup at SS -50.6 ps, hold at FF -2.3 ps), on 16
+  `scan_out` pins without a port buffer and on 25 pins of slew at FF up to
+  5 ps over the limit, and our clock report found `clk` at SS up to
+  354.0 ps, over the 350 ps limit (skew 78.8 ps), at transform registers
+  that the new placement put in the north-west pocket. The fixes of the
+  first three are committed and were tried on run 18's database only up to
+  the ECO's route; the slew misses and the clock insertion are not yet
+  fixed. The spine window, the views check, `make lef-pins`
+  and the clock reports of release 2.0 are therefore not yet measured on a
+  signed-off database, and release 2.0's record, review states B1 to B4
+  and integration notes wait for the release run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
   worst, with seven outputs within 2 ps after `make eco-vt`, so the spine
   can come at most 0.2 ps later than 350 ps at FF. Setup at SS is +2.5 ps.
@@ -206,12 +253,6 @@ Open:
 - The route of the ECO's touched nets alone with every other wire held is
   not clean on this database (run 14, design review E3), so the ECO routes
   every signal and clock net again from kept guides (24,235 nets changed).
-- The release 1.1 bench: after a core reset that comes first in a phase of
-  `resets_min` with both resets, the read of 0x04 is discarded when the ring
-  reset follows within about 65 clk cycles; the boundary commits change
-  THRESHOLD and THRESHOLD_MIN but not ROOT_COUNT or ROOT; the four-state
-  reset simulation is not patched. `make eco-repair`, the ECO's second pass,
-  has not run end to end.
 - `doc/integration.rst` gives the spine window of release 1.0.1 from run 9
   and of release 1.1 from run 16. The top still has to confirm that its
   spine lies inside it: at FF for release 1.0.1, where the window ends 0.2
@@ -229,70 +270,64 @@ The test command, which continuous integration runs through `.ci/run`:
     make ci
 
 It runs the model's checks, `signoff run signoff/prach.toml --only
-lock,design,bench,mutants,coverage`, the release 1.1 patches and bench
-(`make ci-eco`: the patches apply, their generated cases equal the model's,
-and `signoff run signoff/prach_eco.toml --only lock,design,bench` passes),
-the four-state reset simulation (`make
-xsim`), the flow through global placement, `signoff run --early` on the
-placed database, and the floorplan and scan check. On a clean clone of
-`3fca25f` with an empty HOME it took 14.5 minutes at 6 threads, beside the
-release run at 8.
+lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
+xsim`), the flow through global placement with the spare cells and the
+scan stitch, `signoff run --early` on the placed database, and the
+floorplan and scan check, which also compares every pin with
+`flow/pins/release_1_1.txt`. On a clean clone of `0b3774e` with an empty
+HOME it passed 6 of 6 steps in 22.7 minutes at 6 threads, beside run 18.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
-runs the whole `signoff run` and records its figures in `runs/signoff.csv`, writes the hand-off views
-(`make views`: GDS, LEF abstract, netlists, Liberty for setup and for hold
-and SPEF per corner, SDC per mode) and runs our own checks: the views
-against the interface table, and the Liberty models timed in a harness
-against sign-off's port slacks (`make views-check`), clock insertion and skew over every flop and macro clock pin
-at SS and FF (`make clock-reports`), the spine latency window of the ports
-at SS and FF (`make spine-window`), the SLVT share and
-utilization (`make cell-report`), the scan shift simulation through every
-chain of the final netlist (`make scan-sim`) and the four-state simulation
-(`make xsim`). In run 9, from a clean checkout at 8 threads, synthesis to
-global route took 26 minutes, detailed route 62.5, the final report 3.5,
-the ECO 57 (most of it its full route), `make eco-vt` with the reports and
-GDS 7, the sign-off run 21 at `-j 5` and the views and our own checks 7:
-3 h 4 min in all. Since run 10 the views characterize the two corners side
-by side, which takes about 10 minutes instead of 3; run 12 took 3 h 6 min
-in all, 15 of them for the views and our own checks. A
-kept `build/` folder redoes only the stages whose inputs changed in content
-(`flow/scripts/stage_stamps.py`); the clock tree settings in
-`flow/clock_tree.mk` are inputs of the tree stage alone.
+runs the whole `signoff run` and records its figures in `runs/signoff.csv`,
+writes the hand-off views (`make views`: GDS, LEF abstract, netlists,
+Liberty for setup and for hold and SPEF per corner, SDC per mode) and runs
+our own checks: the views against the interface table, and the Liberty
+models timed in a harness against sign-off's port slacks (`make
+views-check`), the LEF abstract's outline and pins against the committed
+pin file (`make lef-pins`), clock insertion and skew over every flop and
+macro clock pin at SS and FF (`make clock-final`), the spine latency window
+of the ports at SS and FF, which must cover 345 to 355 ps (`make
+spine-window`), the SLVT share and utilization with the spares listed apart
+(`make cell-report`), the spare cells (`make spare-report`), the scan shift
+simulation through every chain of the final netlist (`make scan-sim`) and
+the four-state simulation (`make xsim`). A kept `build/` folder redoes only
+the stages whose inputs changed in content (`flow/scripts/stage_stamps.py`);
+the clock tree settings in `flow/clock_tree.mk` are inputs of the tree
+stage alone. `make grt` stops after global routing, where changes are
+judged before detailed routing.
 
 The flow reads `constraints/flow.sdc`: the mission-mode constraints with
 `scan_en` left free, so that the resizer buffers the scan enable and repairs
-hold on the scan paths, and with 20 ps more hold margin on the port paths.
-Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc` unchanged.
-`make eco` (`flow/scripts/eco.tcl`) works on the final database with the
-flow's extracted SPEF: it splits the clock leaf nets whose sink slew at SS is
-over 65 ps (53 ps at TT, at the SS-to-TT ratio of 1.22 measured on run 2,
-against sign-off's 60 ps), removes the balance pad above each clock pin later
-than 345 ps at SS unless it clocks a register that launches to an output,
-repairs setup with 5 ps of margin and hold with 5 ps, legalizes only new and
-moved cells, and routes every signal and clock net again from its guides
-(incremental routes failed on runs 6 and 7, and kept clock wires left the
-clk port open on run 7). It fails on any routing violation left and on a
-port that its net's wire does not reach, and writes the variant
-`build/flow-run/results/asap7/prach/eco`, which sign-off, the views and our
-own checks read. It then runs `make eco-vt` (`flow/scripts/eco_vt.tcl`),
-which reads that variant's final database and SPEF with `func.sdc` and swaps
-the SLVT cells on each path within 2 ps of hold at FF for LVT cells of the
-same shape, so no wire changes. `make signoff` fails unless the command
-prints `SIGNOFF PASS` (it returns 0 for open items too).
-
-After the steps of release 1.0.1, `make signoff` runs the release 1.1 ECO
-(`make eco-threshold-min`: `eco-synth`, `eco-cones`, `eco-apply`,
-`eco-finish`, `eco-tmin-vt`) into the variant
-`build/flow-run/results/asap7/prach/threshold_min`, then `signoff run
-signoff/prach_eco.toml --record` and our own checks on that database, with
-the views in `build/views_1_1`. `make eco-route-held` routes the touched
-nets alone with every other wire held, and `make eco-repair` is the second
-pass of repair and route for misses that the Vt swaps leave.
+hold on the scan paths, with 10 ps more hold margin on the port paths, and
+with the neighbours' spine anywhere from 345 to 355 ps (early and late
+source latency of `clk_spine`). Sign-off reads `constraints/func.sdc` and
+`constraints/shift.sdc` unchanged. Every pin is placed from
+`flow/pins/release_1_1.txt` (`flow/scripts/pins.tcl`), and the spare cells
+are created after global placement (`flow/scripts/spare_cells.tcl`, then
+`scan_stitch.tcl`). `make eco` (`flow/scripts/eco.tcl`) works on the final
+database with the flow's extracted SPEF: it splits the clock leaf nets whose
+sink slew at SS is over 65 ps (53 ps at TT, at the SS-to-TT ratio of 1.22
+measured on run 2, against sign-off's 60 ps), removes the balance pad above
+each clock pin later than 345 ps at SS unless it clocks a register that
+launches to an output, repairs setup with 5 ps of margin and hold with 5 ps,
+puts a buffer in front of each output that the hold repair leaves short
+while its setup has room, legalizes only new and moved cells, and routes
+every signal and clock net again from its guides (incremental routes failed
+on runs 6 and 7, and kept clock wires left the clk port open on run 7). It
+fails on any routing violation left and on a port that its net's wire does
+not reach, and writes the variant `build/flow-run/results/asap7/prach/eco`,
+which sign-off, the views and our own checks read. It then runs `make
+eco-vt` (`flow/scripts/eco_vt.tcl`), which reads that variant's final
+database and SPEF with `func.sdc` and swaps the SLVT cells on each path
+within 2 ps of hold at FF for LVT cells of the same shape, so no wire
+changes. `make signoff` fails unless the command prints `SIGNOFF PASS` (it
+returns 0 for open items too).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make picture`, `make check-floorplan`, `make signoff-early`.
-The flow builds under `build/flow-run`.
+`make grt`, `make route`, `make picture`, `make picture-final`, `make
+check-floorplan`, `make signoff-early`. The flow builds under
+`build/flow-run`.
 
 | Folder | Contents |
 |---|---|
@@ -302,7 +337,6 @@ The flow builds under `build/flow-run`.
 | `tb/` | top-level testbench, scan shift and four-state testbenches |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | ORFS configuration, our Tcl for synthesis, floorplan, pins, grid, scan, clock gating and tree, reports, views and simulations |
-| `signoff/` | sign-off configurations (release 1.0.1 and the release 1.1 ECO) and the locked limits |
-| `eco/` | the release 1.1 patches of the RTL and the bench, and the ECO's list of changed registers |
+| `flow/` | ORFS configuration, our Tcl for synthesis, floorplan, pins, spare cells, grid, scan, clock gating and tree, ECO, reports, views and simulations; `flow/pins/` holds the generated pin placement |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, records and pictures |
