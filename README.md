@@ -274,8 +274,9 @@ lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement with the spare cells and the
 scan stitch, `signoff run --early` on the placed database, and the
 floorplan and scan check, which also compares every pin with
-`flow/pins/release_1_1.txt`. On a clean clone of `0b3774e` with an empty
-HOME it passed 6 of 6 steps in 22.7 minutes at 6 threads, beside run 18.
+`flow/pins/release_1_1.txt`. On a clean clone of `d3d552d` with an empty
+HOME it passed 6 of 6 steps in 17.0 minutes at 6 threads, beside run 18's
+own checks.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
