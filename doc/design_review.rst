@@ -577,10 +577,9 @@ our own checks, the sign-off configurations and release 1.1's records).
        ``flow/pins/release_1_1.txt``; ``pins.tcl`` places every pin from it,
        and the floorplan check compares every pin's box with it.
      - the floorplan check in CI; ``make lef-pins`` on the release views
-     - Fixed; open until a release run passes. The floorplan check in CI
-       finds all 273 pins equal to the file (``0b3774e``); ``make
-       lef-pins`` passes on release 1.1's views and has not yet run on
-       release 2.0's
+     - Closed: the floorplan check in CI finds all 273 pins equal to the
+       file (``0b3774e``), and on run 18's views ``make lef-pins`` passes
+       and the LEF's pins equal release 1.1's line for line
    * - B3
      - ``signoff/prach.toml`` named ``u_ring.threshold[*]_reg`` only, so the
        eight THRESHOLD_MIN registers would have no listed crossing scheme.

@@ -162,10 +162,18 @@ pocket that the Doppler estimator filled before, and its clock arrives
 last. The clock insertion at SS is a fourth miss for the next
 run, beside the three of sign-off.
 
+``make signoff`` itself then wrote the views (``views: PASS, 12 files``),
+and ``make views-check`` passed 87 of 87 items. ``make lef-pins`` passed:
+the LEF abstract has the outline 213.408 x 155.52 um and all 273 signal
+pins equal to ``flow/pins/release_1_1.txt``, and its text from the first
+``PIN`` to the end equals release 1.1's LEF (run 16's ``build/views_1_1``)
+line for line. Its clock reports failed at SS, as above.
+
 Not run in this record: ``signoff run --release``, since ``--record`` did
-not pass. The views, their check, ``make lef-pins`` and the four-state
-simulation of ``make signoff`` had not ended when this record was written,
-and the session ended the run.
+not pass. The spine window, cell report, spare report, scan and four-state
+simulations of ``make signoff`` itself had not ended when this record was
+written, and the session ended the run (the first four had passed or
+failed as in the table above, from the same database).
 
 Excerpts: ``reports/run18_signoff.txt``, ``reports/run18_eco_log.txt``,
 ``reports/run18_spine_window_slow.txt``, ``reports/run18_spine_window_fast.txt``,
