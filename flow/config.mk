@@ -114,6 +114,9 @@ export SPARE_VT       = L
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
+# repair_design keeps 10% under the slew limit (320 ps) on estimated wires:
+# run 18 met the limit on estimates and read up to 325.1 ps at FF once routed.
+export SLEW_MARGIN           = 10
 
 # clock tree
 export PRE_CTS_TCL   = $(FLOW_DIR)/scripts/cts_pre.tcl

@@ -7,8 +7,11 @@
 #      ECO_CLOCK_SLEW_PS are split in two along their longer side: the driver
 #      is cloned onto the same input net, each half of the sinks gets one of the
 #      two drivers, and each driver moves to the middle of its half.
-#   1b. The balance pad nearest to each clock pin later than
-#      ECO_CLOCK_LATENCY_PS at the slow corner is removed.
+#   1b. The balance pad ahead of the clock gate nearest to each clock pin
+#      later than ECO_CLOCK_LATENCY_PS at the slow corner is removed, in up to
+#      ECO_PAD_ROUNDS rounds.
+#   1c. repair_design with ECO_SLEW_MARGIN_PCT under the slew and capacitance
+#      limits.
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
 #   2b. An output still short of that hold margin gets a buffer on its worst
@@ -201,44 +204,11 @@ eco_log "$split_count clock nets split"
 # The tree stage pads early groups to a target on placement estimates, and
 # after extraction a padded group can end above the limit (run 7: the
 # u_doppler.earlier flops behind one gate pad at 353.5 ps at SS). The pad
-# nearest to each such pin goes, and its loads move to its input net.
-set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 345]
-set pads [dict create]
-foreach pin [clock_sinks $block] {
-  if { [get_property $pin arrival_max_rise] <= $latency_limit } {
-    continue
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  while { $net != "NULL" } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { [string match "clkpad_*" [$inst getName]] } {
-      set arrival [get_property $pin arrival_max_rise]
-      if { ![dict exists $pads [$inst getName]] || [dict get $pads [$inst getName]] < $arrival } {
-        dict set pads [$inst getName] $arrival
-      }
-      break
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
-        set input [$iterm getNet]
-      }
-    }
-    if { $input == "" } {
-      break
-    }
-    set net $input
-  }
-}
+# nearest to each such pin goes, and its loads move to its input net.  With
+# the search at 345 ps, run 18's latest pins came out at 354.0 ps after the
+# ECO's route, against the limit of 350 ps; 340 ps leaves room for the route.
+set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 340]
+set pad_rounds [report_setting ECO_PAD_ROUNDS 3]
 # A pad above a register that launches to an output stays: the outputs are
 # held against the spine clock at FF, and removing the pad above the report
 # registers left their hold 8.5 ps short after repair.
@@ -271,34 +241,107 @@ proc clock_loads { net } {
   }
   return $found
 }
-foreach name [dict keys $pads] {
-  set held 0
-  foreach load [clock_loads [[[$block findInst $name] findITerm Y] getNet]] {
-    if { [dict exists $launching $load] } {
-      set held 1
-      break
+# The gate pad nearest to each clock pin later than the limit, with the latest
+# such pin below it, less the pads above registers that launch to an output.
+# Leaf pads are passed over: each drives a leaf's flops, which would move onto
+# the leaf buffer's net and raise its slew after step 1 has split the slow ones.
+proc late_pads { block limit launching } {
+  set pads [dict create]
+  foreach pin [clock_sinks $block] {
+    if { [get_property $pin arrival_max_rise] <= $limit } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    while { $net != "NULL" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver == "" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { [string match "clkpad_gate_*" [$inst getName]] } {
+        set arrival [get_property $pin arrival_max_rise]
+        if { ![dict exists $pads [$inst getName]] || [dict get $pads [$inst getName]] < $arrival } {
+          dict set pads [$inst getName] $arrival
+        }
+        break
+      }
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
+          set input [$iterm getNet]
+        }
+      }
+      if { $input == "" } {
+        break
+      }
+      set net $input
     }
   }
-  if { $held } {
-    eco_log "  pad $name kept: it clocks a register that launches to an output"
-    dict unset pads $name
-  }
-}
-dict for {name latest} $pads {
-  set pad [$block findInst $name]
-  set input [[$pad findITerm A] getNet]
-  set output [[$pad findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $input
+  foreach name [dict keys $pads] {
+    foreach load [clock_loads [[[$block findInst $name] findITerm Y] getNet]] {
+      if { [dict exists $launching $load] } {
+        eco_log "  pad $name kept: it clocks a register that launches to an output"
+        dict unset pads $name
+        break
+      }
     }
   }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-  eco_log [format "  pad %s removed (latest pin below it %.1f ps)" $name $latest]
+  return $pads
 }
-eco_log "[dict size $pads] balance pads removed above pins later than $latency_limit ps"
+# Pads can stand two deep (a gate pad and a leaf pad, or two rounds of gate
+# pads), and in run 18 removing the nearest one took the latest pins only from
+# 358.5 to 354.0 ps once routed again.  The search therefore repeats on the
+# new timing; the nets that lost a pad have no parasitics for their new pins
+# until they are routed, so each round judges them on the optimistic side.
+set pads_removed 0
+set kept_pads [dict create]
+for { set round 1 } { $round <= $pad_rounds } { incr round } {
+  set pads [late_pads $block $latency_limit $launching]
+  dict for {name latest} $pads {
+    set pad [$block findInst $name]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    eco_log [format "  round %d: pad %s removed (latest pin below it %.1f ps)" $round $name $latest]
+    incr pads_removed
+  }
+  if { [dict size $pads] == 0 } {
+    break
+  }
+}
+set late_pins 0
+set latest 0.0
+foreach pin [clock_sinks $block] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival > $latency_limit } {
+    incr late_pins
+  }
+  set latest [expr { max($latest, $arrival) }]
+}
+eco_log [format "%d balance pads removed above pins later than %s ps; %d clock pins still later, latest %.1f ps" \
+  $pads_removed $latency_limit $late_pins $latest]
+
+# 1c. Slew and capacitance.  Run 18's flow met the 320 ps slew limit on its
+# estimates, and after the ECO's route 25 pins read up to 325.1 ps at FF
+# (net5296, a BUFx10 with 96 loads).  The repair judges the nets that keep
+# their extracted parasitics, before the timing repairs, and keeps a margin
+# under the limits for the new wires.
+set slew_margin [report_setting ECO_SLEW_MARGIN_PCT 10]
+set design_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+eco_log "repair_design (margin $slew_margin%) added [expr { [llength [$block getInsts]] - $design_before }] cells"
 
 # 2. Setup with a small margin for the step from these parasitics to sign-off's,
 # then hold with the flow's margin
