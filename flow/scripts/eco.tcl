@@ -10,8 +10,6 @@
 #   1b. The balance pad ahead of the clock gate nearest to each clock pin
 #      later than ECO_CLOCK_LATENCY_PS at the slow corner is removed, in up to
 #      ECO_PAD_ROUNDS rounds.
-#   1c. repair_design with ECO_SLEW_MARGIN_PCT under the slew and capacitance
-#      limits.
 #   2. Setup repair with a 5 ps margin, then hold repair on both corners with
 #      a 5 ps margin (repair_timing).
 #   2b. An output still short of that hold margin gets a buffer on its worst
@@ -211,9 +209,15 @@ set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 340]
 set pad_rounds [report_setting ECO_PAD_ROUNDS 3]
 # A pad above a register that launches to an output stays: the outputs are
 # held against the spine clock at FF, and removing the pad above the report
-# registers left their hold 8.5 ps short after repair.
+# registers left their hold 8.5 ps short after repair.  So does one above a
+# register that captures from a data input, whose setup at SS is timed against
+# the spine's late edge (m_axis_rpt_tready held +13.2 ps at 350 ps in run 18).
 set launching [dict create]
 foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set launching [[sta::sta_to_db_inst $cell] getName] 1
+}
+set data_inputs [get_ports {s_axis_ing_tdata[*] s_axis_ing_tvalid s_axis_ing_tlast occ_strobe m_axis_rpt_tready}]
+foreach cell [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
   dict set launching [[sta::sta_to_db_inst $cell] getName] 1
 }
 proc clock_loads { net } {
@@ -242,7 +246,7 @@ proc clock_loads { net } {
   return $found
 }
 # The gate pad nearest to each clock pin later than the limit, with the latest
-# such pin below it, less the pads above registers that launch to an output.
+# such pin below it, less the pads above registers at a data port.
 # Leaf pads are passed over: each drives a leaf's flops, which would move onto
 # the leaf buffer's net and raise its slew after step 1 has split the slow ones.
 proc late_pads { block limit launching } {
@@ -285,7 +289,7 @@ proc late_pads { block limit launching } {
   foreach name [dict keys $pads] {
     foreach load [clock_loads [[[$block findInst $name] findITerm Y] getNet]] {
       if { [dict exists $launching $load] } {
-        eco_log "  pad $name kept: it clocks a register that launches to an output"
+        eco_log "  pad $name kept: it clocks a register at a data port"
         dict unset pads $name
         break
       }
@@ -333,15 +337,10 @@ foreach pin [clock_sinks $block] {
 eco_log [format "%d balance pads removed above pins later than %s ps; %d clock pins still later, latest %.1f ps" \
   $pads_removed $latency_limit $late_pins $latest]
 
-# 1c. Slew and capacitance.  Run 18's flow met the 320 ps slew limit on its
-# estimates, and after the ECO's route 25 pins read up to 325.1 ps at FF
-# (net5296, a BUFx10 with 96 loads).  The repair judges the nets that keep
-# their extracted parasitics, before the timing repairs, and keeps a margin
-# under the limits for the new wires.
-set slew_margin [report_setting ECO_SLEW_MARGIN_PCT 10]
-set design_before [llength [$block getInsts]]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-eco_log "repair_design (margin $slew_margin%) added [expr { [llength [$block getInsts]] - $design_before }] cells"
+# No repair_design here: on a trial of the step before the route (run 19's
+# global-route database) it stopped with EST-0104 (inconsistent parasitics)
+# once pads were removed. The flow's own repair_design keeps a 10% slew margin
+# (SLEW_MARGIN in flow/config.mk) instead.
 
 # 2. Setup with a small margin for the step from these parasitics to sign-off's,
 # then hold with the flow's margin
