@@ -1121,6 +1121,44 @@ neither the switching of ``scan_en`` nor capture at speed is timed. The
 tester must let ``scan_en`` settle at every flop and clock gate before the
 next clock edge.
 
+Spare cells
+-----------
+
+Release 2.0 carries 49 groups of spare cells, placed with the logic after
+global placement (specification, section Spare cells;
+``flow/scripts/spare_cells.tcl``). Each group holds 17 LVT cells: one scan
+flop (SDFHx1), two inverters, four BUFx2, two NAND2, two NOR2, an AND2, an
+OR2, an XOR2, an AOI22 and an OAI22, with the tie cells that hold their
+inputs. The groups stand on a grid of nine columns and seven rows over the
+core: a spot inside a macro's halo moves to the nearest free point, spots
+closer than 15 um are merged, and south of the transform banks only every
+other spot is kept, so that every register of the ring,
+configuration, sequencer, detector, Doppler estimator and report units has a
+group within 25 um, while the transform's lane area gets fewer. Every spare
+instance is named ``spare_<group>_<kind>``; ``make spare-report`` lists them
+by group, region, ties, loads, clock and scan chain.
+
+- The gates have every input tied to a tie cell of their group, no load, and
+  are dont_touch, so the flow's repairs neither remove nor resize them.
+- Each spare flop is clocked by ``clk`` from the tree and stitched into the
+  chain nearest to it with its data pin tied low, so its clock and its scan
+  links are built, balanced and hold-repaired with the rest, and the scan
+  shift simulation shifts through it.
+- The spares add no port and no timing arc to the views; to the top they are
+  part of the block's cell area and leakage.
+
+A fix after tape-out (release 2.1 in the specification) is made as a
+metal-only ECO on release 2.0's final database: the changed logic is mapped
+onto the spare gates and flops of the groups nearest to the registers
+concerned; their tie connections are taken off and their pins joined to the
+design's nets; only the changed nets lose their wires and are routed again
+over the base layers, which stay as they are. A spare flop that takes a new
+function keeps its clock and scan links, so its data pin and output are the
+only new connections. The four buffers of each group are there for the hold
+delay that such a change needs at FF. That ECO is signed off with a
+``[frozen]`` table that keeps every base-layer cell in place, and lists
+the spares it uses as changed.
+
 Power
 -----
 

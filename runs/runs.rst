@@ -298,6 +298,16 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 67,741 standard cells, 833 of them spares
      - 9,226
+   * - run 19, release 2.0, second release run (stopped)
+     - ``6211b76``, clean checkout beside the lock, one ``make signoff``
+     - global route; stopped 55 minutes into detailed route
+     - -23.7 at SS, flow at global route
+     - -86.8
+     - no violation, flow at global route
+     - 0
+     - not routed
+     - as run 20 up to global route
+     - not read
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -306,4 +316,5 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run10_views.rst``, ``run11_release_attempt.rst``, ``release_1.0.1.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
-``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``.
+``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
+``run19_release_2.0_start.rst``.

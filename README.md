@@ -30,8 +30,8 @@ passed):
 | `slack` output setup at SS | -50.6 ps, `m_axis_rpt_tvalid` | the ECO's hold repair used HB delay cells (no dont_use list) and judged setup before the new nets had wires | `94cd992`: the flow's dont_use list and 15 ps of setup margin in the ECO's hold repair |
 | `slack` output hold at FF | -2.3 ps, `m_axis_rpt_tvalid` | the ECO buffered short outputs only at their ports, and this one shares its last gate with the reset path | `cf78e01`: the buffer goes before the pin nearest the port whose setup has room |
 | `electrical` port buffers | 16 `scan_out` pins driven straight from a flop | the stitch now follows the flow's port buffering | `d3d552d`: a port buffer on each scan output |
-| `electrical` slew at FF | 25 pins up to 5 ps over 320 ps | not examined yet | open |
-| own clock report at SS | `clk` up to 354.0 ps, limit 350 ps | transform registers placed in the north-west pocket | open |
+| `electrical` slew at FF | 25 pins up to 5 ps over 320 ps | the flow's `repair_design` worked to the limit itself on estimated wires | `6211b76`: `SLEW_MARGIN = 10` (10% under the limit) |
+| own clock report at SS | `clk` up to 354.0 ps, limit 350 ps | the tree's balance target (379 ps on placement estimates) leaves the latest groups near 350 ps once extracted, and the ECO took pads out only above pins later than 345 ps | `6211b76`, `f27319d`: the ECO takes gate pads out above pins later than 340 ps, in up to three rounds, keeping those above registers at data ports |
 
 Repeated on run 18's final database up to the route, the ECO with the first
 two fixes left every report output within 3.3 ps of the flow's hold margin
@@ -45,8 +45,11 @@ ends (SS from 381.8 ps, FF up to 347.7 ps) while `m_axis_rpt_tready` holds
 ps there). The clock report fails at SS: `clk` arrives from 275.2 to
 354.0 ps, over the 350 ps limit, with 78.8 ps of skew (FF 176.1 to 233.8
 ps). The views check passed 87 of 87 items, and `make lef-pins` found the
-outline and all 273 pins equal to release 1.1's. The next release run
-starts from the head once the slew and clock misses have a fix.
+outline and all 273 pins equal to release 1.1's. Run 19
+(`runs/run19_release_2.0_start.rst`) started the next release run from
+`6211b76` and was stopped in detailed routing once a trial of the ECO had
+put its new `repair_design` step in doubt; run 20 is the release run of
+`f27319d`, without that step.
 
 ## Release 1.1
 
@@ -223,8 +226,9 @@ Open:
   354.0 ps, over the 350 ps limit (skew 78.8 ps), at transform registers
   that the new placement put in the north-west pocket. The fixes of the
   first three are committed and were tried on run 18's database only up to
-  the ECO's route; the slew misses and the clock insertion are not yet
-  fixed. The spine window and clock reports of release 2.0 are not yet met, and
+  the ECO's route; those of the slew misses (a 10% slew margin in the
+  flow) and of the clock insertion (the ECO's pad search at 340 ps) are
+  committed and untried on a routed database before run 20. The spine window and clock reports of release 2.0 are not yet met, and
   its release record, review state B1 and integration notes wait for the
   release run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
