@@ -16,7 +16,8 @@ design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
 figure names the run that gave it. Release 2.0, which keeps release 1.1's
 outline and every pin (``flow/pins/release_1_1.txt``) and adds spare cells,
-is not signed off yet (run record *Run 18*). The current release is 1.1 (commit
+is not signed off yet (run records *Run 18* to *Run 20*); its spare cells are
+described in section Spare cells. The current release is 1.1 (commit
 ``728c1a1``, run 16), an ECO on release 1.0.1, and section Release 1.1 gives
 what it changes. Release 1.0.1 (commit ``d86643a``, run 12, run record *Run
 12: release 1.0.1*) was signed off with ``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit

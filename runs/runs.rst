@@ -308,6 +308,16 @@ Area is the standard-cell area without macros.
      - not routed
      - as run 20 up to global route
      - not read
+   * - run 20, release 2.0, third release run (stopped in the ECO)
+     - ``f27319d``, clean checkout beside the lock, one ``make signoff``
+     - GDS of the routed base; stopped as the ECO's route began
+     - +8.8 at SS, sign-off on the routed base
+     - 0 (setup)
+     - -8.9 at FF, sign-off on the routed base (``m_axis_rpt_tvalid``)
+     - 0
+     - 0 router violations; DRC not run
+     - as placed and routed by the flow, 49 spare groups
+     - not read
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -317,4 +327,4 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
-``run19_release_2.0_start.rst``.
+``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``.

@@ -337,10 +337,13 @@ foreach pin [clock_sinks $block] {
 eco_log [format "%d balance pads removed above pins later than %s ps; %d clock pins still later, latest %.1f ps" \
   $pads_removed $latency_limit $late_pins $latest]
 
-# No repair_design here: on a trial of the step before the route (run 19's
-# global-route database) it stopped with EST-0104 (inconsistent parasitics)
-# once pads were removed. The flow's own repair_design keeps a 10% slew margin
-# (SLEW_MARGIN in flow/config.mk) instead.
+# No repair_design here, as in run 18's ECO. A trial of the steps before the
+# route on run 19's global-route database, on placement estimates, stopped with
+# EST-0104 (inconsistent parasitics) once pads were removed, in repair_design
+# and, without it, in repair_timing as well: the error belongs to the trial's
+# estimates, and whether repair_design runs on the extracted SPEF was not
+# tried. The flow's own repair_design keeps a 10% slew margin (SLEW_MARGIN in
+# flow/config.mk); run 20's routed base passed sign-off's slew checks with it.
 
 # 2. Setup with a small margin for the step from these parasitics to sign-off's,
 # then hold with the flow's margin

@@ -48,8 +48,25 @@ ps). The views check passed 87 of 87 items, and `make lef-pins` found the
 outline and all 273 pins equal to release 1.1's. Run 19
 (`runs/run19_release_2.0_start.rst`) started the next release run from
 `6211b76` and was stopped in detailed routing once a trial of the ECO had
-put its new `repair_design` step in doubt; run 20 is the release run of
-`f27319d`, without that step.
+put its new `repair_design` step in doubt.
+
+Run 20 (`runs/run20_release_2.0_base.rst`), one `make signoff` of
+`f27319d` from a clean checkout beside the lock, reached the routed base
+(0 overflow, 0 routing violations) and was stopped as the ECO's route began,
+since on this machine the ECO's full route and the sign-off run after it
+would have ended past the session's landing point. It has no sign-off
+verdict. On its routed base, before any ECO, sign-off's `electrical` (the
+slew misses are gone with the 10% slew margin) and `clocks` pass, setup
+passes at both corners (+8.8 ps at SS), and `slack` fails only on hold at
+FF: `m_axis_rpt_tvalid` -8.9 ps, `m_axis_rpt_tdata[26]`, `[62]` and `[38]`
+-5.7 to -1.7 ps, and one scan link -0.8 ps. Our clock reports pass at both
+corners (`clk` 307.9 to 348.5 ps at SS, skew 40.6 ps; 188.0 to 227.3 ps
+at FF), and the spine window passes at SS (318.8 to 358.8 ps) and fails at
+FF (153.5 to 341.1 ps, bound by `m_axis_rpt_tvalid`'s hold). The routed
+base therefore needs a few hold buffers and no pad removal or full route;
+`m_axis_rpt_tvalid`'s worst hold and setup paths both run from the core
+reset synchronizer through the reset fanout, so its fix needs a change of
+structure on that path.
 
 ## Release 1.1
 
@@ -228,7 +245,16 @@ Open:
   first three are committed and were tried on run 18's database only up to
   the ECO's route; those of the slew misses (a 10% slew margin in the
   flow) and of the clock insertion (the ECO's pad search at 340 ps) are
-  committed and untried on a routed database before run 20. The spine window and clock reports of release 2.0 are not yet met, and
+  committed. On run 20's routed base, before the ECO, the slew checks pass
+  and the clock is inside both limits; the ECO's pad search at 340 ps then
+  removed 31 pads that the base did not need removed, and the ECO's route
+  and sign-off did not run (run 20 stopped). Left on that base: hold at FF
+  on four report outputs (`m_axis_rpt_tvalid` -8.9 ps) and one scan link
+  (-0.8 ps), and the spine window at FF, which ends at 341.1 ps.
+- A clean `make signoff` takes about six hours on this machine, whose
+  detailed routing ran 1.9 times as long as run 18's: the ECO's full route
+  alone takes about two. The release run needs an ECO that routes only what
+  it changes. The spine window and clock reports of release 2.0 are not yet met, and
   its release record, review state B1 and integration notes wait for the
   release run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
