@@ -127,10 +127,12 @@ What it shows
   on pins over the limit itself.
 - What is left are five hold endpoints at FF, four of them outputs, and the
   spine window at FF, all on the report outputs. ``m_axis_rpt_tvalid`` is
-  the binding one: its worst hold path and its worst setup path both start
-  at ``u_core_reset_sync.data_out_reg`` and run through the core reset's
-  fanout to the output's AND gate, so the same path is short at FF and
-  long at SS, and no pin on it has room for a delay.
+  the binding one: its worst hold path starts at
+  ``u_core_reset_sync.data_out_reg`` and runs through the core reset's
+  fanout to the output's gate, and no pin on it holds the 30 ps of setup at
+  SS (5 ps of margin and 25 ps for the buffer) that step 2b asks for; run
+  18's worst setup miss at SS was on the same path. The setup of that path
+  on this base was not read pin by pin.
 - A handful of hold buffers needs no full route. On this machine the full
   route alone takes about two hours, which leaves no room for a release run
   inside a session.

@@ -64,9 +64,11 @@ corners (`clk` 307.9 to 348.5 ps at SS, skew 40.6 ps; 188.0 to 227.3 ps
 at FF), and the spine window passes at SS (318.8 to 358.8 ps) and fails at
 FF (153.5 to 341.1 ps, bound by `m_axis_rpt_tvalid`'s hold). The routed
 base therefore needs a few hold buffers and no pad removal or full route;
-`m_axis_rpt_tvalid`'s worst hold and setup paths both run from the core
-reset synchronizer through the reset fanout, so its fix needs a change of
-structure on that path.
+`m_axis_rpt_tvalid`'s worst hold path runs from the core reset
+synchronizer through the reset fanout, and no pin on it holds the 30 ps of
+setup at SS that the ECO asks for before it adds a buffer (run 18's worst
+setup miss was on the same path), so its fix needs a change of structure
+there or a finer cost of the buffer.
 
 ## Release 1.1
 
