@@ -137,6 +137,20 @@ What it shows
   route alone takes about two hours, which leaves no room for a release run
   inside a session.
 
+A light ECO, tried after the run
+--------------------------------
+
+A scratch copy of ``eco.tcl`` (not committed) ran on the routed base with
+the pad search at 350 ps, the limit itself, and routed again only the nets
+whose pins changed or that reach a new or moved cell. It removed no pad
+(latest pin 348.5 ps), added 29 hold cells in one round and 51 output
+buffers, and left ``m_axis_rpt_tvalid`` at -8.3 ps and nine other outputs
+below the 5 ps margin, as the release ECO did: 81 cells new or moved and
+162 nets to route again. Its detailed route found 0 violations in the
+first tenth of its first pass and 971 by 80% of it, 40 minutes after the
+trial began, and was still running when the session landed; whether such a
+route converges on this database is not known.
+
 Not run: the ECO's route and everything after it in ``make signoff``
 (``make eco-vt`` on the ECO's database, ``signoff run --record``, the views
 and their check, ``make lef-pins``, the cell and spare reports, the scan and

@@ -306,9 +306,10 @@ lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement with the spare cells and the
 scan stitch, `signoff run --early` on the placed database, and the
 floorplan and scan check, which also compares every pin with
-`flow/pins/release_1_1.txt`. On a clean clone of `d3d552d` with an empty
-HOME it passed 6 of 6 steps in 17.0 minutes at 6 threads, beside run 18's
-own checks.
+`flow/pins/release_1_1.txt`. On a clean clone of `8b65bf9` with an empty
+HOME it passed 6 of 6 steps in 36.9 minutes at 6 threads, sharing the
+machine with an 8-thread ECO trial (17.0 minutes for `d3d552d` beside run
+18's lighter checks).
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
