@@ -40,9 +40,17 @@ module prach #(
   assign scan_out = '0;
 
   // reset synchronizers
+  // The core reset passes the two-flop synchronizer and one register more,
+  // core_reset_q, whose output resets every clk register. The synchronizer's
+  // own output also resets the output pin registers of the ingest and report
+  // units, so those pins fall one edge before the units reset and no handshake
+  // completes on the edge at which they do. Both are synchronized, and the pin
+  // registers leave reset with the rest.
   logic core_reset_synced;
+  logic core_reset_q;
   logic ring_reset_synced;
   logic core_rst_n;
+  logic core_port_rst_n;
   logic ring_domain_rst_n;
 
   prach_sync #(.WIDTH(1)) u_core_reset_sync (
@@ -57,8 +65,12 @@ module prach #(
     .data_out(ring_reset_synced)
   );
 
+  always_ff @(posedge clk)
+    core_reset_q <= core_reset_synced;
+
   // scan shift must not be disturbed by a reset pin
-  assign core_rst_n = core_reset_synced | scan_mode;
+  assign core_rst_n = core_reset_q | scan_mode;
+  assign core_port_rst_n = (core_reset_synced & core_reset_q) | scan_mode;
   assign ring_domain_rst_n = ring_reset_synced | scan_mode;
 
   // engine clock
@@ -131,6 +143,7 @@ module prach #(
   prach_ingest u_ingest (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .port_rst_n          (core_port_rst_n),
     .s_axis_ing_tdata    (s_axis_ing_tdata),
     .s_axis_ing_tvalid   (s_axis_ing_tvalid),
     .s_axis_ing_tlast    (s_axis_ing_tlast),
@@ -244,6 +257,7 @@ module prach #(
   prach_report u_report (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (core_port_rst_n),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .record_ready     (record_ready),

@@ -12,6 +12,8 @@
 module prach_ingest (
   input  wire          clk,
   input  wire          rst_n,
+  // clears the tready pin register one edge ahead of rst_n (prach.sv)
+  input  wire          port_rst_n,
 
   input  wire  [127:0] s_axis_ing_tdata,
   input  wire          s_axis_ing_tvalid,
@@ -131,15 +133,16 @@ module prach_ingest (
                                 ((subcarrier == 8'(LAST_SUBCARRIER - 1)) & beat_valid));
   assign tready_next = accept | (tready_q & ~(s_axis_ing_tvalid & final_transfer_next));
 
+  // The pin register clears on the edge before the unit resets, so no
+  // transfer completes on the edge at which the unit's registers reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       tready_q <= 1'b0;
     else
       tready_q <= tready_next;
   end
 
-  // the reset gates the pin at once, so no transfer is taken in the first reset cycle
-  assign s_axis_ing_tready = tready_q & rst_n;
+  assign s_axis_ing_tready = tready_q;
 
   // occasion state
   always_ff @(posedge clk) begin

@@ -10,6 +10,8 @@
 module prach_report (
   input  wire         clk,
   input  wire         rst_n,
+  // clears the tvalid and tlast pin registers one edge ahead of rst_n (prach.sv)
+  input  wire         port_rst_n,
 
   input  wire         record_valid,
   input  wire  [63:0] record_data,
@@ -74,19 +76,19 @@ module prach_report (
   end
 
   // output registers
-  // The reset gates tvalid at the pin at once, so no record is offered in the
-  // first reset cycle.
+  // tvalid and tlast clear on the edge before the unit resets, so no record
+  // is taken on the edge at which the FIFO resets.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       tvalid_q <= 1'b0;
     else if (~tvalid_q | m_axis_rpt_tready)
       tvalid_q <= ~empty;
   end
 
-  assign m_axis_rpt_tvalid = tvalid_q & rst_n;
+  assign m_axis_rpt_tvalid = tvalid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       m_axis_rpt_tlast <= 1'b0;
     else if (load)
       m_axis_rpt_tlast <= entries[read_pointer][64];
