@@ -111,9 +111,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring crossing
 # The commit acknowledge and the status request enter two-flop synchronizers.
-# The status word is loaded before the request rises and held until the ring
-# acknowledges, so it is stable when sampled. Bounded to one core period like
-# the other direction.
+# The core loads the status word on the clk edge that raises the status
+# request and changes it only at its next request, after it has seen the
+# acknowledge low; a core reset leaves the word as it is, and the core sends
+# nothing for 128 clk cycles after one. The ring uses the word in the cycle
+# after its synchronizer shows the request, so the word has been stable for at
+# least one ring cycle. Bounded to one core period like the other direction.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

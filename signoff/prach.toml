@@ -156,7 +156,7 @@ reason = "the ring locks its register set from the commit request until the hand
 scheme = "qualified"
 from = ["u_ring.u_config.status_word[*]_reg"]
 gated_by = ["u_ring.u_status_request_sync.data_out_reg"]
-reason = "the core loads the status word before raising the status request and holds it until the acknowledge, and the ring takes it only after the synchronized request"
+reason = "the core loads the status word on the clk edge that raises the status request and changes it only at its next request, after it has seen the acknowledge low; a core reset leaves the word as it is, and the core sends nothing for 128 clk cycles after one; the ring uses the word in the cycle after its synchronizer shows the request, so the word has been stable for at least one ring cycle"
 
 # Macros
 [[macro]]
