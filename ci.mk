@@ -1,9 +1,9 @@
 # Checks run by continuous integration (make ci) and by hand
 
-CI_STEPS := model bench xsim flow early floorplan
+CI_STEPS := model bench xsim flow ports early floorplan
 CI_LOG   := build/ci
 
-.PHONY: ci ci-model ci-bench ci-xsim ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-xsim ci-flow ci-ports ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -27,6 +27,9 @@ ci-xsim:
 
 ci-flow:
 	$(MAKE) --no-print-directory gpl
+
+ci-ports:
+	$(MAKE) --no-print-directory port-registers ODB=$(RESULTS)/1_synth.odb REPORT_DIR=$(CI_LOG)/reports
 
 ci-early:
 	signoff run signoff/prach.toml --early $(RESULTS)/3_3_place_gp.odb

@@ -57,6 +57,27 @@ area, without fill and decap. It is given with the core size for
 ``FLOORPLAN_ODB`` (by default ``2_floorplan.odb``, the starting figure) and
 for the given database.
 
+Pin registers
+-------------
+
+Every output of the ingest, report and ring interfaces must be the output of
+one register of its own (Bradano-PRACH interface, section Ports), so that its
+clock-to-output delay and its hold repair depend on nothing else.
+``make port-registers ODB=...`` walks back from each of the 84 outputs
+(``s_axis_ing_tready``, ``m_axis_rpt_tdata``, ``m_axis_rpt_tvalid``,
+``m_axis_rpt_tlast``, ``ring_out_data`` and ``ring_out_valid``) through
+buffers and inverters, as the SS Liberty classes them, and fails on the first
+cell of any other kind, on a cell without a timing view, on a net without a
+driver and on a port pattern that matches no port. It passes when the walk
+ends on a clock-to-output arc of a flop, and writes the chain of each output
+to ``port_registers.txt``. CI runs it on the synthesized database
+(``ODB=$(RESULTS)/1_synth.odb``) and ``make signoff`` on the final one.
+
+On the synthesized database of ``b800152``, where both pins were gated by the
+core reset net, it fails with ``m_axis_rpt_tvalid`` and ``s_axis_ing_tready``
+driven through ``NOR2x1_ASAP7_75t_L`` (2 of 84 outputs), and it fails when the
+database is missing. On that of ``935b7a7`` it passes 84 of 84.
+
 Hand-off views
 --------------
 

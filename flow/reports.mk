@@ -99,6 +99,14 @@ spare-report:
 	  SPARE_CHAIN_FILE=$(abspath $(SCAN_CHAIN_LIST)) \
 	  SPARE_REPORT=$(abspath $(REPORT_DIR))/spares.txt
 
+# Output pins of the ingest, report and ring interfaces, each driven by one flop
+# through buffers only (interface, section Ports); on the synthesized netlist
+# with ODB=$(RESULTS)/1_synth.odb
+.PHONY: port-registers
+port-registers:
+	$(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/port_registers.tcl RUN_LOG_NAME_STEM=port_registers \
+	  PORT_REGISTER_REPORT=$(abspath $(REPORT_DIR))/port_registers.txt
+
 # Hand-off views: GDS, LEF abstract, netlists, and Liberty (setup and hold views)
 # and SPEF per corner, each corner in a session of its own, then the mode SDCs as read
 VIEW_ORFS = $(REPORT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \

@@ -55,7 +55,7 @@ signoff-run:
 # hand-off views.  Every step runs even when an earlier one fails, and make
 # fails at the end if any did.
 SIGNOFF_STEPS ?= signoff-run views clock-final views-check lef-pins spine-window cell-report spare-report \
-  scan-sim xsim
+  port-registers scan-sim xsim
 
 # Views against the interface table and against sign-off's port slacks at each
 # corner (flow/scripts/check_views.py)
