@@ -16,8 +16,10 @@
 #      hold path, one a round, in front of the pin nearest the port whose
 #      setup keeps room for one.
 #   3. Only new and moved cells are legalized; every other cell is locked.
-#   4. Global routing runs incrementally for the changed nets; every signal and
-#      clock net is routed again from its guides.  Fill goes back in.
+#   4. Global routing runs incrementally for the changed nets. Detailed
+#      routing takes the changed nets alone (ECO_ROUTE=changed, the default)
+#      and falls back to every signal and clock net from its guides
+#      (ECO_ROUTE=all) when that leaves violations.  Fill goes back in.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/report_util.tcl
 
@@ -202,10 +204,11 @@ eco_log "$split_count clock nets split"
 # The tree stage pads early groups to a target on placement estimates, and
 # after extraction a padded group can end above the limit (run 7: the
 # u_doppler.earlier flops behind one gate pad at 353.5 ps at SS). The pad
-# nearest to each such pin goes, and its loads move to its input net.  With
-# the search at 345 ps, run 18's latest pins came out at 354.0 ps after the
-# ECO's route, against the limit of 350 ps; 340 ps leaves room for the route.
-set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 340]
+# nearest to each such pin goes, and its loads move to its input net. The
+# search starts at the limit itself, since a route of the changed nets keeps
+# every other clock wire: at 340 ps, run 20's base lost 31 pads and gained 601
+# hold cells for a clock that was already inside the limit (latest 348.5 ps).
+set latency_limit [report_setting ECO_CLOCK_LATENCY_PS 350]
 set pad_rounds [report_setting ECO_PAD_ROUNDS 3]
 # A pad above a register that launches to an output stays: the outputs are
 # held against the spine clock at FF, and removing the pad above the report
@@ -505,8 +508,7 @@ check_placement -verbose
 # the kept net from the clk port to the root buffer and left the port
 # unconnected (sign-off's routing and lvs: 1 open net; the clock then reached
 # the registers 27 ps early).  The flow's full route of the same guides
-# converged to none with every port connected, so every signal and clock net
-# loses its wires and is routed again from its guides.
+# converged to none with every port connected, and it is the fallback below.
 proc destroy_wires { nets } {
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -525,22 +527,62 @@ proc route_violations { report } {
   close $handle
   return $count
 }
-set routed_nets {}
+set all_nets {}
+set changed_nets {}
 foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} } {
-    lappend routed_nets $net
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  lappend all_nets $net
+  set name [$net getName]
+  set changed [expr { ![dict exists $original_pins $name] || [dict get $original_pins $name] != [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $eco_insts [[$iterm getInst] getName]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    lappend changed_nets $net
   }
 }
-destroy_wires $routed_nets
-eco_log "[dict size $eco_insts] cells new or moved; [llength $routed_nets] signal and clock nets routed again"
-global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
+# Changed nets alone first, every other wire kept: on run 20's base 162 nets
+# of 81 new cells had 1,102 violations left after the router's first pass,
+# and whether that converges was not seen. The route is judged after
+# ECO_CHANGED_ITERATIONS passes; with violations left, or on an error such as
+# DRT-1231, every signal and clock net loses its wires and is routed again.
+set route_mode [report_setting ECO_ROUTE changed]
+set changed_iterations [report_setting ECO_CHANGED_ITERATIONS 24]
+set violations -1
 file delete -force $eco_reports/eco_route_drc.rpt
-detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if { $route_mode == "changed" } {
+  destroy_wires $changed_nets
+}
+global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+if { $route_mode == "changed" && [dict size $eco_insts] + [llength $changed_nets] == 0 } {
+  eco_log "0 cells new or moved and 0 nets changed; every wire kept"
+  set violations 0
+} elseif { $route_mode == "changed" } {
+  eco_log "[dict size $eco_insts] cells new or moved; [llength $changed_nets] of [llength $all_nets] signal and clock nets routed again, the rest keep their wires"
+  if { [catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt \
+                  -droute_end_iter $changed_iterations -verbose 1 } message] } {
+    eco_log "route of the changed nets stopped: $message"
+  } else {
+    set violations [route_violations $eco_reports/eco_route_drc.rpt]
+    eco_log "route of the changed nets: $violations violations after at most $changed_iterations passes"
+  }
+  set route_mode [expr { $violations == 0 ? "changed" : "all" }]
+}
+if { $route_mode == "all" } {
+  destroy_wires $all_nets
+  eco_log "[dict size $eco_insts] cells new or moved; all [llength $all_nets] signal and clock nets routed again from their guides"
+  file delete -force $eco_reports/eco_route_drc.rpt
+  detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [route_violations $eco_reports/eco_route_drc.rpt]
+}
 
 # The router ends after its last iteration even with violations left
-set violations [route_violations $eco_reports/eco_route_drc.rpt]
-if { $violations > 0 } {
+if { $violations != 0 } {
   error "ECO: detailed routing left $violations violations ($eco_reports/eco_route_drc.rpt)"
 }
 # The router reports no violation for a port that its net's wire does not
