@@ -76,7 +76,8 @@ to ``port_registers.txt``. CI runs it on the synthesized database
 On the synthesized database of ``b800152``, where both pins were gated by the
 core reset net, it fails with ``m_axis_rpt_tvalid`` and ``s_axis_ing_tready``
 driven through ``NOR2x1_ASAP7_75t_L`` (2 of 84 outputs), and it fails when the
-database is missing. On that of ``935b7a7`` it passes 84 of 84.
+database is missing. On run 21's synthesized database (``f7fe23a``) it
+passes 84 of 84.
 
 Hand-off views
 --------------

@@ -228,8 +228,13 @@ Second review
        edge while the receiver's synchronizer still shows the request high,
        so the receiver could load cleared bits.
      - serious
-     - The receiver captures two cycles after the rise and uses the data only
-       if the request is still high four cycles after the capture.
+     - In the commit handshake the core captures the set two cycles after the
+       synchronized request rises and applies it only if the request is still
+       high four cycles after the capture. In the status handshake the core
+       loads the word on the edge that raises its request and changes it only
+       after the acknowledge has fallen, and a core reset leaves the word and
+       holds off the next transfer for 128 ``clk`` cycles. The ring takes the
+       word in the first cycle in which it sees the synchronized request high.
      - runs ``ring_reset`` and ``resets_min``
      - Closed, passes on run 9
 

@@ -896,10 +896,18 @@ Resets
 ------
 
 Each clock domain has its own active-low reset. Each reset is asynchronous at
-the pin and passes a two-flop synchronizer, and then every register of the
-domain resets synchronously. The clock must therefore run while the reset is
-low. A reset acts two cycles of its clock after the pin falls and ends two
-cycles after it rises (Bradano-PRACH interface, section Resets).
+the pin and passes a two-flop synchronizer, and then the registers of the
+domain reset synchronously. The clock must therefore run while the reset is
+low. In the core domain the synchronizer's output first clears the ingest and
+report output pin registers, and the other registers reset one cycle later,
+so no handshake completes on the edge at which they do. Counting as edge 1 the
+first rising edge that samples the pin low, ``s_axis_ing_tready`` and
+``m_axis_rpt_tvalid`` are low after edge 3 and complete no transfer from edge
+4 on, and the ring drops every word sampled from edge 2 on, with
+``ring_out_valid`` low after edge 3. Counted from the first rising edge that
+samples the pin high, edge 4 is the first ``clk`` edge and edge 3 the first
+``ring_clk`` edge that takes an input (Bradano-PRACH interface, section
+Resets).
 
 .. list-table::
    :header-rows: 1

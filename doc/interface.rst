@@ -214,11 +214,11 @@ End record
       * - 49:45
         - number of roots with at least one peak
       * - 44
-        - the core runs on default settings (no commit applied since the core reset)
+        - the occasion ran on the default settings (no commit applied between the core reset and its first pass A)
       * - 43
         - ingest error in this occasion
       * - 42
-        - a strobe was ignored since the previous end record
+        - a strobe was dropped after the previous end record entered the report FIFO
       * - 41:0
         - 0
 
@@ -232,8 +232,8 @@ changing only what is written below. Both pins are registered, so a word
 presented on ``ring_in_data`` in cycle n leaves on ``ring_out_data`` in cycle
 n + 2, and ``ring_out_valid`` follows ``ring_in_valid`` by two cycles. On idle
 cycles ``ring_out_data`` carries the idle input data. A ring reset between a
-header and its data word discards the frame, and the ring master must send it
-again.
+header and its data word discards the frame. The master sends no word of a
+frame that a ring reset cut, and sends the whole frame again.
 
 Header word
    .. list-table::
@@ -257,7 +257,8 @@ forwards it with done set, also when it refuses it, so that no later node
 serves it. It forwards a frame with done 0 and a hop count
 above 0 with the hop count lowered by one. Frames with done set, and operation
 0, pass unchanged. The data word of a write carries the value, and that of a
-read is replaced by the register's value. A commit ignores its data word.
+read is replaced by the register's value. A commit ignores its address and
+its data word.
 
 Registers
    .. list-table::
@@ -300,7 +301,7 @@ Registers
         - read, write
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, without
-the refused bit. ROOT_COUNT values of 0 are taken as 1 and values above 8 as
+the refused bit. A write to ID changes nothing and carries no refused bit. ROOT_COUNT values of 0 are taken as 1 and values above 8 as
 8, while the register reads back as written. THRESHOLD is in units of 1/8 of
 the noise floor, and THRESHOLD_MIN in units of 256 of the lag sum (see the
 Specification, section Peak selection). A root index is taken modulo 139.
@@ -329,7 +330,9 @@ STATUS
 Bits 2 to 4 stay set until a write with a 1 in that bit clears them. When a
 clear and a new event meet in one cycle, the bit stays set. Bit 1 follows the
 core, so after a ring reset alone STATUS reads 0x0002 once the core has sent
-its configured level again, which it does within a few ring cycles.
+its configured level again, which it does within sixteen ``ring_clk`` cycles.
+Bit 1 shows an applied commit within sixteen ``ring_clk`` cycles of the apply,
+so it can change after bit 0 has cleared.
 
 Commit
    A commit locks the register set and raises a request into the ``clk``
@@ -341,7 +344,10 @@ Commit
    committed set at once while no occasion is being processed, and an
    occasion whose processing is due waits the few cycles that a load in
    progress needs, so a set committed before an occasion starts applies to the
-   whole of that occasion, and an occasion in process never sees a change.
+   whole of that occasion, and an occasion in process never sees a change. A
+   commit applies to an occasion whose processing starts two ``ring_clk``
+   cycles or more after the ring takes the commit's header, and to none whose
+   processing started before that header.
    The core then raises an acknowledge, and the request and acknowledge fall
    in turn (a four-phase handshake). The set unlocks when the acknowledge has
    fallen.
@@ -350,28 +356,57 @@ Status transfer
    The core sends the configured level and the ingest-error and
    strobe-overrun events to the ring by a second four-phase handshake. Events
    stay held in the core until the ring has acknowledged them, so none is
-   lost, and events that arrive during a transfer go with the next one.
+   lost, and events that arrive during a transfer go with the next one. A core
+   event or a change of the configured level shows in STATUS within sixteen
+   ``ring_clk`` cycles while the ring is out of reset; after a core reset the
+   core first waits 128 ``clk`` cycles.
 
 Sampling across the clocks
-   In both handshakes the sender holds the data unchanged while its request
-   is high. The receiver captures the data two cycles of its own clock after
-   it sees the synchronized request rise, and uses them only if it still sees
-   the request high four cycles of its own clock after the capture. A reset of
-   the sending domain drops the request and the data on one edge, and the
-   receiver sees the request fall within three of its cycles, so data
-   captured while they were changing are never used. This holds for any reset
-   length, so the minimum lengths below need no extra time for it.
+   In the commit handshake the ring holds the set locked while its request is
+   high, and the core captures the set two ``clk`` cycles after it sees the
+   synchronized request rise and applies it only if it still sees the request
+   high four cycles after the capture. A ring reset drops the request and
+   resets the set on one edge, and the core sees the request fall within
+   three ``clk`` cycles, so a set changed by a ring reset is never applied.
+   This holds for any length of ring reset.
 
-A ring read and a status update that meet in one ``ring_clk`` cycle give the
-value from before the update.
+   In the status handshake the core loads the status word on the edge that
+   raises its request and changes it only at its next request, after the
+   acknowledge has fallen. A core reset drops the request but leaves the word,
+   and the core sends nothing for 128 ``clk`` cycles after it. The ring takes
+   the word in the first cycle in which it sees the synchronized request high,
+   two to three ``ring_clk`` cycles after the request rises.
+
+   The handshakes hold for a ``ring_clk`` period of 2 to 40 ``clk`` periods.
+
+A read gives the value that the register holds in the cycle of its data word,
+and a write takes effect in that cycle. A ring read and a status update that
+meet in one ``ring_clk`` cycle give the value from before the update.
 
 Resets
 ------
 
 Each reset is asynchronous at the pin and passes through a two-flop
-synchronizer in its own domain, after which all registers of the domain reset
-synchronously. A reset takes effect two cycles of its clock after the pin
-falls and ends two cycles after it rises.
+synchronizer in its own domain, after which the registers of the domain reset
+synchronously. In the ring domain every register resets from the
+synchronizer's output. In the core domain the synchronizer's output clears the
+output pin registers of the ingest and report interfaces (``s_axis_ing_tready``,
+``m_axis_rpt_tvalid`` and ``m_axis_rpt_tlast``), and one register after it
+resets every other ``clk`` register one cycle later, so no handshake completes
+on the edge at which the core's registers reset.
+
+Counting as edge 1 the first rising edge of the domain's clock that samples
+the reset pin low:
+
+- Core: ``s_axis_ing_tready`` and ``m_axis_rpt_tvalid`` are low after edge 3,
+  and the ingest and report pins complete no transfer from edge 4 on; every
+  other ``clk`` register resets from edge 4.
+- Ring: the ring drops every word sampled from edge 2 on, and
+  ``ring_out_valid`` is low after edge 3.
+
+Counted the same way from the first rising edge that samples the pin high,
+edge 4 is the first ``clk`` edge and edge 3 the first ``ring_clk`` edge that
+takes an input.
 
 .. list-table::
    :header-rows: 1

@@ -468,11 +468,16 @@ The constraints bound these paths to one core period rather than cutting
 them.
 
 Each clock has its reset. ``rst_n`` and ``ring_rst_n`` are asynchronous at
-the pin, pass through a two-flop synchronizer in their own domain, and every
-register then resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset. ``scan_mode`` holds both synchronized resets inactive.
-What each reset clears and their minimum lengths are in the interface
-document.
+the pin, pass through a two-flop synchronizer in their own domain, and the
+registers then reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The core reset passes one register more
+(``core_reset_q``), which resets every ``clk`` register. The synchronizer's
+own output clears the pin registers of ``s_axis_ing_tready``,
+``m_axis_rpt_tvalid`` and ``m_axis_rpt_tlast`` one cycle earlier, so each of
+those pins is the output of its own register and no handshake completes on the
+edge at which the core resets. ``scan_mode`` holds the synchronized resets
+inactive. What each reset clears, its edges and the minimum lengths are in
+the interface document.
 
 Clock gating is inferred at synthesis: every register group with a common
 enable of at least four flops gets an ICG cell (109 at two lanes), whose test
