@@ -372,9 +372,7 @@ eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }]
 # 2b. Hold of the outputs. The repair adds no delay in front of a report
 # output on this layout (run 16's and run 18's databases), so a buffer goes
 # in front of the load pin nearest the port on each short output's worst hold
-# path whose setup at SS has room for it, one a round. A pin past a gate that
-# the reset path shares (m_axis_rpt_tvalid) has none, so the buffer then goes
-# on the output register's own branch.
+# path whose setup at SS has room for it, one a round.
 set output_buffer [report_setting ECO_OUTPUT_BUFFER BUFx2_ASAP7_75t_L]
 set output_setup_cost [report_setting ECO_OUTPUT_SETUP_COST_PS 25]
 set output_rounds [report_setting ECO_OUTPUT_ROUNDS 6]
