@@ -92,9 +92,12 @@ value of the core's applied THRESHOLD_MIN as well as on the ring's register.
 Stopping there keeps the run near 40 s instead of the three minutes of all
 eight roots.
 
-A reset acts two cycles after its pin falls, so from the third rising edge of
-its clock on, and until the first record, every control output is sampled
-once a cycle and must be 0 or 1:
+The core's output pin registers (``s_axis_ing_tready``, ``m_axis_rpt_tvalid``
+and ``m_axis_rpt_tlast``) clear at the third rising edge of ``clk`` that
+samples the reset pin low, one edge before the other core registers, and
+every ring register resets at the third such edge of ``ring_clk``. After the
+third edge of each clock, and until the first record, every control output is
+sampled once a cycle, at the falling edge, and must be 0 or 1:
 
 .. list-table::
    :header-rows: 1

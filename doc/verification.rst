@@ -58,7 +58,9 @@ Bench runs
      - 530 us
    * - ``core_reset``
      - nodetect, defaults, ring_config
-     - core reset during ingest, processing and report output
+     - core reset during ingest, processing and report output, a strobe at
+       the last edge in reset and one at the first edge after it (see Core
+       reset edges)
      - 199 us
    * - ``ring_reset``
      - nodetect, ring_config
@@ -69,7 +71,7 @@ Bench runs
      - nodetect
      - both resets at their minimum length, alone and together, at random
        points of random traffic and swept over the commit handshake
-     - 520 us and 512 us
+     - 520 us and 506 us
    * - ``fullscale``
      - fullscale
      - full-scale inputs that saturate the reference and pass B rotations
@@ -85,6 +87,59 @@ The report sink takes nothing until every root is through, so the FIFO and the
 output register hold 17 records and the last root's Doppler tail waits. The
 sink then takes one record every four cycles, so the last record of the root
 is loaded while the FIFO is full and the tail waits in its flush state.
+
+Core reset edges
+----------------
+
+The bench follows each reset pin through its own copy of the synchronizer,
+so it knows at every edge which registers of the domain reset. For the core
+it counts three stages. The second clears the ingest and report pin
+registers, the third resets the other ``clk`` registers, and both leave
+reset together. Counting as edge 1 the first ``clk`` edge that samples
+``rst_n`` low, ``s_axis_ing_tready`` and ``m_axis_rpt_tvalid`` must be low
+from edge 4 up to and including the fourth edge that samples the pin high,
+and a transfer on an edge at which the core's registers reset is reported as
+an error of its own. Up to edge 3 both streams keep their rules, so a record
+on the pins must stay there and ``s_axis_ing_tready`` must not fall inside an
+occasion.
+
+A late pin shows only if it is high when the reset comes, and a transfer at
+edge 4 only if the other side offers one there. The ingest driver therefore
+keeps its beat up until the core's registers have reset, and in the report
+phase of ``core_reset`` a record waits on the pins while the sink is stalled
+up to edge 3 and ready from edge 4 on. The same phase sends a strobe at the
+last edge in reset, which must be ignored, and phase 1 sends one at the
+first edge that takes an input, which must open an occasion.
+
+Each of these faults, made in a copy of the RTL outside ``rtl/``, fails the
+bench, and the RTL as it is passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - the ingest and report pin registers cleared with the other core
+       registers, at edge 4
+     - ``core_reset`` fails at the core reset during ingest: "ingest: tready
+       high while its domain is in reset" and "ingest transfer on an edge at
+       which the core's registers reset". ``resets_min +seed=2`` fails in the
+       same way
+   * - only the report pin registers cleared at edge 4
+     - ``core_reset`` fails in the report phase: "report record taken on an
+       edge at which the core's registers reset"
+   * - the pin registers cleared at edge 5, one edge after the other core
+       registers
+     - ``core_reset`` and ``resets_min +seed=2`` fail as in the first row
+   * - core registers leaving reset one edge early
+     - ``core_reset`` fails after the report phase: "tready rose with no
+       strobe to open an occasion"
+   * - the RTL before the third reset stage, with the pins gated by the
+       synchronizer's output
+     - ``core_reset`` fails at edge 3 of the core reset during ingest:
+       "tready fell after 403 transfers of an occasion". ``resets_min
+       +seed=2`` fails in the same way
 
 Coverage
 --------
@@ -317,12 +372,12 @@ Assertions and the first reset
 Gate-level runs and a Verilator run with ``+verilator+rand+reset+2`` (random)
 or ``+verilator+rand+reset+1`` (all ones) start every register at random,
 the reset synchronizer included. Until the low on ``rst_n`` has passed the
-two synchronizer flops, the units can see their reset high over a random
-state for up to two cycles, and an assertion that only has
-``disable iff (!rst_n)`` then judges that state. In ``prach_ingest`` and
-``prach_doppler`` each assertion now also waits for ``reset_done``, which is
-set once the reset has been seen for four cycles in a row, the specified
-minimum. The flags have no other reader, so synthesis drops them with the
+two synchronizer flops and the register after them, the units can see their
+reset high over a random state for up to three cycles, and an assertion that
+only has ``disable iff (!rst_n)`` then judges that state. In
+``prach_ingest`` and ``prach_doppler`` each assertion now also waits for
+``reset_done``, which is set once the reset has been seen for four cycles in
+a row, the specified minimum. The flags have no other reader, so synthesis drops them with the
 assertions.
 
 .. list-table::
@@ -434,10 +489,11 @@ Reads of THRESHOLD_MIN between two resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring driver judges every frame by the reset timing of the interface. A
-word taken at a ``ring_clk`` edge leaves two edges later unless the ring is
-in reset at the edge between, and the reset is in effect from the second edge
-after the pin falls. Once the header of a frame is out, the driver sends its
-data word even when a ring reset has started. A frame is answered when both
+word taken at a ``ring_clk`` edge leaves two edges later unless the ring's
+registers reset at the edge between, which they do from the third edge that
+samples the pin low, so every word taken from the second such edge on is
+dropped. Once the header of a frame is out, the driver sends its data word
+even when a ring reset has started. A frame is answered when both
 words leave, and it must then be answered exactly when the data word was
 taken and the ring was still out of reset at the next edge. An answered
 frame is checked like any other, whatever reset followed it. A frame that is

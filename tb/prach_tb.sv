@@ -139,23 +139,28 @@ module prach_tb;
   endfunction
 
   // Reset timing as the design sees it. Each reset pin passes two flops,
-  // then the registers of the domain reset on the next edge, so at an edge
-  // the registers are reset when live is low, and the outputs sampled at an
-  // edge come from a reset when held is high. scan_mode keeps both domains
-  // live whatever the pins do.
+  // which reset every ring register. In the core they clear the ingest and
+  // report pin registers, and a third flop resets the rest one edge later.
+  // Both leave reset together. At an edge the registers are reset when live
+  // is low (core_pins_live for the core's pin registers), and the pins
+  // sampled at an edge come from a reset when held is high. scan_mode keeps
+  // both domains live whatever the pins do.
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
+  logic core_sync3 = 1'b0;
   logic core_held = 1'b1;
   logic ring_sync1 = 1'b0;
   logic ring_sync2 = 1'b0;
   logic ring_held = 1'b1;
-  wire  core_live = core_sync2 | scan_mode;
+  wire  core_live = core_sync3 | scan_mode;
+  wire  core_pins_live = (core_sync2 & core_sync3) | scan_mode;
   wire  ring_live = ring_sync2 | scan_mode;
 
   always @(posedge clk) begin
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
-    core_held <= !core_live;
+    core_sync3 <= core_sync2;
+    core_held <= !core_pins_live;
   end
 
   always @(posedge ring_clk) begin
@@ -199,6 +204,14 @@ module prach_tb;
 
   always @(ingest_violations, report_violations) begin
     if (ingest_violations != 0 || report_violations != 0) error("AXI4-Stream rule broken");
+  end
+
+  // no handshake while the core's registers reset
+  always @(posedge clk) begin
+    if (checks_on && !core_live) begin
+      if (s_axis_ing_tvalid && s_axis_ing_tready) error("ingest transfer on an edge at which the core's registers reset");
+      if (m_axis_rpt_tvalid && m_axis_rpt_tready) error("report record taken on an edge at which the core's registers reset");
+    end
   end
 
   // ingest monitor
@@ -594,7 +607,14 @@ module prach_tb;
       taken = 1'b0;
       while (sent < OCCASION_BEATS) begin
         @(negedge clk);
-        if (ingest_stop) break;
+
+        // On a core reset the beat on offer stays up until the first edge at
+        // which the core's registers reset, so a transfer there would show.
+        if (ingest_stop) begin
+          while (ingest_stop && core_live) @(posedge clk);
+          @(negedge clk);
+          break;
+        end
         if (taken) begin
           sent++;
           offered = 1'b0;
@@ -932,29 +952,30 @@ module prach_tb;
   endfunction
 
   // resets
+  // The ingest driver drops its beat itself, once the core has reset.
   task automatic core_reset_start();
     @(negedge clk);
     rst_n = 1'b0;
     ingest_stop = 1'b1;
-    s_axis_ing_tvalid = 1'b0;
     occ_strobe = 1'b0;
   endtask
 
+  // The release returns two cycles after the pin rises, before the last edge
+  // at which the core is still in reset. Whatever the caller drives at its
+  // next falling edge then lands on the first edge that takes an input.
   task automatic core_reset_end();
     @(negedge clk);
     rst_n = 1'b1;
     ingest_stop = 1'b0;
     occasion_number = 0;
     configured = 1'b0;
+    repeat (2) @(negedge clk);
   endtask
 
-  // The full pulses return one cycle after the release, so whatever the
-  // caller drives next lands in the first cycle after the reset ends.
   task automatic core_reset(input int cycles);
     core_reset_start();
     repeat (cycles - 1) @(negedge clk);
     core_reset_end();
-    @(negedge clk);
   endtask
 
   // The ring driver finishes a frame whose header is out, so a reset does
@@ -1473,7 +1494,6 @@ module prach_tb;
       end
     join
     core_reset_end();
-    @(negedge clk);
     budget = expect_occasion(1, 0, 1'b0);
     run_beats(1, 0, STROBE_ACCEPT);
     wait_status(STATUS_LOCKED | STATUS_CONFIGURED, 16'h0000, "not configured after a core reset");
@@ -1509,8 +1529,21 @@ module prach_tb;
     @(negedge clk);
     taken = records_taken;
     while (!m_axis_rpt_tvalid) @(negedge clk);
-    core_reset(4);
-    ready_percent = 100;
+
+    // The sink stays stalled until the pins must be idle and is ready from
+    // then on, so a record left on the pins at the first edge at which the
+    // core resets would be taken. A strobe at the last edge of the reset
+    // must be ignored.
+    fork
+      core_reset(4);
+      begin
+        wait (core_held);
+        ready_percent = 100;
+      end
+    join
+    occ_strobe = 1'b1;
+    @(negedge clk);
+    occ_strobe = 1'b0;
     wait_status(STATUS_LOCKED | STATUS_CONFIGURED, 16'h0000, "not configured after a core reset");
     wait_cycles(100);
     if (records_taken != taken) error("records came out after the core reset");
@@ -1709,15 +1742,15 @@ module prach_tb;
   bit core_reset_done = 1'b0;
 
   // The node takes the header of a frame posted at a falling ring_clk edge
-  // 1.5 ring cycles after the post. A core reset of four cycles ends six to
-  // seven clk cycles after it starts, so we start it six clk cycles short of
-  // one ring cycle after the post to end it in the ring cycle before the
-  // header is taken.
+  // 1.5 ring cycles after the post. A core reset of four cycles ends seven
+  // to eight clk cycles after it starts, so we start it seven clk cycles
+  // short of one ring cycle after the post to end it in the ring cycle before
+  // the header is taken.
   task automatic core_reset_under_frame();
     fork
       ring_run();
       begin
-        #(RING_PERIOD - 6.0 * clk_period);
+        #(RING_PERIOD - 7.0 * clk_period);
         core_reset(4);
       end
     join

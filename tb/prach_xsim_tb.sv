@@ -101,8 +101,9 @@ module prach_xsim_tb;
     @(negedge ring_clk) ring_rst_n = 1'b1;
   end
 
-  // A reset acts two cycles after the pin falls, so the outputs are checked
-  // from the third rising edge of their clock on, before and after release.
+  // The core's pin registers and every ring register reset at the third
+  // rising edge of their clock, the rest of the core one edge later, so the
+  // outputs are checked from the third edge on, before and after release.
   logic        done = 1'b0;
   int          core_cycles = 0;
   logic [64:0] records [$];
