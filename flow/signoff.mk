@@ -14,10 +14,12 @@ ECO_REPORTS := $(WORK)/reports/asap7/prach/$(ECO_VARIANT)
 
 .PHONY: signoff signoff-run signoff-early check eco
 
-# ECO on the final database: clock sink slew and the last hold misses
+# ECO on the final database: clock sink slew and the last hold misses.
+# Its own thread count, since its route repeats exactly only at a fixed one.
+ECO_CORES ?= $(NUM_CORES)
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ECO_CORES) \
 	  ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_INPUT_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
