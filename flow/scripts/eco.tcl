@@ -16,10 +16,9 @@
 #      hold path, one a round, in front of the pin nearest the port whose
 #      setup keeps room for one.
 #   3. Only new and moved cells are legalized; every other cell is locked.
-#   4. Global routing runs incrementally for the changed nets. Detailed
-#      routing takes the changed nets alone (ECO_ROUTE=changed, the default)
-#      and falls back to every signal and clock net from its guides
-#      (ECO_ROUTE=all) when that leaves violations.  Fill goes back in.
+#   4. Global routing runs incrementally for the changed nets, and every
+#      signal and clock net is routed again from its guides (ECO_ROUTE=all;
+#      ECO_ROUTE=changed tries the changed nets alone first).  Fill goes back in.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/report_util.tcl
 
@@ -544,12 +543,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Changed nets alone first, every other wire kept: on run 20's base 162 nets
-# of 81 new cells had 1,102 violations left after the router's first pass,
-# and whether that converges was not seen. The route is judged after
-# ECO_CHANGED_ITERATIONS passes; with violations left, or on an error such as
-# DRT-1231, every signal and clock net loses its wires and is routed again.
-set route_mode [report_setting ECO_ROUTE changed]
+# ECO_ROUTE=changed routes the changed nets alone first, every other wire
+# kept, and falls back to the full route after ECO_CHANGED_ITERATIONS passes
+# with violations left or on an error such as DRT-1231. It did not converge
+# on run 21's base: 273 nets of 137 new or moved cells left 1,015 violations
+# after the first pass and 790 after the second, 254 of them M1 and 513 M2
+# spacing that the second pass did not touch. So the full route is the default.
+set route_mode [report_setting ECO_ROUTE all]
 set changed_iterations [report_setting ECO_CHANGED_ITERATIONS 24]
 set violations -1
 file delete -force $eco_reports/eco_route_drc.rpt
