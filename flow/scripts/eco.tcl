@@ -548,7 +548,9 @@ foreach net [$block getNets] {
 # with violations left or on an error such as DRT-1231. It did not converge
 # on run 21's base: 273 nets of 137 new or moved cells left 1,015 violations
 # after the first pass and 790 after the second, 254 of them M1 and 513 M2
-# spacing that the second pass did not touch. So the full route is the default.
+# spacing that the second pass did not touch, and the third stopped on
+# DRT-1231 at two scan enable pins of untouched flops. So the full route is
+# the default.
 set route_mode [report_setting ECO_ROUTE all]
 set changed_iterations [report_setting ECO_CHANGED_ITERATIONS 24]
 set violations -1
