@@ -572,7 +572,9 @@ our own checks, the sign-off configurations and release 1.1's records).
        check passes in CI with the 49 spare flops in the chains
        (``0b3774e``). On run 18's database the spare report passes, and
        the clock reports count the spare flops among the ``clk`` sinks
-       without an exception
+       without an exception. On run 21's layout ``make scan-sim`` (17
+       chains) and the spare report pass; its clock report fails at SS on
+       a RAM's clock pins, not on a spare flop
    * - B2
      - ``pins.tcl`` fixed ``clk`` only and let ``place_pins`` choose the
        slots from the placement, so a changed netlist would reorder the

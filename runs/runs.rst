@@ -318,6 +318,19 @@ Area is the standard-cell area without macros.
      - 0 router violations; DRC not run
      - as placed and routed by the flow, 49 spare groups
      - not read
+   * - run 21, release 2.0 with the pins registered
+     - ``f7fe23a`` to the routed base, clean checkout beside the lock; ECO and
+       sign-off from ``408f46b`` on the same build
+     - GDS and the ECO; ``signoff run --record`` ``SIGNOFF FAIL``, 26 passed,
+       ``slack`` and ``clocks`` failed
+     - -19.0 at SS, sign-off (``m_axis_rpt_tdata[16]``); +6.3 on the base,
+       flow
+     - -49.9, sign-off (9 outputs)
+     - -7.3 at FF, sign-off (``u_ing_ram1`` ``wd_in[5]``)
+     - 0
+     - 0 router violations, 0 DRC
+     - 51,211 synthesized
+     - 9,172
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -327,4 +340,5 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run13_checks.rst``, ``run14_eco_threshold_min.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
-``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``.
+``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``,
+``run21_pins_registered.rst``.

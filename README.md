@@ -9,66 +9,79 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-## Release 2.0, in progress
+## The head: release 2.0 with the pins registered, not signed off
 
-Release 2.0 is the next base: release 1.1's function built from RTL to GDS
-by the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare cells
-placed with the logic (specification, section Spare cells), every pin at
+The head is the candidate for release 2.0: release 1.1's function built from
+RTL to GDS by the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare
+cells placed with the logic (specification, section Spare cells), every pin at
 release 1.1's position (`flow/pins/release_1_1.txt`) and every port timed
-against a spine anywhere from 345 to 355 ps. It is not signed off yet.
+against a spine anywhere from 345 to 355 ps. Since `935b7a7` every ingest,
+report and ring output is the output of one register of its own:
+`s_axis_ing_tready`, `m_axis_rpt_tvalid` and `m_axis_rpt_tlast` are cleared
+from the core reset synchronizer's output, one edge ahead of the other `clk`
+registers, which reset from one register more (interface, section Resets,
+gives the new edges). Before, `m_axis_rpt_tvalid` and `s_axis_ing_tready` were
+gated by the core reset net, and `m_axis_rpt_tvalid` missed its port timing
+through it in runs 18 and 20. `make port-registers` checks the structure and
+runs in CI.
 
-The first release run, run 18 (`runs/run18_release_2.0_attempt.rst`), ran
-one `make signoff` of `0b3774e` from a clean checkout beside the lock. The
-flow reached GDS with 0 overflow and 0 routing violations, and `signoff run
+Run 21 (`runs/run21_pins_registered.rst`) built `f7fe23a` from a clean
+checkout beside the lock to the routed base at 8 threads, and `make signoff
+NUM_CORES=8 ECO_CORES=14 SIGNOFF_JOBS=6` of `408f46b` went on from there on the
+same build (no stage input differs, so the stages were kept). `signoff run
 --record` ended `SIGNOFF FAIL prach (not signed off): 26 passed; failed:
-slack, electrical` (bench 16 of 16, crossings with THRESHOLD_MIN,
-equivalence, gate-level simulation, DRC, LVS and IR drop among those
-passed):
+slack, clocks`. Bench, gate-level simulation, equivalence, crossings, DRC,
+LVS, IR drop, routing and slew passed. The three misses all come from the
+ECO's full route, which changes every wire after the ECO has judged its
+changes on the base's parasitics:
 
-| Item | Run 18 | Cause | Fix |
-|---|---|---|---|
-| `slack` output setup at SS | -50.6 ps, `m_axis_rpt_tvalid` | the ECO's hold repair used HB delay cells (no dont_use list) and judged setup before the new nets had wires | `94cd992`: the flow's dont_use list and 15 ps of setup margin in the ECO's hold repair |
-| `slack` output hold at FF | -2.3 ps, `m_axis_rpt_tvalid` | the ECO buffered short outputs only at their ports, and this one shares its last gate with the reset path | `cf78e01`: the buffer goes before the pin nearest the port whose setup has room |
-| `electrical` port buffers | 16 `scan_out` pins driven straight from a flop | the stitch now follows the flow's port buffering | `d3d552d`: a port buffer on each scan output |
-| `electrical` slew at FF | 25 pins up to 5 ps over 320 ps | the flow's `repair_design` worked to the limit itself on estimated wires | `6211b76`: `SLEW_MARGIN = 10` (10% under the limit) |
-| own clock report at SS | `clk` up to 354.0 ps, limit 350 ps | the tree's balance target (379 ps on placement estimates) leaves the latest groups near 350 ps once extracted, and the ECO took pads out only above pins later than 345 ps | `6211b76`, `f27319d`: the ECO takes gate pads out above pins later than 340 ps, in up to three rounds, keeping those above registers at data ports |
+| Item | Run 21 | Cause |
+|---|---|---|
+| `slack`, output setup at SS | -19.0 ps, `m_axis_rpt_tdata[16]` (9 of 101 outputs, 49.9 ps in all) | the ECO's output buffer went where the base showed 32.6 ps of setup, against 30 ps asked for; the route took 51.6 ps |
+| `slack`, hold at FF, both modes | -7.3 ps, `u_ingest.u_ing_ram1.u_ram/wd_in[5]` | a flop and one inverter before the RAM pin, no hold cell after the route |
+| `clocks`, clock sink slew at TT | 60.5 ps at `u_ingest.word_data[3][109]_reg/CLK`, limit 60 ps | the ECO splits leaves only above 65 ps at SS (53 ps at TT) |
 
-Repeated on run 18's final database up to the route, the ECO with the first
-two fixes left every report output within 3.3 ps of the flow's hold margin
-(+9.2 ps against a 355 ps spine at FF for `m_axis_rpt_tvalid`). Our own
-checks on run 18's database: the spare report passes (49 groups, 833
-cells, 87.2 um2, every control register within 19.6 um of a group), the
-cell report passes (SLVT 1.20%, utilization 45.88% at the floorplan and
-51.91% final), and the spine window fails with `m_axis_rpt_tvalid` at both
-ends (SS from 381.8 ps, FF up to 347.7 ps) while `m_axis_rpt_tready` holds
-+13.2 ps of setup at SS with the spine at 350 ps (the window reaches 363.2
-ps there). The clock report fails at SS: `clk` arrives from 275.2 to
-354.0 ps, over the 350 ps limit, with 78.8 ps of skew (FF 176.1 to 233.8
-ps). The views check passed 87 of 87 items, and `make lef-pins` found the
-outline and all 273 pins equal to release 1.1's. Run 19
-(`runs/run19_release_2.0_start.rst`) started the next release run from
-`6211b76` and was stopped in detailed routing once a trial of the ECO had
-put its new `repair_design` step in doubt.
+| Figure | Release 1.1 (run 16) | Run 21, not signed off |
+|---|---|---|
+| Setup at SS | +0.02 ps | -19.0 ps (`m_axis_rpt_tdata[16]`) |
+| Hold at FF | +2.3 ps | -7.3 ps (`u_ing_ram1` `wd_in[5]`) |
+| Hold of the report outputs at FF | +2.5 ps | +16.4 ps (`m_axis_rpt_tdata[3]`, against the spine) |
+| Standard-cell area | 9,146 um2 | 9,172 um2 |
+| Synthesized cells | 51,091 | 51,211 |
+| Power, IR drop | 84.11 mW, 1.63% | 83.93 mW, 1.63% (VSS; VDD 1.58%) |
+| `clk` insertion at SS, skew | 301.0 to 349.5 ps, 48.5 ps | 305.6 to 353.5 ps, 47.9 ps (over the 350 ps limit at `u_detector.u_acc1.u_ram`) |
+| Spine window at SS | 308.0 to 350.0 ps | 351.4 to 363.2 ps (fails: starts above 345 ps, `m_axis_rpt_tdata[16]` setup) |
+| Spine window at FF | 149.8 to 352.5 ps | 159.3 to 366.3 ps |
 
-Run 20 (`runs/run20_release_2.0_base.rst`), one `make signoff` of
-`f27319d` from a clean checkout beside the lock, reached the routed base
-(0 overflow, 0 routing violations) and was stopped as the ECO's route began,
-since on this machine the ECO's full route and the sign-off run after it
-would have ended past the session's landing point. It has no sign-off
-verdict. On its routed base, before any ECO, sign-off's `electrical` (the
-slew misses are gone with the 10% slew margin) and `clocks` pass, setup
-passes at both corners (+8.8 ps at SS), and `slack` fails only on hold at
-FF: `m_axis_rpt_tvalid` -8.9 ps, `m_axis_rpt_tdata[26]`, `[62]` and `[38]`
--5.7 to -1.7 ps, and one scan link -0.8 ps. Our clock reports pass at both
-corners (`clk` 307.9 to 348.5 ps at SS, skew 40.6 ps; 188.0 to 227.3 ps
-at FF), and the spine window passes at SS (318.8 to 358.8 ps) and fails at
-FF (153.5 to 341.1 ps, bound by `m_axis_rpt_tvalid`'s hold). The routed
-base therefore needs a few hold buffers and no pad removal or full route;
-`m_axis_rpt_tvalid`'s worst hold path runs from the core reset
-synchronizer through the reset fanout, and no pin on it holds the 30 ps of
-setup at SS that the ECO asks for before it adds a buffer (run 18's worst
-setup miss was on the same path), so its fix needs a change of structure
-there or a finer cost of the buffer.
+Our own checks in the same `make signoff` (`make signoff: failed:
+signoff-run clock-final spine-window`): the views (12 files) and their check
+(87 of 87), `make lef-pins` (outline and every pin equal to release 1.1's),
+the cell report (SLVT 1.08% of cells, utilization 45.89% at the floorplan
+and 51.74% final), the spare report (49 groups of 17 cells, worst reach 19.3
+um), `make port-registers` (84 of 84), `make scan-sim` (17 chains) and `make
+xsim` pass. `make clock-final` fails at SS (`clk` 305.6 to 353.5 ps, skew
+47.9 ps; FF 188.4 to 230.4 ps passes), and `make spine-window` fails at SS,
+where `m_axis_rpt_tdata[16]`'s setup miss lifts the window's start to 351.4
+ps; FF passes, 159.3 to 366.3 ps.
+
+The next run needs a fix for each cause that either uses no new wire, such
+as swaps between LVT and SLVT cells of the same shape (`make eco-vt` does
+this for hold only), or carries margins that cover the route. A route of the
+changed nets alone does not converge on this block: on run 21's base 273
+nets left 790 violations after two passes and then stopped on DRT-1231
+(`ECO_ROUTE=changed`), and a trial with two nets behaved the same.
+
+![Run 21 final layout](runs/img/run21_final.png)
+
+Run 21's layout after the ECO, drawn as for release 1.1 below: cells by unit,
+resizer buffers sand, the clock tree black, spares magenta, macros dark red.
+
+Runs 18 to 20 (`runs/run18_release_2.0_attempt.rst`,
+`runs/run19_release_2.0_start.rst`, `runs/run20_release_2.0_base.rst`) were
+the release runs of 2.0 before the pins were registered: run 18 ended
+`SIGNOFF FAIL` on `m_axis_rpt_tvalid`, 16 `scan_out` pins without a port
+buffer and 25 slew misses at FF, all mended since, and runs 19 and 20 were
+stopped before sign-off.
 
 ## Release 1.1
 
@@ -208,7 +221,13 @@ passed, the views check among them (`runs/release_1.0.1.rst`). Release 1.0
 for `prach_eco`, `--release` passed for both, and our own checks passed on
 both databases (`runs/release_1.1.rst`).
 
-Closed for release 2.0 at the head, and run in CI: THRESHOLD_MIN in the RTL
+Closed at the head, and run in CI: every ingest, report and ring output
+registered at the pin, checked on the synthesized netlist (`make
+port-registers`, seen to fail on `b800152`), and the bench's model of the
+new core reset edges, with a check that no handshake completes on an edge at
+which the core resets (seen to fail on five faulty copies of the RTL,
+`doc/verification.rst`). Closed for release 2.0 at the head, and run in CI:
+THRESHOLD_MIN in the RTL
 and bench with release 1.1's bench gaps closed (the read of 0x04 when a ring
 reset follows a core reset within 0 to 120 clk cycles, boundary commits that
 change ROOT_COUNT and ROOT as well, THRESHOLD_MIN in the four-state
@@ -238,27 +257,24 @@ specification (section Clocks, resets and scan) and kept.
 
 Open:
 
-- Release 2.0 is not signed off. Run 18 ended `SIGNOFF FAIL` on
-  `m_axis_rpt_tvalid` (setup at SS -50.6 ps, hold at FF -2.3 ps), on 16
-  `scan_out` pins without a port buffer and on 25 pins of slew at FF up to
-  5 ps over the limit, and our clock report found `clk` at SS up to
-  354.0 ps, over the 350 ps limit (skew 78.8 ps), at transform registers
-  that the new placement put in the north-west pocket. The fixes of the
-  first three are committed and were tried on run 18's database only up to
-  the ECO's route; those of the slew misses (a 10% slew margin in the
-  flow) and of the clock insertion (the ECO's pad search at 340 ps) are
-  committed. On run 20's routed base, before the ECO, the slew checks pass
-  and the clock is inside both limits; the ECO's pad search at 340 ps then
-  removed 31 pads that the base did not need removed, and the ECO's route
-  and sign-off did not run (run 20 stopped). Left on that base: hold at FF
-  on four report outputs (`m_axis_rpt_tvalid` -8.9 ps) and one scan link
-  (-0.8 ps), and the spine window at FF, which ends at 341.1 ps.
-- A clean `make signoff` takes about six hours on this machine, whose
-  detailed routing ran 1.9 times as long as run 18's: the ECO's full route
-  alone takes about two. The release run needs an ECO that routes only what
-  it changes. The spine window and clock reports of release 2.0 are not yet met, and
-  its release record, review state B1 and integration notes wait for the
-  release run.
+- Release 2.0 is not signed off. Run 21, the layout of the head with the
+  pins registered, ended `SIGNOFF FAIL` on output setup at SS (-19.0 ps,
+  `m_axis_rpt_tdata[16]`, 9 outputs), hold at FF at one RAM data pin
+  (-7.3 ps) and one clock sink slew at TT (60.5 ps against 60 ps), each
+  caused by the ECO's full route after decisions on the base's parasitics
+  (table above).
+  Our clock report fails at SS (353.5 ps at `u_detector.u_acc1.u_ram`, over
+  350 ps) and the spine window at SS starts at 351.4 ps (above 345 ps).
+- On run 21's base `clk` reached 355.3 ps at SS; the ECO's pad search took
+  three pads out and left the clock pins of `u_detector.u_acc1.u_ram` at
+  353.5 ps on the base's parasitics, behind a clock net of 15 loads whose
+  far end has 90 ps of slew and no pad to remove.
+- The ECO's route of the changed nets alone (`ECO_ROUTE=changed`) does not
+  converge on this block (run 21: 790 violations after two passes, then
+  DRT-1231), so each ECO routes every net again: about 50 minutes at 14
+  threads, on top of the routed base's 2 h 10 min at 8.
+- Release 2.0's release record, the review state of B1 and the integration
+  notes' figures wait for a signed-off run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
   worst, with seven outputs within 2 ps after `make eco-vt`, so the spine
   can come at most 0.2 ps later than 350 ps at FF. Setup at SS is +2.5 ps.
@@ -304,12 +320,12 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs the model's checks, `signoff run signoff/prach.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation (`make
 xsim`), the flow through global placement with the spare cells and the
-scan stitch, `signoff run --early` on the placed database, and the
+scan stitch, the pin register check on the synthesized database (`make
+port-registers`), `signoff run --early` on the placed database, and the
 floorplan and scan check, which also compares every pin with
-`flow/pins/release_1_1.txt`. On a clean clone of `8b65bf9` with an empty
-HOME it passed 6 of 6 steps in 36.9 minutes at 6 threads, sharing the
-machine with an 8-thread ECO trial (17.0 minutes for `d3d552d` beside run
-18's lighter checks).
+`flow/pins/release_1_1.txt`. On a clean clone of `2a3aae7` with an empty
+HOME it passed 7 of 7 steps in 24 minutes at 6 threads, sharing the
+machine with run 21's detailed route at 8 threads.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
@@ -323,7 +339,9 @@ pin file (`make lef-pins`), clock insertion and skew over every flop and
 macro clock pin at SS and FF (`make clock-final`), the spine latency window
 of the ports at SS and FF, which must cover 345 to 355 ps (`make
 spine-window`), the SLVT share and utilization with the spares listed apart
-(`make cell-report`), the spare cells (`make spare-report`), the scan shift
+(`make cell-report`), the spare cells (`make spare-report`), every ingest,
+report and ring output driven by one flop through buffers only (`make
+port-registers`), the scan shift
 simulation through every chain of the final netlist (`make scan-sim`) and
 the four-state simulation (`make xsim`). A kept `build/` folder redoes only
 the stages whose inputs changed in content (`flow/scripts/stage_stamps.py`);
@@ -343,12 +361,14 @@ are created after global placement (`flow/scripts/spare_cells.tcl`, then
 database with the flow's extracted SPEF: it splits the clock leaf nets whose
 sink slew at SS is over 65 ps (53 ps at TT, at the SS-to-TT ratio of 1.22
 measured on run 2, against sign-off's 60 ps), removes the balance pad above
-each clock pin later than 345 ps at SS unless it clocks a register that
-launches to an output, repairs setup with 5 ps of margin and hold with 5 ps,
+each clock pin later than 350 ps at SS unless it clocks a register at a data
+port, repairs setup with 5 ps of margin and hold with 5 ps,
 puts a buffer in front of each output that the hold repair leaves short
 while its setup has room, legalizes only new and moved cells, and routes
 every signal and clock net again from its guides (incremental routes failed
-on runs 6 and 7, and kept clock wires left the clk port open on run 7). It
+on runs 6 and 7, kept clock wires left the clk port open on run 7, and a
+route of the changed nets alone, `ECO_ROUTE=changed`, stopped on DRT-1231 on
+run 21). Its thread count is `ECO_CORES` (by default `NUM_CORES`). It
 fails on any routing violation left and on a port that its net's wire does
 not reach, and writes the variant `build/flow-run/results/asap7/prach/eco`,
 which sign-off, the views and our own checks read. It then runs `make
