@@ -123,7 +123,8 @@ net after the ECO has judged its changes on the base's parasitics:
   is 51.6 ps slower: the buffer drives the 5 fF port load with 49.6 ps of slew
   (36.9 ps of delay), behind 15 hold buffers of the flow's own repair. Eight
   more report outputs miss by 0.9 to 7.2 ps. Hold at FF on the report
-  outputs is +16.4 ps at the worst against the spine.
+  outputs is +16.4 ps at the worst against the spine (our STA of the ECO's
+  SPEF with ``func.sdc``).
 - ``u_ingest.u_ing_ram1.u_ram/wd_in[5]``: a flop and one inverter before the
   RAM's data pin, with no hold cell; the RAM's clock arrives 18.7 ps after the
   flop's at FF. ``make eco-vt`` found no SLVT cell on the path.

@@ -45,7 +45,7 @@ changes on the base's parasitics:
 |---|---|---|
 | Setup at SS | +0.02 ps | -19.0 ps (`m_axis_rpt_tdata[16]`) |
 | Hold at FF | +2.3 ps | -7.3 ps (`u_ing_ram1` `wd_in[5]`) |
-| Hold of the report outputs at FF | +2.5 ps | +16.4 ps (`m_axis_rpt_tdata[3]`, against the spine) |
+| Hold of the report outputs at FF | +2.5 ps | +16.4 ps (`m_axis_rpt_tdata[3]`, against the spine; our STA of the ECO's SPEF with `func.sdc`, not a sign-off figure) |
 | Standard-cell area | 9,146 um2 | 9,172 um2 |
 | Synthesized cells | 51,091 | 51,211 |
 | Power, IR drop | 84.11 mW, 1.63% | 83.93 mW, 1.63% (VSS; VDD 1.58%) |
