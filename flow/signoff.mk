@@ -16,23 +16,49 @@ ECO_REPORTS := $(WORK)/reports/asap7/prach/$(ECO_VARIANT)
 
 # ECO on the final database: clock sink slew and the last hold misses.
 # Its own thread count, since its route repeats exactly only at a fixed one.
+# Its routed database and SPEF are kept as 7_eco.odb and 7_eco.spef, and a
+# kept build folder keeps them while the key of the ECO's inputs is unchanged:
+# the base's final database, the ECO's scripts (comment lines aside), the
+# constraints, the flow's settings, ECO_CORES and any ECO_* setting given on
+# make's command line or in the environment (flow/scripts/stage_stamps.py).
 ECO_CORES ?= $(NUM_CORES)
+ECO_SETTINGS = ECO_CORES=$(ECO_CORES) $(foreach v,$(sort $(filter ECO_%,$(.VARIABLES))),\
+  $(if $(filter command line environment,$(origin $(v))),$(v)=$($(v))))
+ECO_KEY_ITEMS = $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/report_util.tcl \
+  $(sort $(wildcard constraints/*.sdc)) flow/config.mk $(ECO_SETTINGS)
+.PHONY: eco-key
+eco-key:
+	@$(STAMPS) --eco-key $(ECO_KEY_ITEMS)
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ECO_CORES) \
-	  ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_INPUT_SPEF=$(RESULTS)/6_final.spef \
-	  ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@key=$$($(STAMPS) --eco-key $(ECO_KEY_ITEMS)) || exit 1; \
+	if [ -f $(ECO_RESULTS)/7_eco.odb ] && [ -f $(ECO_RESULTS)/7_eco.spef ] && \
+	   [ "$$(cat $(ECO_RESULTS)/7_eco.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco: inputs unchanged (key $$key), 7_eco.odb kept"; \
+	else \
+	  rm -f $(ECO_RESULTS)/7_eco.key && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ECO_CORES) \
+	    ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_INPUT_SPEF=$(RESULTS)/6_final.spef \
+	    ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS) && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco.odb && \
+	  cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/7_eco.spef && \
+	  echo "$$key" > $(ECO_RESULTS)/7_eco.key || exit 1; \
+	fi
 	$(MAKE) --no-print-directory eco-vt
 
-# Hold misses left after the ECO's routing: SLVT cells on their paths swapped
-# for LVT twins of the same shape (flow/scripts/eco_vt.tcl), no new wire
+# The misses left after the ECO's routing, mended by threshold-voltage swaps of
+# the same shape (flow/scripts/eco_vt.tcl), no new wire: in mode func at the
+# slow, fast and typical corners, then a check of mode shift.
+ECO_VT_ORFS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl CORNERS="slow fast typ" \
+  'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_VT_INPUT_SPEF=$(ECO_RESULTS)/7_eco.spef
 .PHONY: eco-vt
 eco-vt:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt \
-	  ECO_VT_INPUT_ODB=$(ECO_RESULTS)/6_final.odb ECO_VT_INPUT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(ECO_VT_ORFS) RUN_LOG_NAME_STEM=7_eco_vt ECO_VT_ACTION=fix ECO_VT_INPUT_ODB=$(ECO_RESULTS)/7_eco.odb \
 	  ECO_VT_SDC=$(CURDIR)/constraints/func.sdc ECO_VT_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_VT_ORFS) RUN_LOG_NAME_STEM=7_eco_vt_shift ECO_VT_ACTION=check ECO_VT_INPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_VT_SDC=$(CURDIR)/constraints/shift.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Constraints and taps on the placed database

@@ -85,12 +85,37 @@ def results(work, number):
     return found
 
 
+def eco_key(items):
+    """Key of the ECO's inputs: each item is a file (Tcl with its comment lines
+    and blank lines left out, any other file as it is) or a setting NAME=VALUE"""
+    digest = hashlib.sha256()
+    for item in items:
+        digest.update(item.encode() if not os.path.isfile(item) else os.path.basename(item).encode())
+        if not os.path.isfile(item):
+            if "=" not in item:
+                sys.exit(f"stage_stamps: ECO input {item} is neither a file nor a setting")
+            continue
+        with open(item, "rb") as handle:
+            data = handle.read()
+        if item.endswith(".tcl"):
+            lines = [line.strip() for line in data.decode().splitlines()]
+            data = "\n".join(line for line in lines if line and not line.startswith("#")).encode()
+        digest.update(hashlib.sha256(data).digest())
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
     parser.add_argument("--work", required=True)
     parser.add_argument("--record", metavar="STAGE", help="stage just built, for example cts")
+    parser.add_argument("--eco-key", nargs="+", metavar="ITEM",
+                        help="print the key of the ECO's inputs (files and NAME=VALUE settings)")
     args = parser.parse_args()
+
+    if args.eco_key:
+        print(eco_key(args.eco_key))
+        return
 
     stamp_file = os.path.join(args.work, "stage_stamps.json")
     hashes = stage_hashes(args.root)
