@@ -272,7 +272,7 @@ if { $vt_action == "check" } {
     error "ECO VT: [file tail $vt_sdc] has a slack below zero after the swaps"
   }
   vt_log "no slack below zero"
-  return
+  exit 0
 }
 
 # 1. Hold: SLVT to LVT on the path, all at once, taken back if setup suffers
