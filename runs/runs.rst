@@ -331,6 +331,18 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 51,211 synthesized
      - 9,172
+   * - run 22, threshold-voltage swaps on run 21's ECO database
+     - ``5847122``, clean clone on run 21's build (stages and the ECO's
+       route kept)
+     - ``make eco-vt``: 34 cells to SLVT; ``signoff run --only
+       slack,clocks`` passed both; full sign-off not run
+     - +3.2 at SS, sign-off
+     - 0, sign-off
+     - +1.7 at FF, sign-off
+     - no new route
+     - not judged (full sign-off not run)
+     - 51,211 synthesized
+     - not measured
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -341,4 +353,4 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
 ``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``,
-``run21_pins_registered.rst``.
+``run21_pins_registered.rst``, ``run22_vt_swaps.rst``.

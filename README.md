@@ -11,6 +11,24 @@ OpenROAD-flow-scripts and our own Tcl.
 
 ## The head: release 2.0 with the pins registered, not signed off
 
+Status at `5847122` (run 22, `runs/run22_vt_swaps.rst`): not signed off. The
+three misses of run 21 below are mended on run 21's ECO database by
+threshold-voltage swaps that need no new wire (`make eco-vt`,
+`flow/scripts/eco_vt.tcl`: 34 cells to SLVT of the same shape, none to LVT).
+On the swapped database `signoff run --only slack,clocks` passed both items
+(slack 36 of 36, worst setup +3.2 ps, worst hold +1.7 ps; clocks 16 of 16),
+and our clock report (`clk` at SS 291.1 to 348.6 ps, skew 57.5 ps) and spine
+window (SS 329.3 to 359.5 ps, FF 158.2 to 366.3 ps) pass on the ECO's SPEF.
+The full `signoff run --record`, `--release` and most of our own checks
+(views, views check, scan simulation, four-state simulation, cell, spare and
+port-register reports) have not run on it; what did run is listed in run 22's
+record. So the head is open until one `make signoff` ends `SIGNOFF PASS` on
+this database. A route of the changed nets alone cannot serve this block: the
+router's own checker reads 603 violations on the base's routed database on
+which the route had ended with none.
+
+Run 21, the layout that run 22 swaps cells on:
+
 The head is the candidate for release 2.0: release 1.1's function built from
 RTL to GDS by the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare
 cells placed with the logic (specification, section Spare cells), every pin at
@@ -257,22 +275,23 @@ specification (section Clocks, resets and scan) and kept.
 
 Open:
 
-- Release 2.0 is not signed off. Run 21, the layout of the head with the
-  pins registered, ended `SIGNOFF FAIL` on output setup at SS (-19.0 ps,
-  `m_axis_rpt_tdata[16]`, 9 outputs), hold at FF at one RAM data pin
-  (-7.3 ps) and one clock sink slew at TT (60.5 ps against 60 ps), each
-  caused by the ECO's full route after decisions on the base's parasitics
-  (table above).
-  Our clock report fails at SS (353.5 ps at `u_detector.u_acc1.u_ram`, over
-  350 ps) and the spine window at SS starts at 351.4 ps (above 345 ps).
-- On run 21's base `clk` reached 355.3 ps at SS; the ECO's pad search took
-  three pads out and left the clock pins of `u_detector.u_acc1.u_ram` at
-  353.5 ps on the base's parasitics, behind a clock net of 15 loads whose
-  far end has 90 ps of slew and no pad to remove.
-- The ECO's route of the changed nets alone (`ECO_ROUTE=changed`) does not
-  converge on this block (run 21: 790 violations after two passes, then
-  DRT-1231), so each ECO routes every net again: about 50 minutes at 14
-  threads, on top of the routed base's 2 h 10 min at 8.
+- Release 2.0 is not signed off. Run 21 ended `SIGNOFF FAIL` on output
+  setup at SS (-19.0 ps, `m_axis_rpt_tdata[16]`), hold at FF at one RAM data
+  pin (-7.3 ps) and one clock sink slew at TT (60.5 ps against 60 ps), and
+  our clock report and spine window failed at SS. Run 22's swaps (no new
+  wire) pass sign-off's `slack` and `clocks` on that layout; the full
+  sign-off, `--release` and our own checks on the swapped database are still
+  to run (`runs/run22_vt_swaps.rst` lists what ran).
+- Run 22 sped up two buffers high in the register clock tree to mend one
+  RAM data pin's hold, so every clock pin below them arrives earlier; the
+  swaps were judged on the mode's worst slacks and endpoint counts, and
+  mode shift only checked afterwards. The clock pin slew at typical is
+  59.84 ps, 0.16 ps inside the limit, since the slew there is the wire's.
+- A route of the changed nets alone (`ECO_ROUTE=changed`) does not converge
+  on this block: the router's checker reads 603 violations on the base's
+  routed database, on which the route had ended with none. So each ECO
+  routes every net again (about 50 minutes at 14 threads); `make eco` keeps
+  its routed database while the key of its inputs is unchanged.
 - Release 2.0's release record, the review state of B1 and the integration
   notes' figures wait for a signed-off run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
