@@ -514,8 +514,11 @@ near the target, which is the latest gate's mean flop arrival but at least
 After routing, ``make eco`` removes the balance pad nearest to each clock
 pin that extraction puts later than 345 ps at SS, except above registers
 that launch to an output, repairs hold and routes every net again from its
-guides; ``make eco-vt`` then swaps SLVT cells for LVT cells of the same
-shape on the paths left within 2 ps of hold at FF. The requirement is at most 350 ps of insertion
+guides; ``make eco-vt`` then swaps cells for twins of the other threshold
+voltage of the same shape: SLVT to LVT on the paths left within 2 ps of hold
+at FF, and LVT to SLVT on the capture clock of hold misses left, on setup
+misses within 3 ps at SS, on clock pins later than 349 ps at SS and on the
+drivers of clock pins over 59.5 ps at TT. The requirement is at most 350 ps of insertion
 delay and 80 ps of skew at SS and FF, counted over every flop and macro
 clock pin, and ``make clock-report`` measures it.
 

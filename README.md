@@ -82,12 +82,10 @@ xsim` pass. `make clock-final` fails at SS (`clk` 305.6 to 353.5 ps, skew
 where `m_axis_rpt_tdata[16]`'s setup miss lifts the window's start to 351.4
 ps; FF passes, 159.3 to 366.3 ps.
 
-The next run needs a fix for each cause that either uses no new wire, such
-as swaps between LVT and SLVT cells of the same shape (`make eco-vt` does
-this for hold only), or carries margins that cover the route. A route of the
-changed nets alone does not converge on this block: on run 21's base 273
-nets left 790 violations after two passes and then stopped on DRT-1231
-(`ECO_ROUTE=changed`), and a trial with two nets behaved the same.
+Run 22 took the first way: `make eco-vt` now also swaps LVT cells for SLVT
+twins of the same shape on setup misses, on the capture clock of hold misses,
+on late clock pins and on clock drivers over the slew limit (it swapped for
+hold only before `f2404ad`).
 
 ![Run 21 final layout](runs/img/run21_final.png)
 
@@ -391,10 +389,16 @@ run 21). Its thread count is `ECO_CORES` (by default `NUM_CORES`). It
 fails on any routing violation left and on a port that its net's wire does
 not reach, and writes the variant `build/flow-run/results/asap7/prach/eco`,
 which sign-off, the views and our own checks read. It then runs `make
-eco-vt` (`flow/scripts/eco_vt.tcl`), which reads that variant's final
-database and SPEF with `func.sdc` and swaps the SLVT cells on each path
-within 2 ps of hold at FF for LVT cells of the same shape, so no wire
-changes. `make signoff` fails unless the command prints `SIGNOFF PASS` (it
+eco-vt` (`flow/scripts/eco_vt.tcl`), which reads the ECO's routed database
+and SPEF (`7_eco.odb`, `7_eco.spef`, kept while the key of the ECO's inputs
+is unchanged) with `func.sdc` at SS, FF and TT and swaps cells for twins of
+the other threshold voltage of the same shape, so no wire changes: SLVT to
+LVT on paths within 2 ps of hold at FF, then LVT to SLVT, one cell at a time,
+on the capture clock of hold misses left, on setup misses within 3 ps at SS,
+on clock pins later than 349 ps at SS and on the drivers of clock pins over
+59.5 ps at TT, each swap kept only if neither mode slack nor the count of
+endpoints below the margins gets worse; then it checks mode shift with
+`shift.sdc` and fails on a slack below zero. `make signoff` fails unless the command prints `SIGNOFF PASS` (it
 returns 0 for open items too).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
