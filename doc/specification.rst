@@ -512,7 +512,7 @@ near the target, which is the latest gate's mean flop arrival but at least
 ``flow/clock_tree.mk``.
 
 After routing, ``make eco`` removes the balance pad nearest to each clock
-pin that extraction puts later than 345 ps at SS, except above registers
+pin that extraction puts later than 350 ps at SS, except above registers
 that launch to an output, repairs hold and routes every net again from its
 guides; ``make eco-vt`` then swaps cells for twins of the other threshold
 voltage of the same shape: SLVT to LVT on the paths left within 2 ps of hold
