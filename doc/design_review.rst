@@ -568,13 +568,11 @@ our own checks, the sign-off configurations and release 1.1's records).
      - the floorplan and scan check in CI on the placed database;
        ``make scan-sim``, ``make clock-final`` and ``make spare-report`` in
        the release run
-     - Fixed; open until a release run passes. The floorplan and scan
-       check passes in CI with the 49 spare flops in the chains
-       (``0b3774e``). On run 18's database the spare report passes, and
-       the clock reports count the spare flops among the ``clk`` sinks
-       without an exception. On run 21's layout ``make scan-sim`` (17
-       chains) and the spare report pass; its clock report fails at SS on
-       a RAM's clock pins, not on a spare flop
+     - Closed: in release 2.0's sign-off run (run 23) ``make scan-sim``
+       (17 chains), ``make clock-final`` (spare flops among the ``clk``
+       sinks, no exception) and ``make spare-report`` (49 groups of 17
+       cells) pass. The floorplan and scan check passes in CI with the 49
+       spare flops in the chains (``0b3774e``)
    * - B2
      - ``pins.tcl`` fixed ``clk`` only and let ``place_pins`` choose the
        slots from the placement, so a changed netlist would reorder the

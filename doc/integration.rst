@@ -14,17 +14,103 @@ VSS on M9, at the block's M9 straps, and routes nothing else over the block.
 The ports and their function are in the Bradano-PRACH interface, and the
 design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
-figure names the run that gave it. Release 2.0, which keeps release 1.1's
-outline and every pin (``flow/pins/release_1_1.txt``) and adds spare cells,
-is not signed off yet (run records *Run 18* to *Run 20*); its spare cells are
-described in section Spare cells. The current release is 1.1 (commit
-``728c1a1``, run 16), an ECO on release 1.0.1, and section Release 1.1 gives
-what it changes. Release 1.0.1 (commit ``d86643a``, run 12, run record *Run
+figure names the run that gave it. The current release is 2.0 (layout of
+commit ``922e532``, run 23), which keeps release 1.1's outline and every pin
+(``flow/pins/release_1_1.txt``), registers every ingest and report output at
+the pin and adds spare cells; section Release 2.0 gives what it changes and
+its figures, and its spare cells are described in section Spare cells.
+Release 1.1 (commit ``728c1a1``, run 16) is an ECO on release 1.0.1, and
+section Release 1.1 gives what it changes. Release 1.0.1 (commit ``d86643a``, run 12, run record *Run
 12: release 1.0.1*) was signed off with ``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit
 ``4046ebb``, run 9), which repeats run 8's, the first that was signed off,
 so figures of the layout are given from run 9 and hold for run 12 too.
 Figures of the views come from run 12, and those of the checks added after
 the release from run 13 (run record *Run 13*), on run 12's layout.
+
+Release 2.0
+-----------
+
+Release 2.0 (layout of commit ``922e532``, run 23, run record *Run 23:
+release 2.0 signed off*) was signed off with ``SIGNOFF PASS prach: 28
+passed``, and ``signoff run --release`` passed on the same database. It
+builds release 1.1's function from RTL to GDS again, so every cell and
+wire is new, but the outline, every pin and its position
+(``flow/pins/release_1_1.txt``, checked by ``make lef-pins`` on the views)
+and the supply straps are release 1.1's, so a top floorplanned for release
+1.1 takes release 2.0 in the same place. For the top it changes:
+
+- Every ingest, report and ring output is the output of one register
+  through buffers and inverters only (``make port-registers``, 84 of 84
+  outputs on the final netlist). ``s_axis_ing_tready`` and
+  ``m_axis_rpt_tvalid`` no longer pass through a gate on the core reset,
+  so their clock-to-output delay is that of the other outputs.
+- The core reset's edges at the ports, given in section Resets below:
+  the ingest and report output registers clear one edge before the other
+  ``clk`` registers.
+- 49 groups of spare cells for metal-only changes (section Spare cells).
+- The flow times the ports against a spine anywhere from 345 to 355 ps,
+  and the spine window covers that range at both corners.
+
+The hand-off views of release 2.0 are those that ``make signoff`` writes
+into ``build/views`` from the ECO variant's final database
+(``build/flow-run/results/asap7/prach/eco/6_final.odb``), with the files
+and steps of section Views. The table gives the figures that the top uses,
+from run 23; sections below that give release 1.0.1's figures are not
+repeated for release 2.0 unless this table gives its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 16)
+     - Release 2.0 (run 23)
+   * - Setup at SS, worst (sign-off)
+     - +0.02 ps, ``m_axis_rpt_tready`` to ``u_report.count[4]``
+     - +3.2 ps, ``u_report.m_axis_rpt_tdata[9]_reg`` to ``m_axis_rpt_tdata[9]``
+   * - Hold at FF, worst (sign-off)
+     - +2.3 ps, ``peak_root[0]`` to ``list_root[0]``
+     - +1.7 ps, ``u_ingest.tlast_q_reg`` to a scan input
+   * - Hold of the report outputs at FF (sign-off)
+     - +2.5 ps
+     - +16.4 ps, ``m_axis_rpt_tdata[3]``
+   * - ``clk`` late arrival at SS, skew
+     - 301.0 to 349.5 ps, 48.5 ps
+     - 291.1 to 348.6 ps, 57.5 ps
+   * - ``clk`` late arrival at FF, skew
+     - 186.7 to 226.3 ps, 39.5 ps
+     - 187.3 to 229.3 ps, 42.0 ps
+   * - ``ring_clk`` late arrival at SS, skew
+     - 136.5 to 158.8 ps, 22.4 ps
+     - 112.3 to 136.9 ps, 24.6 ps
+   * - ``ring_clk`` late arrival at FF, skew
+     - 83.4 to 93.7 ps, 10.3 ps
+     - 66.7 to 79.2 ps, 12.5 ps
+   * - Clock sinks
+     - 9,058 ``clk`` flops and 16 macro pins, 147 ``ring_clk`` flops
+     - 9,108 ``clk`` flops (49 spare flops among them) and 16 macro pins,
+       147 ``ring_clk`` flops
+   * - Spine window at SS
+     - 308.0 to 350.0 ps
+     - 329.3 to 359.5 ps (setup of ``m_axis_rpt_tdata[9]`` and of
+       ``m_axis_rpt_tready``)
+   * - Spine window at FF
+     - 149.8 to 352.5 ps
+     - 158.2 to 366.3 ps (hold of ``s_axis_ing_tdata[64]`` and of
+       ``m_axis_rpt_tdata[3]``)
+   * - Power at TT, ``workload``
+     - 84.11 mW
+     - 83.95 mW
+   * - Static IR drop, worst rail
+     - 1.63%
+     - 1.63% (VSS; VDD 1.58%)
+   * - Views check
+     - 87 of 87 items
+     - 87 of 87 items
+
+With release 2.0 the top may deliver the spine at SS anywhere from 345 to
+355 ps, where release 1.1 required it no later than 350 ps; the windows
+are in ``runs/reports/run23_spine_window_slow.txt`` and ``_fast.txt``.
 
 Release 1.1
 -----------

@@ -343,6 +343,18 @@ Area is the standard-cell area without macros.
      - not judged (full sign-off not run)
      - 51,211 synthesized
      - not measured
+   * - run 23, release 2.0 signed off
+     - ``922e532``, clean clone on run 21's build (stages and the ECO's
+       route kept)
+     - ``make signoff``: ``SIGNOFF PASS prach: 28 passed``, our own checks
+       all pass; ``--release`` ``SIGNOFF PASS``, 29 passed
+     - +3.2 at SS, sign-off (``m_axis_rpt_tdata[9]``)
+     - 0, sign-off
+     - +1.7 at FF, sign-off
+     - 0
+     - 0 router violations, 0 DRC
+     - 51,211 synthesized
+     - 9,172
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -353,4 +365,5 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run15_eco_threshold_min.rst``, ``release_1.1.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
 ``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``,
-``run21_pins_registered.rst``, ``run22_vt_swaps.rst``.
+``run21_pins_registered.rst``, ``run22_vt_swaps.rst``,
+``run23_release_2.0.rst``.

@@ -9,95 +9,71 @@ residual Doppler estimate. It is one flat ASAP7 block, `prach`, at 1.0625 GHz
 (941 ps), with ten SRAM macros and about 50,000 placed cells, built with
 OpenROAD-flow-scripts and our own Tcl.
 
-## The head: release 2.0 with the pins registered, not signed off
+## Release 2.0: signed off
 
-Status at `5847122` (run 22, `runs/run22_vt_swaps.rst`): not signed off. The
-three misses of run 21 below are mended on run 21's ECO database by
-threshold-voltage swaps that need no new wire (`make eco-vt`,
-`flow/scripts/eco_vt.tcl`: 34 cells to SLVT of the same shape, none to LVT).
-On the swapped database `signoff run --only slack,clocks` passed both items
-(slack 36 of 36, worst setup +3.2 ps, worst hold +1.7 ps; clocks 16 of 16),
-and our clock report (`clk` at SS 291.1 to 348.6 ps, skew 57.5 ps) and spine
-window (SS 329.3 to 359.5 ps, FF 158.2 to 366.3 ps) pass on the ECO's SPEF.
-The full `signoff run --record`, `--release` and most of our own checks
-(views, views check, scan simulation, four-state simulation, cell, spare and
-port-register reports) have not run on it; what did run is listed in run 22's
-record. So the head is open until one `make signoff` ends `SIGNOFF PASS` on
-this database. A route of the changed nets alone cannot serve this block: the
-router's own checker reads 603 violations on the base's routed database on
-which the route had ended with none.
+Release 2.0 is the layout of commit `922e532`, signed off by run 23
+(`runs/run23_release_2.0.rst`); the commits after it change documents and
+run records only. It is release 1.1's function built from RTL to GDS by
+the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare cells
+placed with the logic (specification, section Spare cells), every pin at
+release 1.1's position (`flow/pins/release_1_1.txt`), every port timed
+against a spine anywhere from 345 to 355 ps, and every ingest, report and
+ring output the output of one register of its own: `s_axis_ing_tready`,
+`m_axis_rpt_tvalid` and `m_axis_rpt_tlast` are cleared from the core reset
+synchronizer's output, one edge ahead of the other `clk` registers, which
+reset from one register more (interface, section Resets, gives the edges).
+`make port-registers` checks that structure and runs in CI.
 
-Run 21, the layout that run 22 swaps cells on:
+Run 23 ran `make signoff NUM_CORES=8 ECO_CORES=14 SIGNOFF_JOBS=6` on a
+clean clone of `922e532` beside the lock, on run 21's kept build folder:
+the stage stamps kept stages 1 to 6 (built in run 21 from an empty folder)
+and the ECO's key kept its routed database, since no input differs in
+content, and `make eco-vt` made run 22's 34 swaps to SLVT again. `signoff
+run --record` ended `SIGNOFF PASS prach: 28 passed`, every one of our own
+checks passed (`make signoff: all steps passed`), and `signoff run
+--release` on the same database ended `SIGNOFF PASS prach: 29 passed`.
 
-The head is the candidate for release 2.0: release 1.1's function built from
-RTL to GDS by the same flow, with THRESHOLD_MIN in the RTL, 49 groups of spare
-cells placed with the logic (specification, section Spare cells), every pin at
-release 1.1's position (`flow/pins/release_1_1.txt`) and every port timed
-against a spine anywhere from 345 to 355 ps. Since `935b7a7` every ingest,
-report and ring output is the output of one register of its own:
-`s_axis_ing_tready`, `m_axis_rpt_tvalid` and `m_axis_rpt_tlast` are cleared
-from the core reset synchronizer's output, one edge ahead of the other `clk`
-registers, which reset from one register more (interface, section Resets,
-gives the new edges). Before, `m_axis_rpt_tvalid` and `s_axis_ing_tready` were
-gated by the core reset net, and `m_axis_rpt_tvalid` missed its port timing
-through it in runs 18 and 20. `make port-registers` checks the structure and
-runs in CI.
+| Figure | Release 1.1 (run 16) | Release 2.0 (run 23) | Source |
+|---|---|---|---|
+| Setup at SS | +0.02 ps | +3.2 ps, `m_axis_rpt_tdata[9]` | sign-off `slack` |
+| Hold at FF | +2.3 ps | +1.7 ps, `u_ingest.tlast_q_reg` to a scan input | sign-off `slack` |
+| Hold of the report outputs at FF | +2.5 ps | +16.4 ps, `m_axis_rpt_tdata[3]` | sign-off `slack` |
+| Clock sink slew at TT | `clocks` passes | 59.84 ps, limit 60 ps | sign-off `clocks` |
+| Standard-cell area | 9,146 um2 | 9,172 um2 | sign-off figures |
+| Synthesized cells | 51,091 | 51,211 | sign-off figures |
+| Power, IR drop | 84.11 mW, 1.63% | 83.95 mW, 1.63% (VSS; VDD 1.58%) | sign-off `power`, `ir` |
+| `clk` insertion at SS, skew | 301.0 to 349.5 ps, 48.5 ps | 291.1 to 348.6 ps, 57.5 ps | `make clock-final` |
+| `clk` insertion at FF, skew | 186.7 to 226.3 ps, 39.5 ps | 187.3 to 229.3 ps, 42.0 ps | `make clock-final` |
+| Spine window at SS | 308.0 to 350.0 ps | 329.3 to 359.5 ps | `make spine-window` |
+| Spine window at FF | 149.8 to 352.5 ps | 158.2 to 366.3 ps | `make spine-window` |
+| SLVT share | | 1.13% of standard cells | `make cell-report` |
+| Utilization | | 45.89% at the floorplan, 51.74% final | `make cell-report` |
+| Spare cells | | 49 groups of 17 cells, worst reach 19.3 um | `make spare-report` |
+| Views | | 12 files; views check 87 of 87 | `make views`, `make views-check` |
 
-Run 21 (`runs/run21_pins_registered.rst`) built `f7fe23a` from a clean
-checkout beside the lock to the routed base at 8 threads, and `make signoff
-NUM_CORES=8 ECO_CORES=14 SIGNOFF_JOBS=6` of `408f46b` went on from there on the
-same build (no stage input differs, so the stages were kept). `signoff run
---record` ended `SIGNOFF FAIL prach (not signed off): 26 passed; failed:
-slack, clocks`. Bench, gate-level simulation, equivalence, crossings, DRC,
-LVS, IR drop, routing and slew passed. The three misses all come from the
-ECO's full route, which changes every wire after the ECO has judged its
-changes on the base's parasitics:
-
-| Item | Run 21 | Cause |
-|---|---|---|
-| `slack`, output setup at SS | -19.0 ps, `m_axis_rpt_tdata[16]` (9 of 101 outputs, 49.9 ps in all) | the ECO's output buffer went where the base showed 32.6 ps of setup, against 30 ps asked for; the route took 51.6 ps |
-| `slack`, hold at FF, both modes | -7.3 ps, `u_ingest.u_ing_ram1.u_ram/wd_in[5]` | a flop and one inverter before the RAM pin, no hold cell after the route |
-| `clocks`, clock sink slew at TT | 60.5 ps at `u_ingest.word_data[3][109]_reg/CLK`, limit 60 ps | the ECO splits leaves only above 65 ps at SS (53 ps at TT) |
-
-| Figure | Release 1.1 (run 16) | Run 21, not signed off |
-|---|---|---|
-| Setup at SS | +0.02 ps | -19.0 ps (`m_axis_rpt_tdata[16]`) |
-| Hold at FF | +2.3 ps | -7.3 ps (`u_ing_ram1` `wd_in[5]`) |
-| Hold of the report outputs at FF | +2.5 ps | +16.4 ps (`m_axis_rpt_tdata[3]`, against the spine; our STA of the ECO's SPEF with `func.sdc`, not a sign-off figure) |
-| Standard-cell area | 9,146 um2 | 9,172 um2 |
-| Synthesized cells | 51,091 | 51,211 |
-| Power, IR drop | 84.11 mW, 1.63% | 83.93 mW, 1.63% (VSS; VDD 1.58%) |
-| `clk` insertion at SS, skew | 301.0 to 349.5 ps, 48.5 ps | 305.6 to 353.5 ps, 47.9 ps (over the 350 ps limit at `u_detector.u_acc1.u_ram`) |
-| Spine window at SS | 308.0 to 350.0 ps | 351.4 to 363.2 ps (fails: starts above 345 ps, `m_axis_rpt_tdata[16]` setup) |
-| Spine window at FF | 149.8 to 352.5 ps | 159.3 to 366.3 ps |
-
-Our own checks in the same `make signoff` (`make signoff: failed:
-signoff-run clock-final spine-window`): the views (12 files) and their check
-(87 of 87), `make lef-pins` (outline and every pin equal to release 1.1's),
-the cell report (SLVT 1.08% of cells, utilization 45.89% at the floorplan
-and 51.74% final), the spare report (49 groups of 17 cells, worst reach 19.3
-um), `make port-registers` (84 of 84), `make scan-sim` (17 chains) and `make
-xsim` pass. `make clock-final` fails at SS (`clk` 305.6 to 353.5 ps, skew
-47.9 ps; FF 188.4 to 230.4 ps passes), and `make spine-window` fails at SS,
-where `m_axis_rpt_tdata[16]`'s setup miss lifts the window's start to 351.4
-ps; FF passes, 159.3 to 366.3 ps.
-
-Run 22 took the first way: `make eco-vt` now also swaps LVT cells for SLVT
-twins of the same shape on setup misses, on the capture clock of hold misses,
-on late clock pins and on clock drivers over the slew limit (it swapped for
-hold only before `f2404ad`).
+How release 2.0 got there (run records `runs/run17_release_2.0_trial.rst`
+to `runs/run23_release_2.0.rst`): run 18 ended `SIGNOFF FAIL` on
+`m_axis_rpt_tvalid`, which was then gated by the core reset net, on 16
+`scan_out` pins without a port buffer and on 25 slew misses at FF; runs 19
+and 20 were stopped before sign-off. Run 21 built `f7fe23a`, with the pins
+registered, from an empty folder to the routed base, and the ECO of
+`408f46b`, which routes every net again, left three misses (output setup at
+SS -19.0 ps at `m_axis_rpt_tdata[16]`, hold at FF -7.3 ps at a RAM data pin,
+clock sink slew at TT 60.5 ps). Run 22's `make eco-vt` of `f2404ad` mended
+them by swaps between LVT and SLVT twins of the same shape on the ECO's
+routed database, with no new wire, and passed sign-off's `slack` and
+`clocks`; run 23 is the whole sign-off of that database.
 
 ![Run 21 final layout](runs/img/run21_final.png)
 
-Run 21's layout after the ECO, drawn as for release 1.1 below: cells by unit,
-resizer buffers sand, the clock tree black, spares magenta, macros dark red.
+Release 2.0's final layout, drawn from run 21's database; `make
+picture-final` on run 23's swapped database draws the same picture byte for
+byte. It is drawn as for release 1.1 below: cells by unit, resizer buffers
+sand, the clock tree black, spares magenta, macros dark red.
 
-Runs 18 to 20 (`runs/run18_release_2.0_attempt.rst`,
-`runs/run19_release_2.0_start.rst`, `runs/run20_release_2.0_base.rst`) were
-the release runs of 2.0 before the pins were registered: run 18 ended
-`SIGNOFF FAIL` on `m_axis_rpt_tvalid`, 16 `scan_out` pins without a port
-buffer and 25 slew misses at FF, all mended since, and runs 19 and 20 were
-stopped before sign-off.
+To rebuild release 2.0, run `make signoff NUM_CORES=8 ECO_CORES=14` on a
+clean checkout of `922e532` or later, beside the lock: the detailed route
+repeats at a fixed thread count, and the ECO's route at 14 threads.
 
 ## Release 1.1
 
@@ -179,40 +155,40 @@ on run 12's layout: 87 of 87 items pass.
 
 ## Targets and results
 
-Figures are from run 9, the release run of 1.0 (commit `4046ebb`), unless
-the last column names another (table in `runs/runs.rst`). They hold for
-release 1.1 except where section Release 1.1 above gives its own figure. Run 12, the
-release run of 1.0.1 (commit `d86643a`), repeated run 9's layout and every
-one of sign-off's figures, and run 13 is commit `84151b6` on that layout.
-Run 9 repeated run 8 (`runs/run8_clean.rst`), whose layout was the first
-signed off.
+Figures are from run 23, the sign-off run of release 2.0 (layout of commit
+`922e532`, `runs/run23_release_2.0.rst`), unless the last column names
+another run (table in `runs/runs.rst`). Run 23 kept run 21's stages and
+ECO route, so figures of global routing come from run 21. Releases 1.0.1
+and 1.1 have the figures given in their sections above and in their run
+records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +2.5 ps at SS | run 9, sign-off `slack` |
-| Hold, 8 ps uncertainty | no violation | +0.2 ps at the worst (an output at FF), both modes, every corner | run 9, sign-off `slack` |
-| Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | bench `workload` (sign-off figure `bench_occasion_cycles`) |
-| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 9, sign-off `bench`, `gatesim` |
-| RTL to netlist | every register's next state equal | rtl and equiv pass | run 9, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (one proved equivalent, one argued in `doc/verification.rst`) | run 9, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 9, sign-off `coverage` |
-| Cells | about 50,000 placed, at most 100,000 | 50,928 synthesized; 66,328 standard cells placed (47,634 logic cells in sign-off's count) | run 9 |
-| Starting utilization | 46% | 45.83% at the floorplan, 51.50% final | run 9, `make cell-report` |
-| Outline | about 1.4:1, long side east-west, fixed at RTL freeze; die at most 33,190 um2 | 209.088 x 151.2 um core (1.38:1), die 213.408 x 155.52 um (33,189 um2) | run 9, sign-off `goals` |
-| Pins | ingest west, reports and ring east, clock mid-south | all 273 signal pins on their sides | floorplan check |
-| Scan | full scan, 17 chains, clock gating | 9,166 scan flops in 17 chains, 111 clock gates on `scan_en`; `make scan-sim` passes on the final netlist | run 9, `make scan-sim` |
-| Four-state start | no control output unknown after reset | passes | run 9, `make xsim` |
-| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 301.3 to 346.3 ps, FF 186.9 to 224.0 ps, late arrivals with 5% derate | run 9, extracted, `make clock-reports` |
-| Clock skew | at most 80 ps at SS and FF | SS 45.0 ps, FF 37.1 ps | same |
-| Clock sink slew | sign-off's limits | `clocks` passes (16 of 16) | run 9, sign-off |
-| SLVT share | at most 25% of cells | 0.83% of standard cells | run 9, `make cell-report` |
-| Routing | no overflow, no violation | 0 overflow (13.0% usage), 0 violations after the ECO's route, 301,254 um of wire | run 9 |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS; VDD 11.1 mV) | run 9, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations beside the kit's 38,376 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 9, sign-off |
-| Power | | 84.1 mW | run 9, sign-off `power` |
-| Spine latency | ports meet setup and hold against the neighbours' spine at 350 ps | window SS 305.8 to 354.3 ps, FF 149.1 to 350.2 ps | run 9, `make spine-window` |
-| Views | LEF pins as the interface table; Liberty models timed in a harness within 2 ps of sign-off's port slacks on the optimistic side; clock tree paths within 1 ps of the clock table | 59 of 59 items pass: at most 0.6 ps more slack than sign-off (scan budget rounding), at most 2.2 ps less; clock tree paths within 0.1 ps | run 12, `make views-check` in `make signoff` |
-| Views, other drivers and fall edge | added after the release, same bounds | 87 of 87 items pass: inputs with BUFx2 and BUFx12f within -0.8 to +1.3 ps of the flat netlist; fall tables of the clock tree paths within 0.1 ps | run 13 (`84151b6` on run 12's layout) |
+| Clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup +3.2 ps at SS (`m_axis_rpt_tdata[9]`), +5.4 ps register to register | run 23, sign-off `slack` |
+| Hold, 8 ps uncertainty | no violation | +1.7 ps at the worst (a scan input at FF), both modes, every corner; outputs +16.4 ps at FF | run 23, sign-off `slack` |
+| Throughput | 8-root occasion (ROOTS_MAX at two lanes) within 159,375 cycles | 147,904 cycles | run 23, bench `workload` (sign-off figure `bench_occasion_cycles`) |
+| Bit-exact reports | every record equal to the model's | 16 of 16 bench items pass on RTL, 24 of 24 gate-level items | run 23, sign-off `bench`, `gatesim` |
+| RTL to netlist | every register's next state equal | rtl and equiv pass (one of 29,388 compare points, `u_sequencer.root_count[4]`, rests on 20,000 random cycles) | run 23, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (one proved equivalent; mutant 110 survives, argued in `doc/verification.rst`, section Mutants) | run 23, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | run 23, sign-off `coverage` |
+| Cells | about 50,000 placed, at most 100,000 | 51,211 synthesized; 67,080 standard cells placed, spares included (47,875 logic cells in sign-off's count) | run 23, `make cell-report`, sign-off `size` |
+| Starting utilization | 46% | 45.89% at the floorplan, 51.74% final | run 23, `make cell-report` |
+| Outline | about 1.4:1, long side east-west, fixed at RTL freeze; die at most 33,190 um2 | 209.088 x 151.2 um core (1.38:1), die 213.408 x 155.52 um (33,189 um2) | run 23, sign-off `goals` |
+| Pins | ingest west, reports and ring east, clock mid-south; release 1.1's positions | all 273 signal pins on their sides, each equal to release 1.1's | run 23, `make lef-pins` |
+| Scan | full scan, 17 chains, clock gating | 9,248 scan flops in 17 chains, 122 clock-gate cells; `make scan-sim` passes on the final netlist | run 23, `make scan-sim` |
+| Four-state start | no control output unknown after reset | passes | run 23, `make xsim` |
+| Registered ports | every ingest, strobe, report and ring output registered at the pin | 84 of 84 outputs driven by one flop through buffers and inverters only | run 23, `make port-registers` |
+| Clock insertion | at most 350 ps at SS and FF, every flop and macro pin | SS 291.1 to 348.6 ps, FF 187.3 to 229.3 ps, late arrivals with 5% derate | run 23, extracted, `make clock-final` |
+| Clock skew | at most 80 ps at SS and FF | SS 57.5 ps, FF 42.0 ps | same |
+| Clock sink slew | sign-off's limits | `clocks` passes (16 of 16); 59.84 ps at TT, limit 60 ps | run 23, sign-off |
+| SLVT share | at most 25% of cells | 1.13% of standard cells | run 23, `make cell-report` |
+| Routing | no overflow, no violation | 0 overflow at global route (13.3% usage, run 21), 0 violations after the ECO's route, 309,489 um of wire | run 23, sign-off `routing` |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS; VDD 1.58%) | run 23, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations beside the kit's 38,489 stock markers (71 of 352 windows); LVS passes (metal traced to pins, the kit has no deck) | run 23, sign-off |
+| Power | | 83.95 mW at TT | run 23, sign-off `power` |
+| Spine latency | ports meet setup and hold against the neighbours' spine from 345 to 355 ps | window SS 329.3 to 359.5 ps, FF 158.2 to 366.3 ps | run 23, `make spine-window` |
+| Views | LEF pins as the interface table; Liberty models timed in a harness within 2 ps of sign-off's port slacks on the optimistic side; clock tree paths within 1 ps of the clock table | 87 of 87 items pass: at most 0.6 ps more slack than sign-off (scan budget rounding), inputs with BUFx2 and BUFx12f within -0.2 to +0.8 ps of the flat netlist; clock tree paths within 0.1 ps | run 23, `make views-check` |
+| Spare cells | 49 groups placed with the logic | 49 groups of 17 cells, worst reach 19.3 um | run 23, `make spare-report` |
 
 ## What is closed and what is open
 
@@ -226,7 +202,7 @@ eco-vt`), the hand-off views (`make views`) and the integration notes
 (`doc/integration.rst`), and our own checks (`make clock-reports`, `make
 spine-window`, `make views-check`, `make cell-report`, `make scan-sim`,
 `make xsim`, the floorplan check, the ECO's routing and port checks), each
-seen to fail once on a bad input. The design is signed off and released:
+seen to fail once on a bad input. Release 1.0.1 is signed off and released:
 one uninterrupted `make signoff` of `d86643a` from a clean checkout beside
 the lock (run 12) ended `SIGNOFF PASS prach` with nothing pending, `signoff
 run --release` ended `SIGNOFF PASS prach: 29 passed`, and our own checks
@@ -237,21 +213,24 @@ passed, the views check among them (`runs/release_1.0.1.rst`). Release 1.0
 for `prach_eco`, `--release` passed for both, and our own checks passed on
 both databases (`runs/release_1.1.rst`).
 
-Closed at the head, and run in CI: every ingest, report and ring output
+Release 2.0 (layout of `922e532`, run 23) is signed off: one `make
+signoff` on a clean clone beside the lock ended `SIGNOFF PASS prach: 28
+passed` with nothing pending, our own checks all passed, and `signoff run
+--release` ended `SIGNOFF PASS prach: 29 passed` (`runs/run23_release_2.0.rst`).
+Closed with it, and run in CI: every ingest, report and ring output
 registered at the pin, checked on the synthesized netlist (`make
-port-registers`, seen to fail on `b800152`), and the bench's model of the
-new core reset edges, with a check that no handshake completes on an edge at
-which the core resets (seen to fail on five faulty copies of the RTL,
-`doc/verification.rst`). Closed for release 2.0 at the head, and run in CI:
-THRESHOLD_MIN in the RTL
-and bench with release 1.1's bench gaps closed (the read of 0x04 when a ring
-reset follows a core reset within 0 to 120 clk cycles, boundary commits that
-change ROOT_COUNT and ROOT as well, THRESHOLD_MIN in the four-state
-simulation), mutants 30 of 30 and 19 of 20 and full coverage on the new RTL,
-the pin file and its comparison in the floorplan check, the spare cells in
-the placed database with the scan and floorplan check passing on them, and
-the crossing entry of THRESHOLD_MIN. Release 1.1's ECO machinery left the
-head.
+port-registers`, seen to fail on `b800152`) and on the final one in run 23,
+and the bench's model of the new core reset edges, with a check that no
+handshake completes on an edge at which the core resets (seen to fail on
+five faulty copies of the RTL, `doc/verification.rst`); THRESHOLD_MIN in
+the RTL and bench with release 1.1's bench gaps closed (the read of 0x04
+when a ring reset follows a core reset within 0 to 120 clk cycles, boundary
+commits that change ROOT_COUNT and ROOT as well, THRESHOLD_MIN in the
+four-state simulation), mutants 30 of 30 and 19 of 20 and full coverage on
+the new RTL, the pin file and its comparison in the floorplan check, the
+spare cells in the placed database with the scan and floorplan check
+passing on them, and the crossing entry of THRESHOLD_MIN. Release 1.1's ECO
+machinery left the head.
 
 RTL freeze: the RTL is frozen at commit `8cd26d2`, which synthesizes to
 50,671 cells (6,840 um2, 7,510 um2 as a scan netlist) with that commit's
@@ -267,46 +246,51 @@ closed). On run 9 every port meets setup and hold for a spine from 305.8 to
 354.3 ps at SS and from 149.1 to 350.2 ps at FF (`make spine-window`).
 Since release 2.0 the flow times the ports against 345 to 355 ps, and `make
 spine-window` fails unless the window covers that range at both corners (it
-fails on release 1.1's database, whose window at SS ends at 350.0 ps). The
+fails on release 1.1's database, whose window at SS ends at 350.0 ps). On
+release 2.0 (run 23) the window is 329.3 to 359.5 ps at SS and 158.2 to
+366.3 ps at FF. The
 floor of 379 ps under the clock balance target is derived in the
 specification (section Clocks, resets and scan) and kept.
 
 Open:
 
-- Release 2.0 is not signed off. Run 21 ended `SIGNOFF FAIL` on output
-  setup at SS (-19.0 ps, `m_axis_rpt_tdata[16]`), hold at FF at one RAM data
-  pin (-7.3 ps) and one clock sink slew at TT (60.5 ps against 60 ps), and
-  our clock report and spine window failed at SS. Run 22's swaps (no new
-  wire) pass sign-off's `slack` and `clocks` on that layout; the full
-  sign-off, `--release` and our own checks on the swapped database are still
-  to run (`runs/run22_vt_swaps.rst` lists what ran).
-- Run 22 sped up two buffers high in the register clock tree to mend one
-  RAM data pin's hold, so every clock pin below them arrives earlier; the
-  swaps were judged on the mode's worst slacks and endpoint counts, and
-  mode shift only checked afterwards. The clock pin slew at typical is
-  59.84 ps, 0.16 ps inside the limit, since the slew there is the wire's.
+- Release 2.0's margins are thin where the last swaps left them: worst
+  setup +3.2 ps at SS, worst hold +1.7 ps at FF, and the clock sink slew at
+  TT 59.84 ps against 60 ps, since the slew there is the wire's (a leaf
+  buffer about 50 um from its flops, on M2 and M3). Any change to the
+  layout may undo them.
+- Run 22's swaps sped up two buffers high in the register clock tree to
+  mend one RAM data pin's hold, so every clock pin below them arrives
+  earlier (skew at SS 47.9 to 57.5 ps, limit 80); the swaps were judged on
+  the mode's worst slacks and endpoint counts, and mode shift only checked
+  afterwards.
+- Run 23 kept the build folder: release 2.0's stages 1 to 6 were built in
+  run 21 from an empty folder at `f7fe23a` and its ECO route at `408f46b`,
+  and are taken as `922e532`'s because no input of theirs differs in
+  content (stage stamps and the ECO's key). No build of `922e532` from an
+  empty folder has run to the end.
 - A route of the changed nets alone (`ECO_ROUTE=changed`) does not converge
   on this block: the router's checker reads 603 violations on the base's
   routed database, on which the route had ended with none. So each ECO
   routes every net again (about 50 minutes at 14 threads); `make eco` keeps
   its routed database while the key of its inputs is unchanged.
-- Release 2.0's release record, the review state of B1 and the integration
-  notes' figures wait for a signed-off run.
 - Release 1.0.1: hold on the report outputs at FF is thin, +0.2 ps at the
   worst, with seven outputs within 2 ps after `make eco-vt`, so the spine
   can come at most 0.2 ps later than 350 ps at FF. Setup at SS is +2.5 ps.
 - The timing views are exact for the specification's port driver
   (`BUFx4_ASAP7_75t_L`) and 5 fF load. Away from them the tables follow a
-  characterization with ideal ramps at the pins. Run 13 compares them with
-  the flat netlist for `BUFx2` and `BUFx12f` drivers (within -0.8 to
-  +1.3 ps) and loads of 1 to 20 fF; weaker drivers and other loads are not
-  compared, and these comparisons are not part of release 1.0.1's run.
+  characterization with ideal ramps at the pins. `make views-check`
+  compares them with the flat netlist for `BUFx2` and `BUFx12f` drivers
+  (release 2.0, run 23: within -0.2 to +0.8 ps; release 1.0.1, run 13:
+  -0.8 to +1.3 ps) and loads of 1 to 20 fF; weaker drivers and other loads
+  are not compared, and these comparisons are not part of release 1.0.1's
+  run.
 - The SDC views fix one reference pin a clock, chosen with both corners
   loaded, where sign-off picks one a corner; a budget timed with them
   moves by up to 0.71 ps against sign-off's (run 13 clock reports).
-- The clock gates' clock pin slews (23.8 ps at SS at the worst, run 13) are
-  reported but held to no limit, and sign-off's clock-pin check does not
-  count them.
+- The clock gates' clock pin slews (43.7 ps at SS at the worst on release
+  2.0, run 23; 23.8 ps on release 1.0.1, run 13) are reported but held to
+  no limit, and sign-off's clock-pin check does not count them.
 - The SRAM macros have typical timing views only, so slack on macro paths,
   power and IR drop are estimates, and the kit has no LVS deck (sign-off
   traces metal to pins).
@@ -318,10 +302,12 @@ Open:
 - The route of the ECO's touched nets alone with every other wire held is
   not clean on this database (run 14, design review E3), so the ECO routes
   every signal and clock net again from kept guides (24,235 nets changed).
-- `doc/integration.rst` gives the spine window of release 1.0.1 from run 9
-  and of release 1.1 from run 16. The top still has to confirm that its
-  spine lies inside it: at FF for release 1.0.1, where the window ends 0.2
-  ps above 350 ps, and at SS for release 1.1, where it ends at 350.0 ps.
+- `doc/integration.rst` gives the spine window of release 1.0.1 from run 9,
+  of release 1.1 from run 16 and of release 2.0 from run 23. The top still
+  has to confirm that its spine lies inside it: at FF for release 1.0.1,
+  where the window ends 0.2 ps above 350 ps, and at SS for release 1.1,
+  where it ends at 350.0 ps; release 2.0's covers 345 to 355 ps at both
+  corners.
 
 ## Use
 
