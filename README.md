@@ -326,9 +326,9 @@ xsim`), the flow through global placement with the spare cells and the
 scan stitch, the pin register check on the synthesized database (`make
 port-registers`), `signoff run --early` on the placed database, and the
 floorplan and scan check, which also compares every pin with
-`flow/pins/release_1_1.txt`. On a clean clone of `2a3aae7` with an empty
-HOME it passed 7 of 7 steps in 24 minutes at 6 threads, sharing the
-machine with run 21's detailed route at 8 threads.
+`flow/pins/release_1_1.txt`. On a clean clone of `ff93d3f` with an empty
+HOME it passed 7 of 7 steps in 20 minutes at 6 threads, sharing the
+machine with a detailed route at 8 threads.
 
 `make signoff` runs outside CI: it builds from a clean checkout to GDS
 (`make final`), applies the ECO on the routed database (`make eco`, below),
