@@ -137,7 +137,8 @@ Weaknesses
   ``f7fe23a`` from an empty folder and the ECO's route from ``408f46b``.
   They are taken as this commit's because the stamps and the ECO's key
   compare the content of every input, not because they were built again
-  in this run.
+  in this run. Run 24 (``run24_release_2.0_rebuild.rst``) then built
+  ``922e532`` from an empty folder to the same final DEF, netlist and SPEF.
 - Two buffers high in the register clock tree were swapped to SLVT to mend
   one RAM data pin's hold (run 22), which raised the skew at SS from 47.9 to
   57.5 ps (limit 80 ps).

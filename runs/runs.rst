@@ -356,6 +356,18 @@ Area is the standard-cell area without macros.
      - 51,211 synthesized
      - 9,172
 
+   * - run 24, release 2.0 rebuilt from an empty build folder
+     - ``922e532``, clean checkout beside the lock, empty build folder
+     - ``make signoff``: ``SIGNOFF PASS prach: 28 passed``, our own checks
+       all pass; final DEF, netlist and SPEF equal to run 23's
+     - +3.2 at SS, sign-off
+     - 0, sign-off
+     - +1.7 at FF, sign-off
+     - 0
+     - 0 router violations, 0 DRC
+     - 51,211 synthesized
+     - 9,172
+
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
 ``run4_release.rst``, ``clock_tree_split.rst``, ``run6_head.rst``,
@@ -366,4 +378,4 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
 ``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``,
 ``run21_pins_registered.rst``, ``run22_vt_swaps.rst``,
-``run23_release_2.0.rst``.
+``run23_release_2.0.rst``, ``run24_release_2.0_rebuild.rst``.

@@ -72,8 +72,11 @@ byte. It is drawn as for release 1.1 below: cells by unit, resizer buffers
 sand, the clock tree black, spares magenta, macros dark red.
 
 To rebuild release 2.0, run `make signoff NUM_CORES=8 ECO_CORES=14` on a
-clean checkout of `922e532` or later, beside the lock: the detailed route
-repeats at a fixed thread count, and the ECO's route at 14 threads.
+clean checkout of `922e532` beside the lock. Run 24
+(`runs/run24_release_2.0_rebuild.rst`) did so with an empty build folder in
+3 h 9 min: `SIGNOFF PASS prach: 28 passed`, our own checks all passed, and
+the final DEF, netlist and SPEF are equal to run 23's, whose stages had been
+kept from run 21's build.
 
 ## Release 1.1
 
@@ -264,11 +267,6 @@ Open:
   earlier (skew at SS 47.9 to 57.5 ps, limit 80); the swaps were judged on
   the mode's worst slacks and endpoint counts, and mode shift only checked
   afterwards.
-- Run 23 kept the build folder: release 2.0's stages 1 to 6 were built in
-  run 21 from an empty folder at `f7fe23a` and its ECO route at `408f46b`,
-  and are taken as `922e532`'s because no input of theirs differs in
-  content (stage stamps and the ECO's key). No build of `922e532` from an
-  empty folder has run to the end.
 - A route of the changed nets alone (`ECO_ROUTE=changed`) does not converge
   on this block: the router's checker reads 603 violations on the base's
   routed database, on which the route had ended with none. So each ECO
