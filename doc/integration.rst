@@ -503,11 +503,12 @@ By edge and layer:
      - 2
      - x 106.716 and 133.164
      - 26.448
-     - 0.048 x 0.192 (``clk``), 0.024 x 0.084 (``rst_n``)
+     - 0.024 x 0.192 (``clk``), 0.024 x 0.084 (``rst_n``)
 
 The clock pin lies on the M5 track nearest the middle of the south edge,
-which is at x = 106.704 um. It is twice the M5 width and four M5 pitches
-deep. The pin sides follow the statement of work (section Technical
+which is at x = 106.704 um. It is one M5 width wide, since the kit's rule
+M5.W.3 allows no even multiple of that width, and four M5 pitches deep.
+The pin sides follow the statement of work (section Technical
 requirements) for an instance placed in R0. The west edge carries 132 pins
 within 106 um and the east edge 103 pins within 28 um, so the top needs open
 M4 and M6 tracks to reach them at those edges.

@@ -15,6 +15,17 @@ while { [gets $file line] >= 0 } {
     utl::error FLW 931 "pin file names $name, which the netlist lacks"
   }
   set layer [$tech findLayer $layer_name]
+  # The kit's width rules (M4.W.3 to M7.W.3): across its routing direction a
+  # shape's width is an odd multiple of the layer's minimum width.
+  set min_width [$layer getWidth]
+  if { [$layer getDirection] == "VERTICAL" } {
+    set across [expr { round(($x1 - $x0) * $dbu) }]
+  } else {
+    set across [expr { round(($y1 - $y0) * $dbu) }]
+  }
+  if { $across % $min_width != 0 || ($across / $min_width) % 2 == 0 } {
+    utl::error FLW 933 "pin $name on $layer_name is [expr { double($across) / $dbu }] um across, not an odd multiple of [expr { double($min_width) / $dbu }] um"
+  }
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
