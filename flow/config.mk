@@ -67,6 +67,8 @@ export OUTLINE_UTILIZATION_TOLERANCE = 0.5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+# M3 keep-outs around the grid's via stacks, for the 25 nm of rule M3.S.2
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_keepout.tcl
 # Every pin at release 1.1's position. As a footprint script the pins are
 # placed at the floorplan and place_pins never runs (it stops on a design
 # whose pins are all fixed).
@@ -139,6 +141,7 @@ $(STAGE_RESULTS)/1_2_yosys.v: $(CLOCK_GATE_MAP_FILE) $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scripts/clock_gate_flatten.tcl \
   $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/scan_util.tcl $(LAYER_PARASITICS_FILE) \
   $(PIN_PLACEMENT_FILE)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scripts/spare_cells.tcl \
   $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_util.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scripts/clock_macro_pins.tcl \
