@@ -720,7 +720,12 @@ the top takes new views without touching its floorplan.
 ``flow/scripts/pins_write.tcl`` wrote release 1.1's pins once into
 ``flow/pins/release_1_1.txt`` (layer and box of each of the 273 signal
 pins), ``flow/scripts/pins.tcl`` places every pin from that file at the
-floorplan, and the floorplan check compares every pin's box with it.
+floorplan, and the floorplan check compares every pin's box with it. The
+clock pin keeps release 1.1's track and depth and is one M5 width wide
+(0.024 um), since the kit's rule M5.W.3 (design rule manual, section M4 -
+M5 Design Rules) allows no even multiple of that width; ``pins.tcl`` stops
+on any pin whose width across its layer is not an odd multiple of the
+layer's minimum width.
 
 Spare cells
 ~~~~~~~~~~~
@@ -758,7 +763,14 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
 5.4 um over the cells and denser M5 straps over the macros' M4 supply rails,
 M7 straps at 6.4 um, and M8 and M9 straps at 24 um with the supply pins on
 M9. Static IR drop must stay at most 3% per rail with 2.5 mW per ingest RAM
-and 1.2 mW per register file.
+and 1.2 mW per register file. Each of the grid's M2-to-M5 via stacks leaves
+an M3 piece of about 90 x 34 nm whose 34 nm edges and long edges face the
+M3 tracks beside it. The kit's design rule manual (section M1 - M3 Design
+Rules, rule M3.S.2) asks 25 nm between an edge of 36 nm or less and a
+longer one, while the technology LEF gives the router only 18 nm from a
+line end, so ``flow/scripts/pdn_keepout.tcl`` puts an M3 blockage 7 nm
+beyond each piece, and routed M3 keeps 18 nm from the blockage and 25 nm
+from the piece.
 
 The plan put the Doppler estimator in the east beside the report unit, and
 on run 8 its input, list and output registers are there, but the middle of

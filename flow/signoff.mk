@@ -83,7 +83,30 @@ signoff-run:
 # hand-off views.  Every step runs even when an earlier one fails, and make
 # fails at the end if any did.
 SIGNOFF_STEPS ?= signoff-run views clock-final views-check lef-pins spine-window cell-report spare-report \
-  port-registers scan-sim xsim
+  port-registers short-edges drc-full scan-sim xsim
+
+# Gaps at short edges on M1 to M3 over the whole die (flow/scripts/short_edge_gaps.py):
+# the sign-off run's own deck reads them on M2 and M3 in its windows only.
+FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
+.PHONY: short-edges
+short-edges:
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/scripts/short_edge_gaps.py --gds $(FINAL_GDS) --top prach --report $(REPORT_DIR)/short_edges.txt
+
+# The flow's deck on every part of the die (flow/scripts/drc_full.py): the
+# sign-off run reads it on a sample of windows. A rule fails where the flow's
+# example block for the kit, built here (flow/scripts/drc_stock.sh), does not
+# break it too.
+DRC_DECK  ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_WORK  ?= $(WORK)/drc_full
+DRC_JOBS  ?= $(SIGNOFF_JOBS)
+.PHONY: drc-stock drc-full
+drc-stock:
+	bash flow/scripts/drc_stock.sh $(DRC_WORK)/stock $(NUM_CORES)
+drc-full: drc-stock
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/scripts/drc_full.py --gds $(FINAL_GDS) --top prach --deck $(DRC_DECK) \
+	  --stock $(DRC_WORK)/stock/gcd.lyrdb --work $(DRC_WORK)/tiles --report $(REPORT_DIR)/drc_full.txt --jobs $(DRC_JOBS)
 
 # Views against the interface table and against sign-off's port slacks at each
 # corner (flow/scripts/check_views.py)
