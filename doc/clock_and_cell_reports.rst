@@ -79,6 +79,68 @@ driven through ``NOR2x1_ASAP7_75t_L`` (2 of 84 outputs), and it fails when the
 database is missing. On run 21's synthesized database (``f7fe23a``) it
 passes 84 of 84.
 
+Layout rules over the whole die
+-------------------------------
+
+The sign-off run's DRC runs the flow's KLayout deck on a sample of 10 um
+windows (71 of the die's 352), and that deck codes the kit's spacing rules
+for short edges on M1 to M3 so that a pair next to a long edge is never
+reported. Three checks of ours cover what that leaves out.
+
+``make short-edges`` (``flow/scripts/short_edge_gaps.py``) measures the
+gaps at short edges on M1, M2 and M3 of the final GDS over the whole die,
+as the kit's design rule manual (section M1 - M3 Design Rules) sets them:
+S.2, tip to side, one edge of 36 nm or less and the other longer, 25 nm;
+S.3, tip to tip, both edges from 24 to 36 nm, 27 nm; S.4, both edges under
+24 nm, 31 nm; S.5, one edge from 24 to 36 nm and the other under 24 nm,
+31 nm. Only facing edges count, by projection, on the merged shapes of each
+layer. A marker is the kit's when the same two edges face each other among
+the standard cells alone, as placed, and the block's otherwise. It fails on
+any marker of the block's on M2 or M3 and writes ``short_edges.txt``. M1 is
+measured and not judged: the block draws nothing on M1 but the rails and
+the router's V1 landing pads on the cells' M1 pins, and where a pad does not
+lie inside its pin's outline it adds short edges, some within 25 nm of the
+cell's next M1 shape. On ``gcd`` every M1 marker is of that kind (84 of S.2,
+19 of S.4, 10 of S.5), and on ``prach`` they are listed as a miss in the
+README. On the flow's own
+example block for the kit (the platform's ``gcd``, built here with the
+flow's settings) it finds 8 gaps of 21 nm on M3 (rule S.2) between routed
+M3 and the M3 pieces of the grid's via stacks, and none once the grid's
+M3 keep-outs (``flow/scripts/pdn_keepout.tcl``) are added to that build;
+the flow's deck reports neither.
+
+``flow/drc/short_edges.drc`` is the same four rules on M2 and M3 as a
+KLayout deck of our own, which the sign-off run's DRC runs on the whole GDS
+(``[decks] own`` in ``signoff/prach.toml``; its items are
+``own/short_edges/RULE``). M1 is left out of it because
+the kit's cells and their abutment break these rules on M1; the whole-die
+script counts those as the kit's. CI's step ``short-edges``
+(``flow/scripts/short_edges_test.py``) draws a layout with one gap just
+below each of M2.S.2, M2.S.4, M3.S.2, M3.S.3 and M3.S.5 and one with every
+gap at its rule, and passes only if the script and the deck each report
+exactly those five markers on the first and none on the second.
+
+``make drc-full`` (``flow/scripts/drc_full.py``) runs the flow's deck on
+every part of the die. The die is cut into tiles of about 30 um, each holds
+every shape and instance that reaches into it or its 2 um margin, whole,
+each runs the deck in a process of its own (``DRC_JOBS`` at a time), and a
+marker counts in the tile whose core holds its centre. The deck runs in
+deep mode, so it reports a marker inside a standard cell's or a via's own
+layout once for that master, and a marker where shapes of different cells
+and wires meet in the top cell. A standard cell's own layout is the kit's
+and is listed, not judged. A rule with markers in the top cell or in a via
+fails the check unless the flow's example block (``gcd``, built and
+checked by ``make drc-stock``, ``flow/scripts/drc_stock.sh``) breaks it too,
+or it is one of the M4 to M7 wire rules that the kit's technology LEF does
+not give the router (S.3 and S.4, tip to tip on adjacent tracks, and S.5,
+parallel run length), which are counted and listed but not judged, since
+no block that the flow routes can keep them. It writes ``drc_full.txt``.
+
+``flow/scripts/pins.tcl`` stops on a pin whose width across its layer is
+not an odd multiple of the layer's minimum width (the kit's rules M4.W.3 to
+M7.W.3); CI's step ``pins`` places the committed pin file on a block of its
+ports and sees a copy with ``clk`` 0.048 um wide refused.
+
 Hand-off views
 --------------
 

@@ -86,7 +86,7 @@ SIGNOFF_STEPS ?= signoff-run views clock-final views-check lef-pins spine-window
   port-registers short-edges drc-full scan-sim xsim
 
 # Gaps at short edges on M1 to M3 over the whole die (flow/scripts/short_edge_gaps.py):
-# the sign-off run's own deck reads them on M2 and M3 in its windows only.
+# the sign-off run also runs them on M2 and M3 (flow/drc/short_edges.drc, decks.own).
 FINAL_GDS ?= $(ECO_RESULTS)/6_final.gds
 .PHONY: short-edges
 short-edges:

@@ -159,8 +159,8 @@ gated_by = ["u_ring.u_status_request_sync.data_out_reg"]
 reason = "the core loads the status word on the clk edge that raises the status request and changes it only at its next request, after it has seen the acknowledge low; a core reset leaves the word as it is, and the core sends nothing for 128 clk cycles after one; the ring uses the word in the cycle after its synchronizer shows the request, so the word has been stable for at least one ring cycle"
 
 # The kit's deck has no working check of the gaps at short edges on M2 and M3
-# (design rule manual, section M1 - M3 Design Rules, S.2 to S.5): our own runs
-# with it. make short-edges measures the same rules on the whole die.
+# (design rule manual, section M1 - M3 Design Rules, S.2 to S.5): our own deck
+# runs beside it on the whole GDS. make short-edges measures M1 too.
 [decks]
 own = ["flow/drc/short_edges.drc"]
 
