@@ -26,7 +26,10 @@ set eco_in [report_setting ECO_INPUT_ODB]
 set eco_spef [report_setting ECO_INPUT_SPEF]
 set eco_out_dir [report_setting ECO_RESULTS_DIR]
 set eco_reports [report_setting ECO_REPORTS_DIR]
-set slew_limit [report_setting ECO_CLOCK_SLEW_PS 65]
+# The slowest leaves are wire-dominated, so their slew at SS is about their
+# slew at TT, where sign-off's limit is 60 ps: run 26's base had two leaf nets
+# at 62.3 and 62.0 ps at SS that the ECO's route left at 65.3 ps at TT.
+set slew_limit [report_setting ECO_CLOCK_SLEW_PS 55]
 # Hold margin on extracted parasitics: on run 6 the worst output read within
 # 0.4 ps of sign-off here, so the flow's 10 ps (for global-route estimates)
 # only added buffers, 569 of them for 46 misses.
