@@ -359,6 +359,43 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # New nets have no parasitics until they are routed, so hold buffers leave
 # room in setup for their wires.
 set hold_setup_margin [report_setting ECO_HOLD_SETUP_MARGIN_PS 15]
+# Until the route, both halves of a split clock net keep the base's parasitics
+# of the whole net (the clone's half has none), so here their registers' clock
+# arrives later than once routed: on run 27 a scan link launched from a split
+# half read -2.0 ps of hold at FF after the route, having passed this repair.
+# The registers on split nets, and those within 20 ps of hold that they launch
+# into, get a hold uncertainty of ECO_SPLIT_HOLD_UNCERTAINTY_PS (func.sdc's
+# 8 ps and 10 more) for the repair, which is taken off after it.
+set split_uncertainty [report_setting ECO_SPLIT_HOLD_UNCERTAINTY_PS 18]
+set split_nets [dict keys $before]
+for { set i 1 } { $i <= $split_count } { incr i } {
+  lappend split_nets "eco_clkslew_net_$i"
+}
+set split_pins {}
+set sink_pins [clock_sinks $block]
+foreach pin $sink_pins {
+  if { [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] in $split_nets } {
+    lappend split_pins $pin
+  }
+}
+set held_pins {}
+if { [llength $split_pins] > 0 } {
+  set targets [dict create]
+  foreach pin $split_pins {
+    dict set targets [get_name [get_cells -of_objects $pin]] 1
+  }
+  foreach end [find_timing_paths -from $split_pins -path_delay min -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 20] {
+    dict set targets [get_name [get_cells -of_objects [$end pin]]] 1
+  }
+  foreach pin $sink_pins {
+    if { [dict exists $targets [get_name [get_cells -of_objects $pin]]] } {
+      lappend held_pins $pin
+    }
+  }
+  set_clock_uncertainty -hold $split_uncertainty $held_pins
+}
+eco_log "[llength $held_pins] clock pins on split nets or launched into from them: hold uncertainty $split_uncertainty ps in the repair"
 set hold_before [llength [$block getInsts]]
 for { set round 1 } { $round <= 4 } { incr round } {
   set round_before [llength [$block getInsts]]
@@ -370,6 +407,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
 }
 eco_log "hold repair added [expr { [llength [$block getInsts]] - $hold_before }] cells"
+if { [llength $held_pins] > 0 } {
+  unset_clock_uncertainty -hold $held_pins
+}
 
 # 2b. Hold of the outputs. The repair adds no delay in front of a report
 # output on this layout (run 16's and run 18's databases), so a buffer goes
