@@ -12,13 +12,14 @@
 #   1. Hold misses at the fast corner: SLVT cells on the path go to LVT.
 #   2. Hold misses left: LVT cells of the capture clock path go to SLVT, the
 #      one nearest the clock pin first, so that the clock arrives earlier.
+#   2b. Hold misses left: the endpoint's register itself goes to SLVT.
 #   3. Setup misses at the slow corner: LVT cells on the data path go to SLVT,
 #      the one nearest the endpoint first.
 #   4. Clock pins later than the insertion limit at the slow corner: LVT cells
 #      of their clock path go to SLVT, nearest first.
 #   5. Clock pins over the slew limit at typical: the LVT driver of their net,
 #      then the one above it, go to SLVT.
-# Steps 2 to 5 try one cell at a time and keep a swap only if the target
+# Steps 2 to 5 (and 2b) try one cell at a time and keep a swap only if the target
 # improves and neither the worst hold slack nor the worst setup slack of the
 # mode falls below its margin (or below what it was, where it was lower), and
 # no more endpoints than before are below either margin.  Writes
@@ -328,6 +329,23 @@ foreach hold_end [ends_below min fast $hold_margin] {
       [list end_slack min fast $endpoint_pin] $hold_margin]
   }
   vt_log [format "  hold %s: %.2f -> %.2f ps by its clock" $endpoint $slack_before $reached]
+}
+
+# 2b. Hold misses left: the endpoint's own register to SLVT, whose hold time
+# at the pin is shorter. A scan link from flop to flop has no other cell, and
+# its capture clock may have no LVT cell left (run 28:
+# u_ingest.word_data[1][64]_reg/SI, -0.02 ps at FF, +0.48 ps with the SLVT flop).
+foreach hold_end [ends_below min fast $hold_margin] {
+  lassign $hold_end endpoint_pin endpoint slack_before cells
+  if { [catch { sta::sta_to_db_pin $endpoint_pin } db_pin] || $db_pin == "NULL" } {
+    continue
+  }
+  set inst [$db_pin getInst]
+  if { ![dict exists $sink_pins [$inst getName]] } {
+    continue
+  }
+  set reached [try_swaps "hold $endpoint" [list $inst] SL [list end_slack min fast $endpoint_pin] $hold_margin]
+  vt_log [format "  hold %s: %.2f -> %.2f ps by its register" $endpoint $slack_before $reached]
 }
 
 # 3. Setup: the data path faster
