@@ -367,6 +367,52 @@ Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC
      - 51,211 synthesized
      - 9,172
+   * - runs 25 and 26, release 2.0.1: clock pin 0.024 um, M3 keep-outs
+     - ``30ddd25`` (stopped in placement), ``73ced43``, clean checkouts,
+       empty build folders
+     - run 26: ECO and ``make eco-vt``; stopped with 11 clock pins over
+       59.5 ps at TT (65.28 ps)
+     - +3.26 at SS, ``make eco-vt``
+     - not judged
+     - +2.82 at FF, ``make eco-vt``
+     - 0 (M3 21.11%)
+     - 0 router violations; no gap at short edges on M2 and M3
+     - 51,211 synthesized
+     - not measured
+   * - run 27, ECO clock split at 55 ps
+     - ``f0041d1`` on run 26's build
+     - ``signoff run --record``: ``SIGNOFF FAIL``, 27 passed; failed:
+       slack (hold at FF)
+     - +3.1 at SS, sign-off
+     - 0, sign-off
+     - -2.0 at FF, sign-off
+     - 0
+     - 0 router violations, 0 DRC (71 windows and own deck)
+     - 51,211 synthesized
+     - 9,178
+   * - run 28, split hold uncertainty in the ECO
+     - ``689ab1c`` on a copy of run 26's build
+     - ECO and ``make eco-vt``; stopped with hold -0.02 ps at FF
+     - +3.08 at SS, ``make eco-vt``
+     - not judged
+     - -0.02 at FF, ``make eco-vt``
+     - 0
+     - 0 router violations
+     - 51,211 synthesized
+     - not measured
+   * - run 29, release 2.0.1
+     - ``1901414`` on run 28's build
+     - ``make signoff``: ``SIGNOFF PASS prach: 28 passed``, our own checks
+       all pass; ``make drc-full`` (run after it) fails on M1.S.6,
+       M1.S.4-5 and two grid via rules
+     - +2.8 at SS, sign-off (``m_axis_rpt_tdata[21]``)
+     - 0, sign-off
+     - +0.48 at FF, sign-off
+     - 0 (run 26)
+     - 0 router violations, 0 DRC (71 windows and own deck); no gap at
+       short edges on M2 and M3
+     - 51,211 synthesized
+     - 9,192
 
 Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``clock_tree.rst``, ``clock_tree_insertion.rst``, ``run2_full_pass.rst``,
@@ -378,4 +424,5 @@ Records: ``first_synthesis.rst``, ``trial_placement.rst``, ``cts_trial.rst``,
 ``run17_release_2.0_trial.rst``, ``run18_release_2.0_attempt.rst``,
 ``run19_release_2.0_start.rst``, ``run20_release_2.0_base.rst``,
 ``run21_pins_registered.rst``, ``run22_vt_swaps.rst``,
-``run23_release_2.0.rst``, ``run24_release_2.0_rebuild.rst``.
+``run23_release_2.0.rst``, ``run24_release_2.0_rebuild.rst``,
+``run26_release_2.0.1.rst`` (runs 25 to 29).

@@ -1,18 +1,18 @@
 name,figure,value
 prach,bench_occasion_cycles,147904
-prach,cell_area_um2,9171.75
+prach,cell_area_um2,9192.34
 prach,core_area_um2,31614.1
 prach,die_area_um2,33189.2
 prach,excepted_endpoints,380
 prach,exceptions,16
-prach,hold_slack_ns,0.00171
+prach,hold_slack_ns,0.000477
 prach,max_delays_ns,0.941
 prach,period_ns,0.941
-prach,power_mw,83.9482
-prach,setup_slack_ns,0.003171
+prach,power_mw,83.9325
+prach,setup_slack_ns,0.00279
 prach,synth_cells,51211
 prach,timed_endpoints,40034
-prach,wire_length_um,309489
+prach,wire_length_um,309926
 prach_eco,bench_occasion_cycles,147904
 prach_eco,cell_area_um2,9145.71
 prach_eco,core_area_um2,31614.1
