@@ -135,6 +135,12 @@ or it is one of the M4 to M7 wire rules that the kit's technology LEF does
 not give the router (S.3 and S.4, tip to tip on adjacent tracks, and S.5,
 parallel run length), which are counted and listed but not judged, since
 no block that the flow routes can keep them. It writes ``drc_full.txt``.
+On two clips of run 29's GDS around the clock pin, one as drawn and one with
+an M5 rectangle of two minimum widths added, it lists M5.W.3 on the second
+alone (``runs/reports/run29_drc_full_probe.txt``). On run 29's whole GDS it
+fails on four rules (``runs/reports/run29_drc_full.txt``), which the README
+lists as open. The whole die took 86 minutes at 14 tiles at a time on an
+otherwise idle machine.
 
 ``flow/scripts/pins.tcl`` stops on a pin whose width across its layer is
 not an odd multiple of the layer's minimum width (the kit's rules M4.W.3 to

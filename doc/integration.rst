@@ -14,11 +14,15 @@ VSS on M9, at the block's M9 straps, and routes nothing else over the block.
 The ports and their function are in the Bradano-PRACH interface, and the
 design behind them is in the Bradano-PRACH specification. These notes give
 what the top needs to place, connect, time and supply the instances. Every
-figure names the run that gave it. The current release is 2.0 (layout of
-commit ``922e532``, run 23), which keeps release 1.1's outline and every pin
-(``flow/pins/release_1_1.txt``), registers every ingest and report output at
-the pin and adds spare cells; section Release 2.0 gives what it changes and
-its figures, and its spare cells are described in section Spare cells.
+figure names the run that gave it. The current release is 2.0.1 (layout
+of commit ``1901414``, run 29), release 2.0's function and pins with the
+clock pin narrowed to the kit's rules and the layout clear of gaps at short
+edges on M2 and M3; section Release 2.0.1 gives what it changes and its
+figures. Release 2.0 (layout of commit ``922e532``, run 23) keeps release
+1.1's outline and every pin (``flow/pins/release_1_1.txt``), registers every
+ingest and report output at the pin and adds spare cells; section Release
+2.0 gives what it changes and its figures, and its spare cells are described
+in section Spare cells.
 Release 1.1 (commit ``728c1a1``, run 16) is an ECO on release 1.0.1, and
 section Release 1.1 gives what it changes. Release 1.0.1 (commit ``d86643a``, run 12, run record *Run
 12: release 1.0.1*) was signed off with ``SIGNOFF PASS prach``. Its layout repeats that of release 1.0 (commit
@@ -26,6 +30,90 @@ section Release 1.1 gives what it changes. Release 1.0.1 (commit ``d86643a``, ru
 so figures of the layout are given from run 9 and hold for run 12 too.
 Figures of the views come from run 12, and those of the checks added after
 the release from run 13 (run record *Run 13*), on run 12's layout.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 (layout of commit ``1901414``, run 29, run record *Runs 25
+to 29: release 2.0.1, the kit's rules over the whole die*) was signed off
+with ``SIGNOFF PASS prach: 28 passed``; ``signoff run --release`` was not
+run on it. It is release 2.0's RTL, outline, supply straps and pin
+positions, built again from RTL to GDS, and replaces release 2.0,
+whose layout breaks two of the kit's rules that the sign-off run does not
+show. For the top it changes:
+
+- The clock pin is 0.024 um wide on M5 (was 0.048 um, which the kit's rule
+  M5.W.3 forbids), on the same track at x = 106.716 um and as deep as
+  before, 0.192 um (section Pins below). A top that reaches ``clk`` with a
+  0.048 um wire must narrow it at the pin or land beside it on the same
+  track.
+- Routed M3 keeps 25 nm from the M3 pieces of the block's via stacks
+  between M2 and M5 (the kit's rule M3.S.2); this lies inside the block
+  and asks nothing of the top.
+
+The flow's deck run on the whole die (``make drc-full``) still marks, inside
+the block, M1.S.6 at 167 places and M1.S.4-5 at one, and V6.M7.AUX.2 and
+V7.M8.AUX.2 in the via masters of the block's M7 and M8 straps; the gaps at
+short edges on M1 are measured and not judged (README, open items). A top
+that runs the kit's deck over the whole chip will see them.
+
+The views are those that ``make signoff`` writes from the final database,
+with the files and steps of section Views. The table gives the figures that
+the top uses, from run 29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (run 23)
+     - Release 2.0.1 (run 29)
+   * - Setup at SS, worst (sign-off)
+     - +3.2 ps, ``u_report.m_axis_rpt_tdata[9]_reg`` to ``m_axis_rpt_tdata[9]``
+     - +2.8 ps, ``u_report.m_axis_rpt_tdata[21]_reg`` to
+       ``m_axis_rpt_tdata[21]``
+   * - Hold at FF, worst (sign-off)
+     - +1.7 ps, ``u_ingest.tlast_q_reg`` to a scan input
+     - +0.48 ps, ``u_ingest.word_data[1][65]_reg`` to
+       ``u_ingest.word_data[1][64]_reg/SI``
+   * - Hold of the report outputs at FF (sign-off)
+     - +16.4 ps, ``m_axis_rpt_tdata[3]``
+     - +16.2 ps, ``m_axis_rpt_tdata[38]``
+   * - ``clk`` late arrival at SS, skew
+     - 291.1 to 348.6 ps, 57.5 ps
+     - 299.2 to 349.0 ps, 49.8 ps
+   * - ``clk`` late arrival at FF, skew
+     - 187.3 to 229.3 ps, 42.0 ps
+     - 186.0 to 229.4 ps, 43.4 ps
+   * - ``ring_clk`` late arrival at SS, skew
+     - 112.3 to 136.9 ps, 24.6 ps
+     - 112.1 to 136.8 ps, 24.7 ps
+   * - ``ring_clk`` late arrival at FF, skew
+     - 66.7 to 79.2 ps, 12.5 ps
+     - 66.6 to 79.3 ps, 12.6 ps
+   * - Clock sinks
+     - 9,108 ``clk`` flops and 16 macro pins, 147 ``ring_clk`` flops
+     - the same
+   * - Spine window at SS
+     - 329.3 to 359.5 ps
+     - 328.8 to 363.1 ps (setup of ``m_axis_rpt_tdata[21]`` and of
+       ``m_axis_rpt_tready``)
+   * - Spine window at FF
+     - 158.2 to 366.3 ps
+     - 158.8 to 366.1 ps (hold of ``occ_strobe`` and of
+       ``m_axis_rpt_tdata[38]``)
+   * - Power at TT, ``workload``
+     - 83.95 mW
+     - 83.93 mW
+   * - Static IR drop, worst rail
+     - 1.63% (VSS; VDD 1.58%)
+     - 1.63% (VSS; VDD 1.58%)
+   * - Views check
+     - 87 of 87 items
+     - 87 of 87 items
+
+The spine windows cover 345 to 355 ps at both corners; they are in
+``runs/reports/run29_spine_window_slow.txt`` and ``_fast.txt``.
 
 Release 2.0
 -----------
